@@ -1,0 +1,110 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by reviewers who had no part in it.
+They worked concrete cases through the plan and recomputed its budgets. Findings R1 to R9 come from that
+review, and C1 to C4 from a second review of the fixed plan. The fixes are part of the specification, and
+the last column names the run that must show each one. ``test=NAME`` is a run of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - At 128 lanes the array could not take a track every 32 clocks. Each of six layers needs 64 to 81
+       lanes, so no two fit in 128 lanes or in a group of 16, and together they need 37 separate clocks of
+       the 32. The aggregate of 2,764 of 4,096 lane-clocks hid this.
+     - Serious
+     - ``LANES`` = 144 (18 in each group), output MACs moved into the head, and a 32-slot table in which no
+       slot needs more than 144 lanes or 18 in a group
+     - ``model/schedule.py``, ``test=workload`` (interval 32)
+   * - R2
+     - Tracks exactly 32 clocks apart were dropped. A track captured at clock 29 left preprocessing at 33
+       and waited in the input stage until 64, so the next one at 61 was lost, every second track at
+       phases 29 to 31.
+     - Serious
+     - Separate capture and launch registers. The capture register is free once preprocessing ends, and a
+       track is dropped only if the launch register is still full.
+     - ``test=phases``
+   * - R3
+     - Weights, tables and settings could be written with tracks in flight. Clearing the enable and writing
+       a hidden-weight row at once let the write meet a scheduled row read, or gave a track a mixed expert
+       set. Thresholds and shifts had no guard.
+     - Serious
+     - Busy state shown in STATUS. Weight, table, THRESH and SHIFTS writes while busy get ERROR and change
+       nothing. Disable stops acceptance and lets tracks finish.
+     - ``test=disable``
+   * - R4
+     - The embedding needs rows 0 and 1 together while the output layer of an earlier track held rows 9 and
+       10, which needed three live row registers in one bank.
+     - Serious
+     - Exactly two row registers a bank, assigned slot by slot. Rows 9 and 10 are copied into a 96-weight
+       buffer in the head.
+     - ``model/schedule.py`` (row-register live ranges)
+   * - R5
+     - The interval formula 32 x 128 / ``LANES`` contradicted the fixed 32-slot schedule. 144 lanes gave 29
+       clocks and 160 gave 26, with four tracks in flight in a store for three.
+     - Serious
+     - The interval is 32 for every ``LANES``, which is the smallest value whose schedule closes. The
+       planned size is corrected from the first synthesis.
+     - ``model/schedule.py --lanes 128`` fails, first synthesis cell count
+   * - R6
+     - The final output add could wrap. With every output weight -128 and every tanh output -2048 each
+       half-sum is 2^22, their sum 2^23 is one past the 24-bit range, and ``res_z`` saturated to the wrong
+       sign. Rounding adds near full scale had the same hazard.
+     - Serious
+     - Rounding adds and partial-sum adds are 25 bits wide and saturate, in the RTL and the model alike
+     - ``test=edge`` (full scale at both signs), ``model/test_model.py``
+   * - R7
+     - The area margin was about 1%, not 13%. 3.3 mm2 of standard cells at 62% gives a die of about
+       6.96 mm2 against 7 mm2, and blocked channels counted as placeable area.
+     - Serious
+     - Utilization is taken over the core less macro footprints and halos. The first synthesis checks the
+       die that 62% gives against 7 mm2 before floorplanning goes on.
+     - First synthesis area check, outline check
+   * - R8
+     - The 3% drop limit of this partition and the drop of the top-level grid add up at the cells.
+     - Minor
+     - Partly accepted. The 3% limit is this partition's own figure and stays. The design aims at 2%, and
+       the integration notes give the top's share.
+     - Sign-off IR drop against the 2% aim
+   * - R9
+     - Budget notes. 22 SRAM clock pins sit on the tree. The output budget leaves about 0.1 ns at 3.0 ns of
+       insertion. Ungated flops at the 90% floor take about 15% of full-load power. SRAM inputs need about
+       0.6 ns of hold padding on about 1,300 pins.
+     - Note
+     - Insertion measured at all 22 SRAM clock pins, result registers clocked at 2.7 ns or earlier, gated
+       share aimed at 95%, hold padding on shared nets ahead of fan-out
+     - Insertion and skew script, output port slack, power ratio script
+   * - C1
+     - A track arriving while the slice was disabled was captured and waited for a launch that never came.
+       Busy stayed high, so every weight write got ERROR and the weights could not be loaded.
+     - Serious
+     - Tracks are accepted only while enabled, and every accepted track launches whether or not the enable
+       is still set, so busy always falls.
+     - ``test=disable``, ``test=memory``
+   * - C2
+     - Rows 0 and 1 were read at slots 29 and 30 for the track launching at slot 0, before a track reaching
+       the launch register in slots 30 to 31 was known, so its embedding ran with another expert's rows.
+     - Serious
+     - The track moves from the launch register into the engine at the edge that starts slot 29, and its
+       rows are read with its own expert. The worst latency becomes 116 clocks, within 120.
+     - ``model/schedule.py``, ``test=phases``
+   * - C3
+     - A second track sampled while the first was in preprocessing could overwrite the capture register.
+     - Serious
+     - The second track is dropped and counted, and the first is not affected.
+     - ``test=drops``
+   * - C4
+     - Scan chains stitched by placement alone crossed from ``clk_core`` flops to ``clk_ahb`` flops. The two
+       trees are not balanced in scan, so shift data could be lost to hold at the crossing.
+     - Serious
+     - Chains are grouped by clock port with a lock-up latch at each change (specification, section Scan).
+       The scan stitch places them.
+     - Scan shift simulation through every chain, placement check of the chains

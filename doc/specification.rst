@@ -1,0 +1,1250 @@
+=======================
+nnt_slice specification
+=======================
+
+The ``nnt_slice`` block is one neural track-trigger inference slice of the first-level trigger ASIC. The
+chip carries four slices, one for each detector quadrant. A slice takes a 2D track from the Hough finder on
+its west edge, runs a small attention network on the nine drift-chamber superlayer segments of that track,
+and sends the vertex z, the polar angle and a fake-track score to the global decision logic on its east
+edge. It runs at 127.2 MHz (7.86 ns) on IHP SG13G2, accepts a track every 32 clocks, and gives each result
+at most 116 clocks after the track was sampled.
+
+The network runs on one array of 144 MAC lanes that every layer shares, driven by a fixed 32-slot
+schedule. Up to three tracks are in flight at once, each in a different layer. Eight 512x64 SRAMs hold 32
+expert weight sets, and three 256x16 SRAMs hold two copies of the tanh table and the softmax reciprocal
+table. A 32-bit AHB-Lite slave on a separate 50 MHz fabric clock loads weights and tables and holds the
+settings and counters.
+
+The ports and registers, and the outcome wherever two requests meet, are specified in the *nnt_slice
+interface*. This document gives the function, the arithmetic, the schedule and the physical plan.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``nnt_input``
+     - Capture register and launch register, drop rule, instance of ``nnt_preproc``
+   * - ``nnt_preproc``
+     - Three 10-bit features per segment, hit mask and expert index, in four clocks
+   * - ``nnt_engine``
+     - Everything between the launch register and the result register
+   * - ``nnt_sequencer``
+     - Slot counter, schedule table, lane enables and operand selects, row addresses
+   * - ``nnt_weight_bank`` (8)
+     - One 512x64 SRAM, its two row registers R0 and R1, and the weight selects of its lane group
+   * - ``nnt_lane`` (144)
+     - 8x12-bit signed multiply, single-cycle 24-bit accumulate, 25-bit round and saturate
+   * - ``nnt_act_store``
+     - Features, embeddings, queries, keys, values, attention outputs and pooled vector of three tracks
+   * - ``nnt_softmax``
+     - Row maximum, base-2 exponent, sum, reciprocal lookup and normalization, one query a clock
+   * - ``nnt_head``
+     - Two tanh lookups a clock, six output MACs with a 96-weight buffer, output rounding
+   * - ``nnt_output``
+     - Result register with track ID and expert index
+   * - ``nnt_regs``, ``nnt_ahb_slave``, ``nnt_ahb_bridge``
+     - AHB-Lite slave, clock-domain crossing, registers, counters, memory load and read-back
+   * - ``nnt_bist``
+     - March C- test of all eleven SRAMs through their BIST ports
+   * - ``nnt_sram_512x64``, ``nnt_sram_256x16``, ``nnt_clock_gate``, ``nnt_sync``, ``nnt_reset_sync``
+     - Wrappers. Every SRAM, clock gate and synchronizer is instantiated through one of them.
+
+Data flow
+=========
+
+A track is sampled from ``trk_data`` when ``trk_valid`` is high at a ``clk_core`` edge. It is held in the
+capture register for four clocks while ``nnt_preproc`` computes its features and expert index. It then
+moves to the one-entry launch register, where it waits for the next engine entry. A track enters the engine
+once every 32 clocks, at the edge that starts slot 29. From there the schedule runs it through the layers
+below, and its result is loaded into the result register 80 clocks after entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Layer
+     - Shape
+     - Work
+   * - Embedding
+     - 9 tokens, 3 to 8
+     - Shared weights plus a bias for each superlayer
+   * - Queries and keys
+     - 9 tokens, 8 to 4 + 4
+     - Queries kept at 8 bits
+   * - Values
+     - 9 tokens, 8 to 8
+     -
+   * - Scores
+     - 9 x 9, depth 4
+     - Query on the weight operand
+   * - Softmax
+     - 9 rows of 9
+     - Logic and reciprocal table, no lanes
+   * - Attention and residual
+     - 9 x 8, depth 9
+     - Softmax weight on the weight operand
+   * - Mean pool
+     - 8
+     - Adder tree and a constant table, no lanes
+   * - Hidden and tanh
+     - 8 to 32
+     - Two half-sums for each node, tanh by table
+   * - Output
+     - 32 to 3
+     - Six MACs in ``nnt_head``
+
+Every product in the lanes is 8 x 12 bits. A token without a hit takes no part: its lanes are not enabled
+and hold their operands, it is not a key, and it is left out of the pool.
+
+Track input and preprocessing
+=============================
+
+Track bus
+---------
+
+``trk_data[167:0]`` carries nine segments and three track fields. Superlayers 0, 2, 4, 6 and 8 are axial,
+and 1, 3, 5 and 7 are stereo.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[16s+7:16s]``
+     - ``w_s``
+     - Wire offset of segment s (s = 0 to 8), signed 8 bits
+   * - ``[16s+13:16s+8]``
+     - ``t_s``
+     - Drift time, unsigned 6 bits
+   * - ``[16s+14]``
+     - ``lr_s``
+     - Left/right, 1 means right
+   * - ``[16s+15]``
+     - ``h_s``
+     - Hit flag
+   * - ``[152:144]``
+     - ``phi``
+     - Azimuth, signed 9 bits
+   * - ``[160:153]``
+     - ``curv``
+     - Curvature, signed 8 bits
+   * - ``[167:161]``
+     - ``id``
+     - Track ID, unsigned 7 bits
+
+Features
+--------
+
+Each segment is scaled relative to the crossing of the 2D track with its superlayer. All values are two's
+complement, and ``>>>`` is an arithmetic right shift.
+
+.. code-block:: text
+
+   K_s    = 16 + 6*s                                  (16, 22, ..., 64)
+   c_s    = rnd(curv*K_s + 16*phi, 6)                 (|curv*K_s + 16*phi| <= 12288)
+   d_s    = 4*(w_s - c_s)
+   f1_s   = lr_s ? 8*t_s : -8*t_s
+   x[s][0] = sat10(d_s)
+   x[s][1] = f1_s
+   x[s][2] = sat10(d_s + f1_s)
+
+The features are 10-bit signed values and are sign-extended to 12 bits as lane operands. The hit mask is
+``hit[s] = h_s``, and ``n`` is the number of hits.
+
+Expert selection
+----------------
+
+.. code-block:: text
+
+   pa     = 1 if any axial superlayer has h = 0, else 0
+   ps     = min(3, number of stereo superlayers with h = 0)
+   cc     = number of i in {0, 1, 2} with |curv| >= T_i
+   expert = 16*pa + 4*ps + cc                          ({pa, ps[1:0], cc[1:0]})
+
+The thresholds ``T0`` to ``T2`` are unsigned 8-bit fields of register THRESH, and ``|-128|`` is 128.
+
+Network and arithmetic
+======================
+
+The Python reference model (``model/nnt_model.py``) is the bit-exact definition of this section, and the
+RTL is compared with it.
+
+Integer functions
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Function
+     - Definition
+   * - ``satN(x)``
+     - x clamped to the range -2^(N-1) to 2^(N-1)-1
+   * - ``usat8(x)``
+     - x clamped to the range 0 to 255
+   * - ``rnd(x, S)``
+     - x when S = 0, otherwise ``sat25(x + 2^(S-1)) >>> S``. S is 0 to 15.
+   * - ``fin(acc, b, S, N)``
+     - ``satN(rnd(sat25(acc + (b << S)), S))``, the function applied at every layer boundary
+
+Every right shift rounds half up. The rounding add, the bias add and the add of two partial sums are 25 bits
+wide and saturate, so a full-scale sum never wraps (design review, R6). The accumulators are 24 bits wide
+and wrap, but the bounds below keep every sum inside that range, so wrapping and saturating never differ.
+
+Layers
+------
+
+Weights ``W`` and biases ``B`` are 8-bit signed values of the selected expert set. The shift amounts ``S_*``
+come from register SHIFTS. In all sums, t and u run over hit tokens only.
+
+.. code-block:: text
+
+   e[t][j]  = fin(sum(c<3) We[j][c]*x[t][c], Be[t][j], S_emb, 12)       j = 0..7
+   q[t][o]  = fin(sum(c<8) Wqk[o][c]*e[t][c], 0, S_q, 8)                o = 0..3
+   k[t][o]  = fin(sum(c<8) Wqk[4+o][c]*e[t][c], 0, S_k, 12)             o = 0..3
+   v[t][j]  = fin(sum(c<8) Wv[j][c]*e[t][c], 0, S_v, 12)                j = 0..7
+   sc[t][u] = fin(sum(o<4) q[t][o]*k[u][o], 0, S_s, 12)
+   a[t][j]  = fin((e[t][j] << 7) + sum(u) p[t][u]*v[u][j], 0, 7, 12)
+
+The attention sum starts from the residual ``e[t][j] << 7`` as the initial accumulator value and has a
+fixed shift of 7.
+
+Softmax
+-------
+
+The softmax is computed for each hit query t over the hit keys u. The exponent is base 2 in logic, and the
+reciprocal of the sum comes from the table RECIP.
+
+.. code-block:: text
+
+   m       = max(u) sc[t][u]
+   d       = m - sc[t][u]                                   (0 to 4095)
+   i       = d >> 4,  f = d & 15
+   ex[u]   = i < 9 ? (256 - 8*f) >> i : 0                   (0 to 256)
+   sum     = sum(u) ex[u]                                   (256 to 2304)
+   r       = RECIP[sum >> 4]                                (entry 16 to 144, unsigned 16 bits)
+   p[t][u] = min(127, (ex[u]*r + 2048) >> 12)
+
+``p`` is unsigned and at most 127, so it serves as a signed 8-bit weight operand. ``p[t][u]`` is 0 for a
+key without a hit.
+
+Pool
+----
+
+.. code-block:: text
+
+   P[j]      = sum(t) a[t][j]
+   pooled[j] = n == 0 ? 0 : sat12((P[j]*INV[n] + 2048) >>> 12)
+   INV[1..9] = 4096, 2048, 1365, 1024, 819, 683, 585, 512, 455
+
+The products are kept at full precision. A track without a hit gives a zero pooled vector.
+
+Hidden layer and tanh
+---------------------
+
+Each of the 32 nodes is computed as two half-sums, which are added at the layer boundary.
+
+.. code-block:: text
+
+   H0[n] = sum(i<4) Wh[n][i]*pooled[i]
+   H1[n] = sum(4<=i<8) Wh[n][i]*pooled[i]
+   hp[n] = fin(sat25(H0[n] + H1[n]), Bh[n], S_h, 12)
+
+   E     = TANH[hp[11:4]]                     (address is the bit pattern hp[11:4])
+   val   = E[11:0] as a signed value,  slope = E[15:12],  fr = hp[3:0]
+   y[n]  = sat12(val + ((slope*fr + 2) >> 2))
+
+The tables ``tanh_a`` and ``tanh_b`` hold the same 256 entries. Even nodes are looked up in ``tanh_a`` and
+odd nodes in ``tanh_b``.
+
+Output layer
+------------
+
+.. code-block:: text
+
+   A[o]      = sum(k<16) Wo[o][2k]*y[2k]                 o = 0..2
+   B[o]      = sum(k<16) Wo[o][2k+1]*y[2k+1]
+   out[o]    = rnd(sat25(sat25(A[o] + B[o]) + (Bo[o] << S_o)), S_o)
+   res_z     = sat12(out[0])
+   res_theta = sat10(out[1])
+   res_fake  = usat8(out[2])
+
+Bounds
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Sum
+     - Largest magnitude
+   * - Embedding
+     - 3 x 2^16
+   * - Queries, keys, values
+     - 8 x 2^18
+   * - Scores
+     - 4 x 2^18
+   * - Attention
+     - 2^18 + 9 x 127 x 2048
+   * - Hidden half-sum
+     - 4 x 2^18
+   * - Output half-sum
+     - 16 x 2^18 = 2^22
+
+Every sum fits the 24-bit accumulator. The sum of two output half-sums reaches 2^23 when every output weight
+is -128 and every tanh output is -2048, one past the 24-bit range, which is why that add is 25 bits wide.
+
+Default tables
+--------------
+
+The reference model defines the default table contents, and the testbench loads them through the AHB
+slave. The rounding below is half away from zero.
+
+.. code-block:: text
+
+   RECIP[i] = min(65535, round(524288 / (16*i + 8)))                 i = 0..255
+   sa       = a as a signed 8-bit value                              a = 0..255
+   lo       = round(2047*tanh(16*sa/512))
+   hi       = round(2047*tanh((16*sa + 16)/512))
+   slope    = min(15, max(0, round((hi - lo)/4)))
+   TANH[a]  = (slope << 12) | (lo & 0xFFF)
+
+Weight memory
+=============
+
+The eight banks together form one row of 64 weights. Bank b holds slots 0 to 7 of each row, which are
+weights 8b to 8b+7, as bytes 0 to 7 of its 64-bit word. Expert set e occupies rows 16e to 16e+15. Lane group
+b is fed only by bank b, so a weight never crosses from one bank to another. In the table, "row k" means row
+16e+k, and "bank b slot s" means byte s of the word of bank b.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Row
+     - Content
+     - Use
+   * - 0
+     - Bank b slots 0 to 2: ``We[b][0..2]``. Slots 3 to 7: ``Be[0..4][b]``
+     - Embedding of group b
+   * - 1
+     - Bank b slots 0 to 3: ``Be[5..8][b]``. Slots 4 to 7 unused
+     - Embedding bias
+   * - 2
+     - Bank b slot c: ``Wqk[b][c]`` (queries for b = 0 to 3, keys for b = 4 to 7)
+     - Slot c at query and key MAC c
+   * - 3
+     - Bank b slot c: ``Wv[b][c]``
+     - Slot c at value MAC c
+   * - 4 to 7
+     - Row 4+k, bank b slot s: ``Wh[4b + (s mod 4)][4*(s div 4) + k]``
+     - Hidden MAC k, lane s of group b
+   * - 8
+     - Bank b slots 0 to 3: ``Bh[4b..4b+3]``. Bank 0 slots 4 to 6: ``Bo[0..2]``. Rest unused
+     - Copied into the head bias buffer
+   * - 9, 10
+     - Flat index i = 64*(row-9) + 8b + s holds ``Wo[i div 32][i mod 32]`` for i < 96. Rest unused
+     - Copied into the head weight buffer
+   * - 11 to 15
+     - Unused, writable and readable
+     -
+
+The reference model packs a set of named weights into these rows and writes the AHB write list for them
+(``pack_rows`` and ``weight_writes``).
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 15 40
+
+   * - Instance
+     - Macro
+     - Count
+     - Content
+   * - Weight banks 0 to 7
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 8
+     - 32 expert sets of 16 rows
+   * - ``tanh_a``, ``tanh_b``
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - 2
+     - The tanh table, one copy each
+   * - ``recip``
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - 1
+     - The softmax reciprocal table
+
+Each SRAM has a single port. The weight SRAM clock-to-output is 6.4 ns at the slow corner, so nothing but a
+wire may stand between ``A_DOUT`` and the row registers. The table SRAMs take 5.0 ns and are registered at
+their outputs. Every SRAM has ``A_DLY`` tied to 1 and ``A_BIST_CLK`` connected to its functional clock. The
+SRAMs are not reset. Their contents survive both resets, and a BIST run leaves them all zero.
+
+Schedule
+========
+
+Conventions
+-----------
+
+A free-running counter in the core domain divides time into intervals of 32 clocks. Its value is the slot,
+and it is 0 in the first cycle after the core reset is released. A track enters the engine at the edge that
+starts slot 29. Offsets count the clocks after launch: offset 0 is the first slot 0 after entry, so entry is
+at offset -3, and offset k falls in slot k mod 32.
+
+The following rules give every entry of the schedule its exact meaning:
+
+- A value registered at the end of clock k can be used in clock k+1.
+- A MAC at offset k reads its operands during clock k, and its product enters the accumulator at the end of
+  clock k.
+- An out at offset k applies the layer-boundary function to the accumulator and registers the result at the
+  end of clock k. The same lane can start its next MAC in that clock, and the accumulator then loads the new
+  product.
+- A row read at slot n presents the row address during clock n, and the SRAM captures it at the edge that
+  ends clock n. The row register loads ``A_DOUT`` at the edge that ends clock n+1, and the lanes use it from
+  clock n+2 until the register is loaded again.
+
+Layers and lanes
+----------------
+
+The array has ``LANES`` = 144 lanes in eight groups of 18. Lane (g, l) is lane l of group g, and group g is
+fed by bank g.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 16 8 24 35
+
+   * - Layer
+     - MAC offsets
+     - Out
+     - Lanes
+     - Operands
+   * - Embedding
+     - 0 to 2
+     - 3
+     - (g, t), t = 0 to 8
+     - MAC c: R0 slot c times ``x[t][c]``. Out: bias from R0 slot 3+t (t < 5) or R1 slot t-5
+   * - Queries and keys
+     - 5 to 12
+     - 13
+     - (g, t)
+     - MAC c: R0 (row 2) slot c times ``e[t][c]``. Query o = g for g < 4, key o = g-4 otherwise
+   * - Scores
+     - 14 to 17
+     - 18
+     - pair i = 9t+u in (i mod 8, i div 8)
+     - MAC o: ``q[t][o]`` on the weight operand times ``k[u][o]``
+   * - Values
+     - 18 to 25
+     - 26
+     - (g, t)
+     - MAC c: R0 (row 3) slot c times ``e[t][c]``
+   * - Attention, query t
+     - 27+t to 35+t
+     - 36+t
+     - (g, 9+t)
+     - MAC u at 27+t+u: ``p[t][u]`` on the weight operand times ``v[u][g]``. Starts from ``e[t][g] << 7``
+   * - Hidden
+     - 50 to 53
+     - 54
+     - (g, 9+m), m = 0 to 7
+     - Node 4g + (m mod 4), half m div 4. MAC k: R1 (row 4+k) slot m times ``pooled[4*(m div 4) + k]``
+
+At the hidden out, lane (g, 9+m) for m < 4 adds the accumulator of its partner (g, 13+m) with the 25-bit
+saturating add and applies ``fin`` with ``Bh`` from the head bias buffer.
+
+The other units take one track at a time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Unit
+     - Offsets
+     - Work
+   * - Softmax
+     - 19 to 27
+     - Query t enters at 19+t, reads ``recip`` at 21+t, and has ``p[t][*]`` registered by the end of 26+t
+   * - Pool
+     - 45, 46
+     - Sum over hit tokens, then the product with ``INV[n]``
+   * - Head bias buffer
+     - 48 to 75
+     - Loaded from row 8 at 48, holds ``Bh`` and ``Bo`` until the output rounding
+   * - Head weight buffer
+     - 54 to 73
+     - Loaded from rows 9 and 10 at 54 and 55, holds ``Wo`` until the last output MAC
+   * - ``tanh_a``, ``tanh_b``
+     - 56 to 71
+     - Nodes 2k and 2k+1 read at 56+k
+   * - Head MACs
+     - 58 to 73
+     - MAC k: ``A[o]`` takes ``y[2k]`` and ``B[o]`` takes ``y[2k+1]``
+   * - Head rounding
+     - 74, 75
+     - Sum of the half-sums, bias, rounding and saturation
+   * - Result register
+     - 76
+     - Loaded at the end of offset 76, with ``res_valid`` high in the next cycle
+
+Row reads
+---------
+
+A track needs 11 row reads, all in its own expert set. Each bank has exactly two row registers, and the
+single SRAM port serves one read a slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 12 58
+
+   * - Slot
+     - Offset
+     - Row
+     - Register
+     - Used
+   * - 29
+     - -3
+     - 0
+     - R0
+     - Embedding MACs 0 to 2 and out 3
+   * - 30
+     - -2
+     - 1
+     - R1
+     - Embedding out 3
+   * - 3
+     - 3
+     - 2
+     - R0
+     - Query and key MACs 5 to 12
+   * - 12
+     - 12
+     - 3
+     - R0
+     - Value MACs 18 to 25
+   * - 14
+     - 46
+     - 8
+     - R1
+     - Copied into the head bias buffer at 48
+   * - 16 to 19
+     - 48 to 51
+     - 4 to 7
+     - R1
+     - Hidden MACs 50 to 53, one row each
+   * - 20, 21
+     - 52, 53
+     - 9, 10
+     - R1
+     - Copied into the head weight buffer at 54 and 55
+
+Slot table
+----------
+
+With a track entering every interval, three tracks share each slot, at offsets o, o+32 and o+64, and the
+next track is already reading its first rows at offsets -3 to -1. The table below lists what each slot holds
+in that steady state, with the offset of each item in parentheses. "Lanes" counts the lanes that do a MAC or
+an out in the slot, and "Group" is the largest count in any one group. It is generated by
+``python3 model/schedule.py --rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 7 38 16 26
+
+   * - Slot
+     - Lanes
+     - Group
+     - Lane work (offset)
+     - Row read (offset)
+     - Units (offset)
+   * - 0
+     - 120
+     - 15
+     - embedding MAC (0), attention q0-q5 MAC (32)
+     - none
+     - tanh_a and tanh_b (64), head MACs (64)
+   * - 1
+     - 128
+     - 16
+     - embedding MAC (1), attention q0-q6 MAC (33)
+     - none
+     - tanh_a and tanh_b (65), head MACs (65)
+   * - 2
+     - 136
+     - 17
+     - embedding MAC (2), attention q0-q7 MAC (34)
+     - none
+     - tanh_a and tanh_b (66), head MACs (66)
+   * - 3
+     - 144
+     - 18
+     - embedding out (3), attention q0-q8 MAC (35)
+     - row 2 to R0 (3)
+     - tanh_a and tanh_b (67), head MACs (67)
+   * - 4
+     - 72
+     - 9
+     - attention q0 out (36), attention q1-q8 MAC (36)
+     - none
+     - tanh_a and tanh_b (68), head MACs (68)
+   * - 5
+     - 136
+     - 17
+     - queries/keys MAC (5), attention q1 out (37), attention q2-q8 MAC (37)
+     - none
+     - tanh_a and tanh_b (69), head MACs (69)
+   * - 6
+     - 128
+     - 16
+     - queries/keys MAC (6), attention q2 out (38), attention q3-q8 MAC (38)
+     - none
+     - tanh_a and tanh_b (70), head MACs (70)
+   * - 7
+     - 120
+     - 15
+     - queries/keys MAC (7), attention q3 out (39), attention q4-q8 MAC (39)
+     - none
+     - tanh_a and tanh_b (71), head MACs (71)
+   * - 8
+     - 112
+     - 14
+     - queries/keys MAC (8), attention q4 out (40), attention q5-q8 MAC (40)
+     - none
+     - head MACs (72)
+   * - 9
+     - 104
+     - 13
+     - queries/keys MAC (9), attention q5 out (41), attention q6-q8 MAC (41)
+     - none
+     - head MACs (73)
+   * - 10
+     - 96
+     - 12
+     - queries/keys MAC (10), attention q6 out (42), attention q7-q8 MAC (42)
+     - none
+     - head rounding (74)
+   * - 11
+     - 88
+     - 11
+     - queries/keys MAC (11), attention q7 out (43), attention q8 MAC (43)
+     - none
+     - head rounding (75)
+   * - 12
+     - 80
+     - 10
+     - queries/keys MAC (12), attention q8 out (44)
+     - row 3 to R0 (12)
+     - result register (76)
+   * - 13
+     - 72
+     - 9
+     - queries/keys out (13)
+     - none
+     - pool (45)
+   * - 14
+     - 81
+     - 11
+     - scores MAC (14)
+     - row 8 to R1 (46)
+     - pool (46)
+   * - 15
+     - 81
+     - 11
+     - scores MAC (15)
+     - none
+     - none
+   * - 16
+     - 81
+     - 11
+     - scores MAC (16)
+     - row 4 to R1 (48)
+     - none
+   * - 17
+     - 81
+     - 11
+     - scores MAC (17)
+     - row 5 to R1 (49)
+     - none
+   * - 18
+     - 136
+     - 17
+     - scores out (18), values MAC (18), hidden MAC (50)
+     - row 6 to R1 (50)
+     - none
+   * - 19
+     - 136
+     - 17
+     - values MAC (19), hidden MAC (51)
+     - row 7 to R1 (51)
+     - softmax (19)
+   * - 20
+     - 136
+     - 17
+     - values MAC (20), hidden MAC (52)
+     - row 9 to R1 (52)
+     - softmax (20)
+   * - 21
+     - 136
+     - 17
+     - values MAC (21), hidden MAC (53)
+     - row 10 to R1 (53)
+     - softmax (21), recip (21)
+   * - 22
+     - 136
+     - 17
+     - values MAC (22), hidden out (54)
+     - none
+     - softmax (22), recip (22)
+   * - 23
+     - 72
+     - 9
+     - values MAC (23)
+     - none
+     - softmax (23), recip (23)
+   * - 24
+     - 72
+     - 9
+     - values MAC (24)
+     - none
+     - softmax (24), recip (24), tanh_a and tanh_b (56)
+   * - 25
+     - 72
+     - 9
+     - values MAC (25)
+     - none
+     - softmax (25), recip (25), tanh_a and tanh_b (57)
+   * - 26
+     - 72
+     - 9
+     - values out (26)
+     - none
+     - softmax (26), recip (26), tanh_a and tanh_b (58), head MACs (58)
+   * - 27
+     - 8
+     - 1
+     - attention q0 MAC (27)
+     - none
+     - softmax (27), recip (27), tanh_a and tanh_b (59), head MACs (59)
+   * - 28
+     - 16
+     - 2
+     - attention q0-q1 MAC (28)
+     - none
+     - recip (28), tanh_a and tanh_b (60), head MACs (60)
+   * - 29
+     - 24
+     - 3
+     - attention q0-q2 MAC (29)
+     - row 0 to R0 (-3)
+     - track entry (-3), recip (29), tanh_a and tanh_b (61), head MACs (61)
+   * - 30
+     - 32
+     - 4
+     - attention q0-q3 MAC (30)
+     - row 1 to R1 (-2)
+     - tanh_a and tanh_b (62), head MACs (62)
+   * - 31
+     - 40
+     - 5
+     - attention q0-q4 MAC (31)
+     - none
+     - tanh_a and tanh_b (63), head MACs (63)
+
+Schedule check
+--------------
+
+``python3 model/schedule.py`` holds the schedule as data, expands it over three tracks in flight, and exits
+with 1 if any of the following rules is broken:
+
+- In no slot is a lane's accumulator, a lane's output rounding, the row port, a row register, the softmax
+  unit, the head buffers or MACs, or a table claimed twice. A row register is claimed from the clock after it
+  loads until the last use of its row, and an accumulator from its first MAC until its out.
+- Every lane lies inside its group, which has ``LANES``/8 lanes, and ``LANES`` is a multiple of 8 from 48 to
+  160.
+- Every row is used no earlier than two clocks after its read.
+- Every value is registered before the clock that uses it.
+- No more than three tracks are in flight.
+
+``--move LAYER=CLOCKS`` shifts one layer before the check, and ``--lanes N`` checks the same table at another
+lane count. With ``--move values=-4`` the values collide with the scores in 288 lane claims, and with
+``--lanes 128`` the attention and hidden lanes 16 and 17 fall outside their groups. Both exit with 1.
+
+Lane count
+----------
+
+The interval is 32 clocks for every value of ``LANES``, because the trigger frame fixes it. ``LANES`` is the
+smallest value at which the schedule closes. Slot 3 needs 144 lanes, 72 for the embedding out of the newest
+track and 72 for the attention of the track before it, and 18 of them in every group, so ``LANES`` = 144.
+Slots 2, 5 and 18 to 22 need 136. The lanes are busy for 2,948 of the 4,608 lane-clocks of an interval.
+
+Input stage and drop rule
+=========================
+
+A track sampled at ``clk_core`` edge n is accepted when all of the following hold at that edge:
+
+- ``CTRL.enable`` is 1.
+- ``bist_en`` is 0.
+- The capture register is free.
+
+Otherwise the track is dropped and DROP_COUNT counts it. An accepted track holds the capture register in the
+four cycles that follow edge n, and the capture register is free again at edge n+4. At edge n+4 the track
+moves to the launch register if that register is empty or is emptied at the same edge by an engine entry.
+Otherwise it is dropped there and counted. A track that arrives 1 to 3 clocks after an accepted one is
+therefore dropped, and so is a track that leaves preprocessing while the launch register still holds one that
+has not entered.
+
+At the edge that starts slot 29 a full launch register moves into the engine. The entry does not need the
+enable, so clearing ``CTRL.enable`` stops the acceptance of new tracks while every accepted track still runs
+to its result.
+
+Tracks that arrive 32 or more clocks apart are never dropped. The launch register is emptied at least once in
+every 32 clocks, so a track that reaches it at edge m has left by edge m+32 at the latest, and the next track
+cannot reach it before that edge.
+
+The engine is busy while any of these holds:
+
+- ``CTRL.enable`` is 1.
+- The capture register is full.
+- The launch register is full.
+- A track is in the engine, from its entry to the edge that loads its result.
+
+While busy, writes to the weights, tables, THRESH and SHIFTS are refused (design review, R3), so a track
+always runs with one set of weights and settings.
+
+Latency and throughput
+======================
+
+Latency is counted in ``clk_core`` edges, from the edge that samples the track to the edge that loads its
+result register and raises ``res_valid``. It has four parts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Step
+     - Clocks
+   * - Capture and preprocessing
+     - 4
+   * - Wait in the launch register for the edge that starts slot 29
+     - 1 to 32
+   * - Entry to offset 0 (slots 29 to 31)
+     - 3
+   * - Offset 0 to the end of offset 76
+     - 77
+   * - Total
+     - 85 to 116 (limit 120)
+
+Let s be the slot of the cycle that follows the sampling edge. The launch register loads at the edge that
+starts slot s+4, and the wait is ``w = (25 - s) mod 32``, or 32 where that gives 0. The latency is
+``84 + w``, so a track sampled at the edge that starts slot 24 has the shortest latency (85) and one sampled
+at the edge that starts slot 25 the longest (116). That leaves a margin of 4 clocks against the limit of 120.
+
+One track enters the engine in every interval, so the sustained rate is one track every 32 clocks (eight
+trigger frames). Tracks arriving every 32 clocks give one result every 32 clocks at any arrival phase.
+
+Registers
+=========
+
+The AHB slave decodes a 64 KB window. Bits, reset values and the response to each access are specified in the
+*nnt_slice interface*, section Registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Address
+     - Name
+     - Content
+   * - 0x0000 to 0x7FFF
+     - Weights
+     - Two 32-bit words for each 64-bit bank word
+   * - 0x8000 to 0x8BFF
+     - Tables
+     - ``tanh_a``, ``tanh_b`` and ``recip``, one entry a word
+   * - 0xC000
+     - CTRL
+     - Enable
+   * - 0xC004
+     - STATUS
+     - Busy and its parts, BIST result
+   * - 0xC008
+     - THRESH
+     - Curvature thresholds T0 to T2
+   * - 0xC00C
+     - SHIFTS
+     - Shift amounts of the seven layer boundaries
+   * - 0xC010 to 0xC018
+     - TRACK_COUNT, DROP_COUNT, ERROR_COUNT
+     - Results produced, tracks dropped, ERROR responses
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 20 44
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``clk_core``
+     - ``clk_core``
+     - 7.86 ns
+     - Everything but the AHB slave and its side of the crossing
+   * - ``clk_ahb``
+     - ``clk_ahb``
+     - 20 ns, asynchronous
+     - AHB slave and its side of the crossing
+   * - ``clk_scan``
+     - both clock ports
+     - 40 ns
+     - Scan shift and capture
+
+All state that the network reads lives in the core domain. The AHB side forwards each access through an
+asynchronous FIFO with Gray-coded pointers and takes the response back through a second one.
+
+Both resets are active low, asserted asynchronously and released through ``nnt_reset_sync``, two flops in
+the domain of the reset. The logic of a domain leaves reset just after the second edge of its clock that
+follows the rise of its reset port, so the third edge is the first at which it acts.
+
+- ``rst_core_n`` clears the core domain: the input stage, the engine and the tracks in it, the slot counter,
+  the registers, the counters and the result outputs.
+- ``rst_ahb_n`` clears the AHB slave. A transfer in progress is abandoned and ``ahb_hreadyout`` is high.
+- The bridge FIFOs in each domain are reset by ``rst_core_n & rst_ahb_n`` through the reset synchronizer of
+  that domain, so either reset empties both FIFOs.
+- The core domain's reset state reaches the AHB side through a two-flop synchronizer on ``clk_ahb``. While
+  it shows the core in reset, the AHB side answers every transfer with ERROR itself.
+
+Either reset must stay low for at least 60 ns, three ``clk_ahb`` periods. Every flop that a reset reaches is
+cleared asynchronously, so the length is set by the one place where a reset is sampled by a clock: the
+synchronizer that shows the core reset to the AHB side. A pulse of three ``clk_ahb`` periods spans at least
+three rising ``clk_ahb`` edges. Even if the first sample is lost to metastability, the next one captures the
+reset, and the AHB side answers a transfer in flight with ERROR instead of waiting for a response that the
+reset discarded. The core domain's own synchronizer needs two ``clk_core`` edges, and 60 ns spans at least
+seven. Both clocks must run while a reset is released. What a port sees around each reset is specified in
+the *nnt_slice interface*, section Resets.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Mode
+     - Pins
+     - Clocks
+   * - Functional
+     - ``scan_mode`` = 0, ``scan_en`` = 0, ``bist_en`` = 0
+     - ``clk_core``, ``clk_ahb``
+   * - Scan shift
+     - ``scan_mode`` = 1, ``scan_en`` = 1
+     - ``clk_scan`` on both clock ports
+   * - Scan capture
+     - ``scan_mode`` = 1, ``scan_en`` = 0
+     - ``clk_scan`` on both clock ports
+   * - SRAM BIST
+     - ``bist_en`` = 1, ``scan_mode`` = 0, ``scan_en`` = 0
+     - ``clk_core``, ``clk_ahb``
+
+``scan_mode`` and ``bist_en`` are static. Change ``bist_en`` only while the core is in reset or STATUS shows
+it idle, because the SRAM ports pass to the BIST at once.
+
+Scan
+====
+
+The design is full scan with 16 chains, which are inserted by the flow. The RTL declares ``scan_in[15:0]``
+and ``scan_out[15:0]`` and ties ``scan_out`` to 0 until the chains are stitched. In ``scan_mode`` the reset
+synchronizers are bypassed, so each domain's reset follows its port, and every clock gate is held open by
+``scan_en`` on its test enable.
+
+The chains follow these rules:
+
+- The 16 chains are balanced, so their lengths differ by at most one flop.
+- Flops are grouped by clock port. The flops of ``clk_core`` and of ``clk_ahb`` form separate stretches of a
+  chain, and a lock-up latch is placed at each change of clock port within a chain, because the two ports
+  have their own trees and their skew is not balanced in scan.
+- No chain ends on the first stage of a synchronizer.
+- The chains are stitched in placement order.
+
+The tester shifts at 25 MHz. It drives ``scan_in`` and ``scan_en`` and samples ``scan_out`` with 20 ns of
+the 40 ns period each.
+
+Clock gating
+============
+
+Each lane group has one coarse clock gate at the root of its clock subtree. Inside, one fine gate serves each
+register group of a lane (accumulator, operands), and the act store, softmax, head and input stage have fine
+gates of their own. No path from the clock port to a flop crosses more than two gates. The coarse gate of a
+group is open in the slots where any of its lanes has a MAC or an out. The fine gates follow the lane enables
+of the schedule, so lanes of tokens without a hit hold their operands. At least 90% of the flops sit behind a
+gate, and the design aims at 95%, because the ungated flops alone come near the idle power limit.
+
+Every gate is an ``nnt_clock_gate``, which instantiates ``sg13g2_slgcp_1`` with ``GATE`` from the enable and
+``SCE`` from ``scan_en``.
+
+SRAM BIST
+=========
+
+With ``bist_en`` = 1, ``nnt_bist`` takes the BIST ports of all eleven SRAMs (``A_BIST_EN`` = ``bist_en``). A
+rising edge of ``bist_start``, which is asynchronous and synchronized by two flops, starts a March C- on all
+SRAMs in parallel at ``clk_core``:
+
+.. code-block:: text
+
+   up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0
+
+The data backgrounds are all zeros and all ones, with full bit masks. A run makes ten accesses for each word
+of the 512-word SRAMs, 5,120 clocks or about 40 us, and ``bist_done`` rises within 6,000 clocks of the
+synchronized start. ``bist_done`` is low while a run is in progress and high when it ends. ``bist_fail`` is
+high at the end if any read did not match. Both hold until the next start, and a core reset clears both. A
+start while ``bist_en`` = 0 or while a run is in progress is ignored. Both bits also appear in STATUS. A run
+leaves every SRAM all zero, so reload the weights and tables after it.
+
+Reference model and vectors
+===========================
+
+The model in ``model/`` uses the Python standard library only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Command
+     - Result
+   * - ``python3 model/gen_vectors.py``
+     - Writes the vector sets into ``tests/cases``
+   * - ``python3 model/schedule.py``
+     - Checks the schedule and prints the lanes in use in each slot
+   * - ``python3 model/test_model.py``
+     - Checks the integer functions, the full-scale case, the vector files and the schedule check
+   * - ``python3 model/nnt_model.py tests/cases/SET INDEX``
+     - Prints every intermediate value of one track
+
+Each set is a folder with four files for ``$readmemh``. Each file starts with a ``//`` comment line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - File
+     - Content
+   * - ``mem.hex``
+     - One AHB write a line, 12 hex digits ``{addr[15:0], data[31:0]}``, ending with ``FFFFFFFFFFFF``. It loads
+       the three tables (768 words) and the expert sets that the set uses (256 words each).
+   * - ``cfg.hex``
+     - Two lines of 8 hex digits, the THRESH value and the SHIFTS value
+   * - ``tracks.hex``
+     - One track a line, 42 hex digits, ``trk_data[167:0]``
+   * - ``expect.hex``
+     - One result a line in track order, 11 hex digits ``{id[6:0], expert[4:0], z[11:0], theta[9:0],
+       fake[7:0]}``, with the ID in bits 41 to 35
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 20 56
+
+   * - Set
+     - Tracks
+     - Expert sets
+     - Content
+   * - ``workload``
+     - 64
+     - 0 to 3
+     - Every superlayer hit, segments near the track crossing, default settings
+   * - ``partial``
+     - 64
+     - 16 to 23
+     - Each superlayer missing with probability 0.24, kept where an axial one and at most one stereo one is
+       missing. 1.98 superlayers are missing on average.
+   * - ``edge``
+     - 53
+     - 0 to 3, 16, 20, 28, 31
+     - No-hit and one-hit tracks, 2 to 8 hits, curvature at both sides of each threshold, extreme inputs,
+       weights at the ends of their range, and the full-scale output at both signs
+   * - ``random``
+     - 64
+     - 5, 8, 14, 20, 25, 26, 27, 31
+     - Mixed hit patterns and inputs, THRESH = 0x00803C0C and SHIFTS = 0x09658785
+
+Track IDs are unique within a set. The full-scale tracks of ``edge`` use expert set 3, whose embedding
+weights are 127, hidden weights -128 and output weights -128. The set's tanh table has its two end entries
+set to exactly 2047 (entry 0x7F) and -2048 (entry 0x80) with slope 0. Positive inputs then give every tanh
+output -2048, output sums of 2^23, and results z = 2047, theta = 511, fake = 255. Negative inputs give
+z = -2048, theta = -512, fake = 0.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle, 1.6 times as wide (west to east) as it is high. Its area is fixed at RTL freeze
+so that the standard cells of the scan-inserted netlist, before the clock tree and repair, fill 62% of the
+core less the macro footprints and their halos. The halo is 30 um on each side of a weight bank (half of a
+60 um channel) and 20 um around a table SRAM. The core is inset by 20 um from the die edge on every side.
+The die must stay within 7 mm2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Each
+     - Total
+   * - Weight bank, 784.48 x 191.34 um
+     - 0.1501 mm2
+     - 1.2008 mm2
+   * - Table SRAM, 236.80 x 118.78 um
+     - 0.0281 mm2
+     - 0.0844 mm2
+   * - Weight bank with halo, 844.48 x 251.34 um
+     - 0.2123 mm2
+     - 1.6980 mm2
+   * - Table SRAM with halo, 276.80 x 158.78 um
+     - 0.0440 mm2
+     - 0.1319 mm2
+   * - Macros with halos
+     -
+     - 1.8299 mm2
+
+The core area is therefore the standard-cell area divided by 0.62, plus 1.830 mm2. With the plan's 2.4 mm2
+of standard cells (about 130,000 cells) the core is 5.70 mm2, 3,020 x 1,888 um, and the die 5.90 mm2. The
+largest standard-cell area that keeps the die within 7 mm2 is 3.07 mm2, which gives a die of 3,335 x
+2,099 um.
+
+Macros
+------
+
+- North row: banks 0 to 2 in orientation R0 (pins facing south) on the north core edge, with channels of at
+  least 60 um.
+- South row: banks 5 to 7 in orientation MX (pins facing north) on the south core edge, with two windows of
+  at least 200 um for the south pins.
+- East pair: banks 3 (MX) and 4 (R0) back to back at mid-height on the east edge, pins facing north and
+  south.
+- Table SRAMs in the middle band, pins toward the softmax and head logic.
+- Soft blockages cover every macro channel.
+
+Row registers and weight selects sit at the pin edge of their bank, and the lane groups fill the middle band
+between the rows. The north row needs 2,473 um of width and the south row 2,753 um, and the rows and the east
+pair need 1,005 um of height with their channels, all inside the core above.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - ``trk_valid``, ``trk_data``
+     - 169, about 11 um apart
+   * - East
+     - ``res_*``
+     - 43
+   * - South
+     - AHB, clocks, resets, scan and BIST
+     - 132, in two windows of 200 um at about 3 um
+   * - North
+     - none, kept clear for the neighboring slice
+     - 0
+
+Power grid
+----------
+
+The grid uses Metal1 rails along the rows, Metal5 straps and TopMetal1 straps, with the block's supply pins
+on TopMetal1. The Metal5 straps cross the Metal4 supply pins of every SRAM. TopMetal2 carries nothing, and
+signals are routed on Metal1 to Metal5. The static drop limit is 3% per rail for this partition, and the
+design aims at 2% so that the top-level grid keeps some room.
+
+Clocking budget
+===============
+
+The ``clk_core`` insertion delay is at most 3.0 ns (aim 2.7 ns) with a skew of at most 0.6 ns, measured at
+every register and at all 22 SRAM clock pins (``A_CLK`` and ``A_BIST_CLK``). The clock enters in a south
+window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Path
+     - Budget
+   * - Result register to east pin
+     - 7.86 - 3.9 (output delay) - 0.24 (uncertainty) = 3.72 ns for insertion, clock-to-output and the output
+       buffer. At 3.0 ns of insertion about 0.1 ns remains, so the result registers must see the clock at
+       2.7 ns or earlier.
+   * - West pin to input register
+     - 7.86 - 3.1 - 0.24 = 4.52 ns plus the insertion delay. The input delay can be 0 at the fast corner, so
+       the 169 track inputs need hold padding of about the fast-corner insertion delay.
+   * - SRAM to row register
+     - 6.4 ns clock-to-output leaves about 0.5 ns of slack with balanced clocks, so the tree must not clock
+       the row registers earlier than ``A_CLK``.
+   * - AHB ports
+     - 9 ns of the 20 ns ``clk_ahb`` period
+   * - SRAM inputs
+     - About 0.6 ns of hold padding at the slow corner on about 1,300 pins, placed on the shared nets ahead of
+       their fan-out
+
+Sizes and margins
+=================
+
+The planned size is corrected from the first synthesis at ``LANES`` = 144. The lane alone is about 710 cells
+with this library, so the plan expects about 130,000 cells against the earlier estimate of 105,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Plan
+     - First synthesis
+   * - Cells
+     - about 130,000
+     - (set by the first synthesis)
+   * - Standard-cell area
+     - about 2.4 mm2
+     - (set by the first synthesis)
+   * - Core, 1.6:1
+     - 3,020 x 1,888 um
+     - (set by the first synthesis)
+   * - Die
+     - 5.90 mm2
+     - (set by the first synthesis)
+   * - Margin to the 7 mm2 die limit
+     - 1.10 mm2
+     - (set by the first synthesis)
+   * - Flops, and flops in a scan chain
+     -
+     - (set by the first synthesis)
+
+Outline at RTL freeze
+=====================
+
+The outline is fixed at RTL freeze from the scan-inserted netlist and then stays as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Standard-cell area of the scan-inserted netlist
+     - (set at RTL freeze)
+   * - Core width x height
+     - (set at RTL freeze)
+   * - Die width x height
+     - (set at RTL freeze)
+   * - Utilization over the core less macros and halos
+     - 62%

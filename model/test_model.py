@@ -1,0 +1,138 @@
+# Model and schedule checks
+
+import contextlib
+import io
+import random
+import sys
+import unittest
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import gen_vectors
+import nnt_model as nm
+import schedule
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+class IntegerFunctions(unittest.TestCase):
+    def test_saturation(self):
+        self.assertEqual(nm.sat(200, 8), 127)
+        self.assertEqual(nm.sat(-200, 8), -128)
+        self.assertEqual(nm.sat(-128, 8), -128)
+        self.assertEqual(nm.usat8(-1), 0)
+        self.assertEqual(nm.usat8(300), 255)
+
+    def test_round_half_up(self):
+        self.assertEqual(nm.rnd(5, 1), 3)
+        self.assertEqual(nm.rnd(-5, 1), -2)
+        self.assertEqual(nm.rnd(-6, 2), -1)
+        self.assertEqual(nm.rnd(7, 0), 7)
+
+    def test_round_add_saturates_at_25_bits(self):
+        self.assertEqual(nm.rnd((1 << 24) - 1, 1), (1 << 23) - 1)
+        self.assertEqual(nm.rnd(-(1 << 24), 4), -(1 << 20))
+
+    def test_layer_boundary(self):
+        self.assertEqual(nm.fin(1000, 2, 4, 8), 65)
+        self.assertEqual(nm.fin(30000, 0, 6, 8), 127)
+        self.assertEqual(nm.fin(-30000, 0, 6, 8), -128)
+        self.assertEqual(nm.fin(0, -128, 7, 12), -128)
+
+    def test_accumulator_wraps_at_24_bits(self):
+        self.assertEqual(nm.accumulate([1 << 22, 1 << 22]), -(1 << 23))
+
+
+class Network(unittest.TestCase):
+    def test_crossing_and_expert(self):
+        track = nm.Track(phi=3, curv=-128)
+        for seg in track.segments:
+            seg.hit = 1
+        features, _, expert = nm.preprocess(track, nm.Settings())
+        self.assertEqual(nm.rnd(-128 * 16 + 48, 6), -31)
+        self.assertEqual(features[0][0], 4 * 31)
+        self.assertEqual(expert, 3)
+
+        track.segments[2].hit = 0
+        track.segments[1].hit = 0
+        track.curv = 16
+        self.assertEqual(nm.preprocess(track, nm.Settings())[2], 16 + 4 + 1)
+
+    def test_softmax_two_keys(self):
+        hit = [1, 1] + [0] * 7
+        p, total, r = nm.softmax_row([0, 16] + [0] * 7, hit, nm.default_recip())
+        self.assertEqual((total, r), (384, 1337))
+        self.assertEqual(p[:2], [42, 84])
+
+    def test_tanh_interpolation(self):
+        table = nm.default_tanh()
+        self.assertEqual(table[0], 0xF000)
+        self.assertEqual(nm.tanh_lookup(8, table), 30)
+
+    def test_full_scale_output(self):
+        # Every output weight -128 and every tanh output -2048 give half-sums of 2^22 and a sum of 2^23
+        memory = nm.Memory()
+        for address, data in nm.table_writes(gen_vectors.edge_tanh(), nm.default_recip()):
+            memory.write(address, data)
+        for address, data in nm.weight_writes(3, gen_vectors.full_scale_expert()):
+            memory.write(address, data)
+        track = nm.Track(curv=100)
+        for seg in track.segments:
+            seg.wire, seg.drift, seg.right, seg.hit = 127, 63, 1, 1
+        result, trace = nm.infer(track, memory, nm.Settings())
+        self.assertEqual(trace["y"], [-2048] * nm.HIDDEN)
+        self.assertEqual(trace["out"][0], (1 << 23) >> 8)
+        self.assertEqual((result.z, result.theta, result.fake), (2047, 511, 255))
+        self.assertEqual(nm.sat(nm.rnd(nm.wrap(1 << 23, 24), 8), 12), -2048)
+
+    def test_weight_rows_round_trip(self):
+        weights = gen_vectors.random_expert(random.Random(1))
+        self.assertEqual(nm.unpack_rows(nm.pack_rows(weights)), weights)
+        writes = nm.weight_writes(1, weights)
+        self.assertEqual(len(writes), 256)
+        self.assertEqual(writes[7][0], 0x41C)
+
+    def test_track_bus_round_trip(self):
+        track = gen_vectors.make_track(random.Random(2), 99, -128, {1, 4})
+        self.assertEqual(nm.Track.decode(track.encode()), track)
+
+
+class Vectors(unittest.TestCase):
+    def test_cases_match_model(self):
+        for name in ("workload", "partial", "edge", "random"):
+            memory, settings, tracks, expected = nm.load_case(CASES / name)
+            print(f"checking {name}: {len(tracks)} tracks", file=sys.stderr)
+            self.assertEqual([nm.infer(t, memory, settings)[0] for t in tracks], expected)
+            self.assertEqual(len({t.track_id for t in tracks}), len(tracks))
+
+
+class Schedule(unittest.TestCase):
+    def run_check(self, *args):
+        with contextlib.redirect_stdout(io.StringIO()) as text:
+            code = schedule.main(list(args))
+        return code, text.getvalue()
+
+    def test_table_closes(self):
+        code, text = self.run_check()
+        self.assertEqual(code, 0, text)
+        self.assertIn("largest slot 144 of 144 lanes, at most 18 of 18 in a group", text)
+
+    def test_moved_layer_conflicts(self):
+        code, text = self.run_check("--move", "values=-4")
+        self.assertEqual(code, 1)
+        self.assertIn("claimed by scores MAC at 14, values MAC at 14", text)
+
+    def test_late_softmax_fails(self):
+        code, text = self.run_check("--move", "softmax=1")
+        self.assertEqual(code, 1)
+        self.assertIn("attention q0 starts at 27, but softmax p[0] is registered only at the end of 27", text)
+
+    def test_fewer_lanes_fail(self):
+        code, text = self.run_check("--lanes", "128")
+        self.assertEqual(code, 1)
+        self.assertIn("outside the 16 lanes", text)
+
+
+if __name__ == "__main__":
+    unittest.main(verbosity=2)
