@@ -124,8 +124,9 @@ module nnt_bist (
     end
   end
 
-  // Drive the BIST ports; no read follows a read, so read data stand for two clocks and the compare may
-  // take both
+  // Drive the BIST ports
+  // Read data come back through the register next to each macro, two clocks
+  // after the read is driven, and the compare takes one more clock.
   assign reading    = state == RUN && !phase && two_ops;
   assign writing    = state == RUN && (!two_ops || (phase && element != 3'd5));
   assign first_half = !address[8];
