@@ -348,7 +348,7 @@ b is fed only by bank b, so a weight never crosses from one bank to another. In 
      - Hidden MAC k, lane s of group b
    * - 8
      - Bank b slots 0 to 3: ``Bh[4b..4b+3]``. Bank 0 slots 4 to 6: ``Bo[0..2]``. Rest unused
-     - Copied into the head bias buffer
+     - Hidden biases added at the hidden out; output biases copied into the head
    * - 9, 10
      - Flat index i = 64*(row-9) + 8b + s holds ``Wo[i div 32][i mod 32]`` for i < 96. Rest unused
      - Copied into the head weight buffer
@@ -402,94 +402,115 @@ at offset -3, and offset k falls in slot k mod 32.
 The following rules give every entry of the schedule its exact meaning:
 
 - A value registered at the end of clock k can be used in clock k+1.
-- A MAC at offset k reads its operands during clock k, and its product enters the accumulator at the end of
-  clock k.
+- Each lane has a weight and an activation operand register in front of its multiplier. An operand load at
+  offset k selects the operands during clock k, and the registers take them at the end of clock k.
+- A MAC at offset k multiplies the operand registers during clock k, so its operands were loaded at k-1.
+  The product enters the accumulator at the end of clock k.
 - An out at offset k applies the layer-boundary function to the accumulator and registers the result at the
   end of clock k. The same lane can start its next MAC in that clock, and the accumulator then loads the new
   product.
 - A row read at slot n presents the row address during clock n, and the SRAM captures it at the edge that
-  ends clock n. The row register loads ``A_DOUT`` at the edge that ends clock n+1, and the lanes use it from
-  clock n+2 until the register is loaded again.
+  ends clock n. The row register loads ``A_DOUT`` at the edge that ends clock n+1, and operand loads and
+  copies use it from clock n+2 until the register is loaded again.
 
 Layers and lanes
 ----------------
 
 The array has ``LANES`` = 144 lanes in eight groups of 18. Lane (g, l) is lane l of group g, and group g is
-fed by bank g.
+fed by bank g. Lanes 0 to 8 of each group are the token lanes and lanes 9 to 17 the query lanes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 17 16 8 24 35
+   :widths: 14 13 11 6 18 38
 
    * - Layer
-     - MAC offsets
+     - Operand loads
+     - MACs
      - Out
      - Lanes
      - Operands
    * - Embedding
+     - -1 to 2
      - 0 to 2
      - 3
      - (g, t), t = 0 to 8
-     - MAC c: R0 slot c times ``x[t][c]``. Out: bias from R0 slot 3+t (t < 5) or R1 slot t-5
+     - Load c at c-1: R0 (row 0) slot c and ``x[t][c]``. Load at 2: the bias from R0 slot 3+t (t < 5) or
+       R1 (row 1) slot t-5, added at the out
    * - Queries and keys
+     - 4 to 11
      - 5 to 12
      - 13
      - (g, t)
-     - MAC c: R0 (row 2) slot c times ``e[t][c]``. Query o = g for g < 4, key o = g-4 otherwise
+     - Load c at 4+c: R0 (row 2) slot c and ``e[t][c]``. Query o = g for g < 4, key o = g-4 otherwise
    * - Scores
      - 14 to 17
-     - 18
+     - 15 to 18
+     - 19
      - pair i = 9t+u in (i mod 8, i div 8)
-     - MAC o: ``q[t][o]`` on the weight operand times ``k[u][o]``
+     - Load o at 14+o: ``q[t][o]`` on the weight operand and ``k[u][o]``
    * - Values
      - 18 to 25
-     - 26
+     - 19 to 26
+     - 27
      - (g, t)
-     - MAC c: R0 (row 3) slot c times ``e[t][c]``
+     - Load c at 18+c: R0 (row 3) slot c and ``e[t][c]``
    * - Attention, query t
-     - 27+t to 35+t
-     - 36+t
+     - 27, then 28+t to 36+t
+     - 28, then 29+t to 37+t
+     - 38+t
      - (g, 9+t)
-     - MAC u at 27+t+u: ``p[t][u]`` on the weight operand times ``v[u][g]``. Starts from ``e[t][g] << 7``
+     - Load at 27: a zero weight, so that MAC 28 starts the sum from ``e[t][g] << 7``. Load u at 28+t+u:
+       ``p[t][u]`` on the weight operand and ``v[u][g]``
    * - Hidden
-     - 50 to 53
-     - 54
+     - 50 to 53, and 54 for m < 4
+     - 51 to 54
+     - 55
      - (g, 9+m), m = 0 to 7
-     - Node 4g + (m mod 4), half m div 4. MAC k: R1 (row 4+k) slot m times ``pooled[4*(m div 4) + k]``
+     - Node 4g + (m mod 4), half m div 4. Load k at 50+k: R1 (row 4+k) slot m and
+       ``pooled[4*(m div 4) + k]``. Load at 54: ``Bh`` from R1 (row 8) slot m
 
 At the hidden out, lane (g, 9+m) for m < 4 adds the accumulator of its partner (g, 13+m) with the 25-bit
-saturating add and applies ``fin`` with ``Bh`` from the head bias buffer.
+saturating add and applies ``fin`` with the bias that it loaded at 54. The hidden bias goes from R1 straight
+into the weight register, so the head keeps no copy of it.
+
+The token lanes share one operand select, one accumulate mode (first MAC or not) and one bias flag, and each
+group has its own boundary shift for them. The query lanes share one set of their own, which also selects the
+residual start of the attention. Two layers may use one class of lanes in the same clock only where they need
+the same setting. In slot 19, for example, the query lanes 9 and 10 take the scores out with ``S_s`` while
+the hidden layer starts its first MAC on lanes 9 to 16.
 
 The other units take one track at a time:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 24 14 62
 
    * - Unit
      - Offsets
      - Work
    * - Softmax
-     - 19 to 27
-     - Query t enters at 19+t, reads ``recip`` at 21+t, and has ``p[t][*]`` registered by the end of 26+t
+     - 20 to 34
+     - Query t enters at 20+t, reads ``recip`` at 23+t, and has ``p[t][*]`` registered by the end of 26+t,
+       one clock earlier than the first load of query t needs it
    * - Pool
-     - 45, 46
-     - Sum over hit tokens, then the product with ``INV[n]``
-   * - Head bias buffer
-     - 48 to 75
-     - Loaded from row 8 at 48, holds ``Bh`` and ``Bo`` until the output rounding
+     - 39 to 49
+     - Adds ``a[t]`` at 39+t, takes the product with ``INV[n]`` at 48 and registers ``pooled`` at 49
+   * - Output bias register
+     - 55 to 76
+     - ``Bo`` copied from R1 (row 8) at the end of 54 and held until the result register loads
    * - Head weight buffer
-     - 54 to 73
-     - Loaded from rows 9 and 10 at 54 and 55, holds ``Wo`` until the last output MAC
+     - 56 to 73
+     - Rows 9 and 10 copied from R1 at the ends of 55 and 56, ``Wo`` held until the last head operand load
    * - ``tanh_a``, ``tanh_b``
      - 56 to 71
-     - Nodes 2k and 2k+1 read at 56+k
+     - Nodes 2k and 2k+1 read at 56+k. The entries are registered at 57+k, and ``y[2k]`` and ``y[2k+1]`` with
+       their six weights at 58+k
    * - Head MACs
-     - 58 to 73
+     - 59 to 74
      - MAC k: ``A[o]`` takes ``y[2k]`` and ``B[o]`` takes ``y[2k+1]``
    * - Head rounding
-     - 74, 75
-     - Sum of the half-sums, bias, rounding and saturation
+     - 75, 76
+     - Sum of the half-sums and the shift at 75, then bias, rounding and saturation into the result register
    * - Result register
      - 76
      - Loaded at the end of offset 76, with ``res_valid`` high in the next cycle
@@ -513,50 +534,55 @@ single SRAM port serves one read a slot.
      - -3
      - 0
      - R0
-     - Embedding MACs 0 to 2 and out 3
+     - Embedding operand loads -1 to 1 and bias load 2
    * - 30
      - -2
      - 1
      - R1
-     - Embedding out 3
-   * - 3
-     - 3
+     - Embedding bias load 2
+   * - 2
+     - 2
      - 2
      - R0
-     - Query and key MACs 5 to 12
+     - Query and key operand loads 4 to 11
    * - 12
      - 12
      - 3
      - R0
-     - Value MACs 18 to 25
-   * - 14
-     - 46
-     - 8
-     - R1
-     - Copied into the head bias buffer at 48
+     - Value operand loads 18 to 25
    * - 16 to 19
      - 48 to 51
      - 4 to 7
      - R1
-     - Hidden MACs 50 to 53, one row each
-   * - 20, 21
-     - 52, 53
+     - Hidden operand loads 50 to 53, one row each
+   * - 20
+     - 52
+     - 8
+     - R1
+     - Hidden bias load and copy of ``Bo`` at 54
+   * - 21, 22
+     - 53, 54
      - 9, 10
      - R1
-     - Copied into the head weight buffer at 54 and 55
+     - Copied into the head weight buffer at 55 and 56
+
+R0 holds row 0 in slots 31 to 2, row 2 in slots 4 to 11 and row 3 in slots 14 to 25. R1 holds row 1 in slots
+0 to 2 and rows 4 to 10 in slots 18 to 24, one slot each. The row port is idle in the other 21 slots.
+Accesses from the registers reach the weight SRAMs only while the engine is not busy, and never meet a row
+read.
 
 Slot table
 ----------
 
 With a track entering every interval, three tracks share each slot, at offsets o, o+32 and o+64, and the
 next track is already reading its first rows at offsets -3 to -1. The table below lists what each slot holds
-in that steady state, with the offset of each item in parentheses. "Lanes" counts the lanes that do a MAC or
-an out in the slot, and "Group" is the largest count in any one group. It is generated by
-``python3 model/schedule.py --rst``.
+in that steady state, with the offset of each item in parentheses. "Lanes" counts the lanes that load
+operands, multiply or hold a sum in the slot, and "Group" is the largest count in any one group. It is
+generated by ``python3 model/schedule.py --rst``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 7 7 38 16 26
+   :widths: 6 7 7 40 16 24
 
    * - Slot
      - Lanes
@@ -565,197 +591,197 @@ an out in the slot, and "Group" is the largest count in any one group. It is gen
      - Row read (offset)
      - Units (offset)
    * - 0
-     - 120
-     - 15
-     - embedding MAC (0), attention q0-q5 MAC (32)
+     - 144
+     - 18
+     - embedding operands (0), embedding MAC (0), attention q0-q4 operands (32), attention q0-q3 MAC (32)
      - none
      - tanh_a and tanh_b (64), head MACs (64)
    * - 1
-     - 128
-     - 16
-     - embedding MAC (1), attention q0-q6 MAC (33)
+     - 144
+     - 18
+     - embedding operands (1), embedding MAC (1), attention q0-q5 operands (33), attention q0-q4 MAC (33)
      - none
      - tanh_a and tanh_b (65), head MACs (65)
    * - 2
-     - 136
-     - 17
-     - embedding MAC (2), attention q0-q7 MAC (34)
-     - none
+     - 144
+     - 18
+     - embedding bias (2), embedding MAC (2), attention q0-q6 operands (34), attention q0-q5 MAC (34)
+     - row 2 to R0 (2)
      - tanh_a and tanh_b (66), head MACs (66)
    * - 3
      - 144
      - 18
-     - embedding out (3), attention q0-q8 MAC (35)
-     - row 2 to R0 (3)
+     - embedding out (3), attention q0-q7 operands (35), attention q0-q6 MAC (35)
+     - none
      - tanh_a and tanh_b (67), head MACs (67)
    * - 4
-     - 72
-     - 9
-     - attention q0 out (36), attention q1-q8 MAC (36)
+     - 144
+     - 18
+     - queries/keys operands (4), attention q0-q8 operands (36), attention q0-q7 MAC (36)
      - none
      - tanh_a and tanh_b (68), head MACs (68)
    * - 5
-     - 136
-     - 17
-     - queries/keys MAC (5), attention q1 out (37), attention q2-q8 MAC (37)
+     - 144
+     - 18
+     - queries/keys operands (5), queries/keys MAC (5), attention q1-q8 operands (37), attention q0-q8 MAC (37)
      - none
      - tanh_a and tanh_b (69), head MACs (69)
    * - 6
-     - 128
-     - 16
-     - queries/keys MAC (6), attention q2 out (38), attention q3-q8 MAC (38)
+     - 144
+     - 18
+     - queries/keys operands (6), queries/keys MAC (6), attention q2-q8 operands (38), attention q1-q8 MAC (38), attention q0 out (38)
      - none
      - tanh_a and tanh_b (70), head MACs (70)
    * - 7
+     - 136
+     - 17
+     - queries/keys operands (7), queries/keys MAC (7), attention q3-q8 operands (39), attention q2-q8 MAC (39), attention q1 out (39)
+     - none
+     - pool (39), tanh_a and tanh_b (71), head MACs (71)
+   * - 8
+     - 128
+     - 16
+     - queries/keys operands (8), queries/keys MAC (8), attention q4-q8 operands (40), attention q3-q8 MAC (40), attention q2 out (40)
+     - none
+     - pool (40), head MACs (72)
+   * - 9
      - 120
      - 15
-     - queries/keys MAC (7), attention q3 out (39), attention q4-q8 MAC (39)
+     - queries/keys operands (9), queries/keys MAC (9), attention q5-q8 operands (41), attention q4-q8 MAC (41), attention q3 out (41)
      - none
-     - tanh_a and tanh_b (71), head MACs (71)
-   * - 8
+     - pool (41), head MACs (73)
+   * - 10
      - 112
      - 14
-     - queries/keys MAC (8), attention q4 out (40), attention q5-q8 MAC (40)
+     - queries/keys operands (10), queries/keys MAC (10), attention q6-q8 operands (42), attention q5-q8 MAC (42), attention q4 out (42)
      - none
-     - head MACs (72)
-   * - 9
+     - pool (42), head MACs (74)
+   * - 11
      - 104
      - 13
-     - queries/keys MAC (9), attention q5 out (41), attention q6-q8 MAC (41)
+     - queries/keys operands (11), queries/keys MAC (11), attention q7-q8 operands (43), attention q6-q8 MAC (43), attention q5 out (43)
      - none
-     - head MACs (73)
-   * - 10
+     - pool (43), head rounding (75)
+   * - 12
      - 96
      - 12
-     - queries/keys MAC (10), attention q6 out (42), attention q7-q8 MAC (42)
-     - none
-     - head rounding (74)
-   * - 11
+     - queries/keys MAC (12), attention q8 operands (44), attention q7-q8 MAC (44), attention q6 out (44)
+     - row 3 to R0 (12)
+     - pool (44), head rounding (76), result register (76)
+   * - 13
      - 88
      - 11
-     - queries/keys MAC (11), attention q7 out (43), attention q8 MAC (43)
-     - none
-     - head rounding (75)
-   * - 12
-     - 80
-     - 10
-     - queries/keys MAC (12), attention q8 out (44)
-     - row 3 to R0 (12)
-     - result register (76)
-   * - 13
-     - 72
-     - 9
-     - queries/keys out (13)
+     - queries/keys out (13), attention q8 MAC (45), attention q7 out (45)
      - none
      - pool (45)
    * - 14
-     - 81
-     - 11
-     - scores MAC (14)
-     - row 8 to R1 (46)
+     - 89
+     - 12
+     - scores operands (14), attention q8 out (46)
+     - none
      - pool (46)
    * - 15
      - 81
      - 11
-     - scores MAC (15)
+     - scores operands (15), scores MAC (15)
      - none
-     - none
+     - pool (47)
    * - 16
      - 81
      - 11
-     - scores MAC (16)
+     - scores operands (16), scores MAC (16)
      - row 4 to R1 (48)
-     - none
+     - pool (48)
    * - 17
      - 81
      - 11
-     - scores MAC (17)
+     - scores operands (17), scores MAC (17)
      - row 5 to R1 (49)
-     - none
+     - pool (49)
    * - 18
      - 136
      - 17
-     - scores out (18), values MAC (18), hidden MAC (50)
+     - values operands (18), scores MAC (18), hidden operands (50)
      - row 6 to R1 (50)
      - none
    * - 19
      - 136
      - 17
-     - values MAC (19), hidden MAC (51)
+     - values operands (19), values MAC (19), scores out (19), hidden operands (51), hidden MAC (51)
      - row 7 to R1 (51)
-     - softmax (19)
+     - none
    * - 20
      - 136
      - 17
-     - values MAC (20), hidden MAC (52)
-     - row 9 to R1 (52)
+     - values operands (20), values MAC (20), hidden operands (52), hidden MAC (52)
+     - row 8 to R1 (52)
      - softmax (20)
    * - 21
      - 136
      - 17
-     - values MAC (21), hidden MAC (53)
-     - row 10 to R1 (53)
-     - softmax (21), recip (21)
+     - values operands (21), values MAC (21), hidden operands (53), hidden MAC (53)
+     - row 9 to R1 (53)
+     - softmax (21)
    * - 22
      - 136
      - 17
-     - values MAC (22), hidden out (54)
-     - none
-     - softmax (22), recip (22)
+     - values operands (22), values MAC (22), hidden bias (54), hidden MAC (54)
+     - row 10 to R1 (54)
+     - softmax (22)
    * - 23
-     - 72
-     - 9
-     - values MAC (23)
+     - 136
+     - 17
+     - values operands (23), values MAC (23), hidden out (55)
      - none
      - softmax (23), recip (23)
    * - 24
      - 72
      - 9
-     - values MAC (24)
+     - values operands (24), values MAC (24)
      - none
      - softmax (24), recip (24), tanh_a and tanh_b (56)
    * - 25
      - 72
      - 9
-     - values MAC (25)
+     - values operands (25), values MAC (25)
      - none
      - softmax (25), recip (25), tanh_a and tanh_b (57)
    * - 26
      - 72
      - 9
-     - values out (26)
+     - values MAC (26)
      - none
-     - softmax (26), recip (26), tanh_a and tanh_b (58), head MACs (58)
+     - softmax (26), recip (26), tanh_a and tanh_b (58)
    * - 27
-     - 8
-     - 1
-     - attention q0 MAC (27)
+     - 144
+     - 18
+     - attention q0-q8 zero weight (27), values out (27)
      - none
      - softmax (27), recip (27), tanh_a and tanh_b (59), head MACs (59)
    * - 28
-     - 16
-     - 2
-     - attention q0-q1 MAC (28)
+     - 72
+     - 9
+     - attention q0 operands (28), attention q0-q8 residual (28)
      - none
-     - recip (28), tanh_a and tanh_b (60), head MACs (60)
+     - softmax (28), recip (28), tanh_a and tanh_b (60), head MACs (60)
    * - 29
-     - 24
-     - 3
-     - attention q0-q2 MAC (29)
+     - 72
+     - 9
+     - attention q0-q1 operands (29), attention q0 MAC (29)
      - row 0 to R0 (-3)
      - track entry (-3), recip (29), tanh_a and tanh_b (61), head MACs (61)
    * - 30
-     - 32
-     - 4
-     - attention q0-q3 MAC (30)
+     - 72
+     - 9
+     - attention q0-q2 operands (30), attention q0-q1 MAC (30)
      - row 1 to R1 (-2)
-     - tanh_a and tanh_b (62), head MACs (62)
+     - recip (30), tanh_a and tanh_b (62), head MACs (62)
    * - 31
-     - 40
-     - 5
-     - attention q0-q4 MAC (31)
+     - 144
+     - 18
+     - embedding operands (-1), attention q0-q3 operands (31), attention q0-q2 MAC (31)
      - none
-     - tanh_a and tanh_b (63), head MACs (63)
+     - recip (31), tanh_a and tanh_b (63), head MACs (63)
 
 Schedule check
 --------------
@@ -763,9 +789,12 @@ Schedule check
 ``python3 model/schedule.py`` holds the schedule as data, expands it over three tracks in flight, and exits
 with 1 if any of the following rules is broken:
 
-- In no slot is a lane's accumulator, a lane's output rounding, the row port, a row register, the softmax
-  unit, the head buffers or MACs, or a table claimed twice. A row register is claimed from the clock after it
-  loads until the last use of its row, and an accumulator from its first MAC until its out.
+- In no slot are a lane's operand registers, a lane's accumulator, the row port, a row register, the
+  softmax unit, a store, the head buffers or MACs, or a table claimed twice. Operand registers are claimed in
+  the clock in which they load, an accumulator from the clock after its first MAC to its out, and a row
+  register from the clock after it loads to the last use of its row.
+- In no slot do two layers need different settings of the operand select, accumulate mode or boundary
+  function of one class of lanes.
 - Every lane lies inside its group, which has ``LANES``/8 lanes, and ``LANES`` is a multiple of 8 from 48 to
   160.
 - Every row is used no earlier than two clocks after its read.
@@ -773,16 +802,33 @@ with 1 if any of the following rules is broken:
 - No more than three tracks are in flight.
 
 ``--move LAYER=CLOCKS`` shifts one layer before the check, and ``--lanes N`` checks the same table at another
-lane count. With ``--move values=-4`` the values collide with the scores in 288 lane claims, and with
-``--lanes 128`` the attention and hidden lanes 16 and 17 fall outside their groups. Both exit with 1.
+lane count. Each of the following exits with 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - Conflict
+   * - ``--move values=-4``
+     - The values meet the scores on the token lanes in slots 14 to 19, in 288 operand claims, 288
+       accumulator claims and the operand select of slots 14 to 17
+   * - ``--move hidden=-4``
+     - The hidden layer meets the scores on the operand select of the query lanes, and rows 4 to 8 are used
+       before their registers hold them
+   * - ``--move softmax=2``
+     - ``p[t][*]`` is registered only at the end of 28+t, the clock in which query t loads it
+   * - ``--lanes 128``
+     - The attention and hidden lanes 16 and 17 fall outside their groups
 
 Lane count
 ----------
 
 The interval is 32 clocks for every value of ``LANES``, because the trigger frame fixes it. ``LANES`` is the
-smallest value at which the schedule closes. Slot 3 needs 144 lanes, 72 for the embedding out of the newest
-track and 72 for the attention of the track before it, and 18 of them in every group, so ``LANES`` = 144.
-Slots 2, 5 and 18 to 22 need 136. The lanes are busy for 2,948 of the 4,608 lane-clocks of an interval.
+smallest value at which the schedule closes. Slots 0 to 6, 27 and 31 need all 144 lanes, 18 in every group.
+In each of them the token lanes carry the embedding, queries and keys or values, and the query lanes carry
+the attention of the same track or of the track before it. So ``LANES`` = 144. Slots 7 and 18 to 23 need
+136. The lanes are busy for 3,660 of the 4,608 lane-clocks of an interval.
 
 Input stage and drop rule
 =========================
@@ -845,6 +891,11 @@ Let s be the slot of the cycle that follows the sampling edge. The launch regist
 starts slot s+4, and the wait is ``w = (25 - s) mod 32``, or 32 where that gives 0. The latency is
 ``84 + w``, so a track sampled at the edge that starts slot 24 has the shortest latency (85) and one sampled
 at the edge that starts slot 25 the longest (116). That leaves a margin of 4 clocks against the limit of 120.
+
+The 77 clocks from offset 0 follow from the schedule. Each step starts in the clock after its input is
+registered or its lanes become free: the embedding out at 3, the query and key out at 13, the scores out at
+19, the values out at 27, the last attention out at 46, the pooled vector at 49, the hidden out at 55, the
+last head MAC at 74 and the result register at 76. Only the softmax has a clock to spare.
 
 One track enters the engine in every interval, so the sustained rate is one track every 32 clocks (eight
 trigger frames). Tracks arriving every 32 clocks give one result every 32 clocks at any arrival phase.

@@ -121,12 +121,19 @@ class Schedule(unittest.TestCase):
     def test_moved_layer_conflicts(self):
         code, text = self.run_check("--move", "values=-4")
         self.assertEqual(code, 1)
-        self.assertIn("claimed by scores MAC at 14, values MAC at 14", text)
+        self.assertIn("slot 14: lane 0 0 operands claimed by scores operands at 14, values operands at 14", text)
+        self.assertIn("slot 16: lane 0 0 accumulator claimed by scores sum at 16, values sum at 16", text)
+
+    def test_shared_select_conflicts(self):
+        code, text = self.run_check("--move", "hidden=-4")
+        self.assertEqual(code, 1)
+        self.assertIn("slot 14: operand select query lanes claimed by scores operands at 14 (query and key 0), "
+                      "hidden operands at 46 (R1, pooled 0)", text)
 
     def test_late_softmax_fails(self):
-        code, text = self.run_check("--move", "softmax=1")
+        code, text = self.run_check("--move", "softmax=2")
         self.assertEqual(code, 1)
-        self.assertIn("attention q0 starts at 27, but softmax p[0] is registered only at the end of 27", text)
+        self.assertIn("attention q0 starts at 28, but softmax p[0] is registered only at the end of 28", text)
 
     def test_fewer_lanes_fail(self):
         code, text = self.run_check("--lanes", "128")
