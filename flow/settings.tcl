@@ -1,0 +1,91 @@
+# Layout settings
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Design and inputs
+set repo_dir [file dirname [file dirname [file normalize [info script]]]]
+set design nnt_slice
+set netlist [file normalize [setting_from_env LAYOUT_NETLIST $repo_dir/build/synth/nnt_slice.synth.v]]
+set sdc_file [file normalize [setting_from_env LAYOUT_SDC $repo_dir/constraints/func.sdc]]
+set rtl_files [setting_from_env LAYOUT_RTL [glob -nocomplain $repo_dir/rtl/*.sv]]
+set layout_dir [file normalize [setting_from_env LAYOUT_DIR $repo_dir/build/layout]]
+set report_dir $layout_dir/reports
+
+# Libraries
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set table_master RM_IHPSG13_1P_256x16_c2_bm_bist
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set macro_lefs [list $kit_dir/sg13g2_sram/lef/$bank_master.lef $kit_dir/sg13g2_sram/lef/$table_master.lef]
+set slow_libs [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit_dir/sg13g2_sram/lib/${bank_master}_slow_1p08V_125C.lib \
+  $kit_dir/sg13g2_sram/lib/${table_master}_slow_1p08V_125C.lib]
+set rc_script $platform_dir/setRC.tcl
+set dont_use_cells {sg13g2_sighold sg13g2_antennanp}
+
+# Floorplan
+set target_utilization 0.62
+set aspect_ratio 1.6
+set core_margin 20.0
+set die_limit_um2 7.0e6
+set site_name CoreSite
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set grid_track_pitch 2.28
+set grid_track_offset 1.64
+
+# Macro placement
+set macro_halo 20.0
+set north_channel 60.0
+set south_window 200.0
+set east_pair_gap 7.56
+set head_gap 120.0
+set table_to_pair 160.0
+set recip_to_head 100.0
+set channel_block_limit 120.0
+set row_register_depth 30.24
+set table_order {tanh_a tanh_b recip}
+set lane_pattern {*lane*}
+
+# Pin placement
+set side_pin_layer Metal3
+set south_pin_layer Metal2
+set pin_min_distance 2
+set west_pins {trk_*}
+set east_pins {res_*}
+set south_west_pins {ahb_* clk_ahb rst_ahb_n}
+set south_east_pins {clk_core rst_core_n scan_* bist_*}
+
+# Power grid
+set rail_width 0.44
+set topmetal1_strap_width 2.2
+set topmetal1_strap_pitch 75.6
+set topmetal1_strap_offset 13.6
+set sram_strap_width 2.2
+set sram_strap_pitch 25.2
+set sram_strap_offset 6.3
+
+# Scan
+set scan_chains 16
+set scan_flop_map {sg13g2_dfrbp_ sg13g2_sdfrbp_ sg13g2_dfrbpq_ sg13g2_sdfrbpq_}
+set lockup_master sg13g2_dllrq_1
+set lockup_tie_master sg13g2_tiehi
+set scan_buffer_master sg13g2_buf_4
+set scan_buffer_fanout 8
+set sync_modules {nnt_sync nnt_reset_sync}
+set scan_prefix scan
+
+# Placement
+set place_density 0.72
+set place_seed 1
+set timing_driven_placement 1
+set report_paths 10
