@@ -1,0 +1,51 @@
+include = "signoff/nnt_slice.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/nnt_slice.synth.v"
+def = "build/layout/7_place.def"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/scan_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lock-up latches are added by the layout flow after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ahb_n"]
+modes = ["func", "bist"]
+reason = "both resets assert asynchronously and are released through two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ahb_n"]
+modes = ["scan_shift", "scan_capture"]
+reason = "in scan mode the tester drives every reset straight from the port, so the synchronizers are bypassed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+reason = "the tester raises bist_start at any time; it enters a two-flop synchronizer"
