@@ -63,14 +63,15 @@
       "+test=workload",
       "+test=partial",
       "+test=idle",
-      "+test=phases",
-      "+test=disable",
+      "+test=phases+drops",
+      "+test=disable+resets",
       "+test=edge",
-      "+test=drops",
       "+test=memory",
       "+test=bist",
-      "+test=resets",
       "+test=random"
+    ],
+    "defines": [
+      "FUNCTIONAL"
     ]
   },
   "spec": "doc/specification.rst",

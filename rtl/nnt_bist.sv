@@ -61,7 +61,7 @@ module nnt_bist (
   logic        mismatch;
   logic        mismatch_next;
 
-  // Detect a rising start
+  // Detect a rising start; one that comes during a run is ignored
   nnt_sync #(
     .WIDTH(1)
   ) u_start_sync (
@@ -79,7 +79,7 @@ module nnt_bist (
     end
   end
 
-  assign start = start_synced && !start_seen && bist_en;
+  assign start = start_synced && !start_seen && bist_en && state == IDLE;
 
   // Clock the test logic in BIST mode, during a run and in reset
   nnt_clock_gate u_bist_gate (

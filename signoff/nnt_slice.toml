@@ -49,3 +49,8 @@ reason = "in scan mode the tester drives every reset straight from the port, so 
 scheme = "synchroniser"
 from = ["bist_start"]
 reason = "the tester raises bist_start at any time; it enters a two-flop synchronizer"
+
+[power]
+workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
