@@ -1,0 +1,103 @@
+# nnt_slice build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+NUM_CORES ?= 8
+LANES ?= 144
+LAYOUT_DIR ?= build/layout
+LAYOUT_THREADS ?= $(NUM_CORES)
+
+# Take the RTL file list from the design description, else every file in rtl/
+RTL_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
+
+# Content stamps
+# A stamp holds the hash of a stage's input files (STAMP_FILES) and settings
+# (STAMP_SETTINGS), and is rewritten only when that hash changes. A stage that
+# depends on its stamp is therefore redone when the contents of its inputs
+# change, and not when only their dates do.
+%.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(STAMP_FILES); echo '$(STAMP_SETTINGS)'; } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "stamp: $@ changed"; fi
+
+.PHONY: FORCE
+FORCE:
+
+include tools/flow.mk
+-include flow/layout.mk
+
+# Synthesis and its equivalence with the RTL
+.PHONY: synth equivalence equivalence-place equivalence-final
+synth: $(SYNTH_NETLIST)
+
+equivalence: $(EQ_DIR)/passed
+
+# Prove the placed netlist, with its scan chains, equal to the RTL
+equivalence-place: $(LAYOUT_DIR)/7_place.v
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(LAYOUT_DIR)/7_place.v EQ_SCAN=1
+
+# Prove the final netlist, with its scan chains, equal to the RTL
+equivalence-final: $(LAYOUT_DIR)/12_final.v
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(LAYOUT_DIR)/12_final.v EQ_SCAN=1
+
+# The final stage writes its netlist beside the database
+$(LAYOUT_DIR)/12_final.v: $(LAYOUT_DIR)/12_final.odb ;
+
+# Layout stages under short names
+.PHONY: place cts route final
+place: layout-place
+cts: layout-cts
+route: layout-route
+final: layout-final
+
+# Check the constraints on the placed design, or on the synthesized netlist
+.PHONY: early synth-early
+early: $(LAYOUT_DIR)/7_place.odb
+	signoff run signoff/nnt_slice.toml --early $(LAYOUT_DIR)/7_place.def -j $(NUM_CORES) --out build/signoff-early
+
+synth-early: $(SYNTH_NETLIST)
+	signoff run signoff/nnt_slice.toml --early $(SYNTH_NETLIST) -j $(NUM_CORES) --out build/signoff-early-synth
+
+# Run the testbench on the RTL
+.PHONY: bench
+bench:
+	signoff run signoff/nnt_slice.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff-bench
+
+# Check the schedule and write the test vectors
+.PHONY: model model-test
+model:
+	python3 model/schedule.py
+	python3 model/gen_vectors.py
+
+# Test the model, its schedule check and the committed vectors
+model-test:
+	python3 model/schedule.py
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+# Run the mutants and the coverage of the testbench
+.PHONY: mutants
+mutants:
+	signoff run signoff/nnt_slice.toml --only mutants,coverage -j $(NUM_CORES) --out build/signoff-mutants
+
+# Checks of every landing
+CI_STEPS ?= model-test bench mutants synth equivalence place check-floorplan check-floorplan-selftest \
+  early
+.PHONY: ci
+ci:
+	bash scripts/ci_steps.sh $(CI_STEPS)
+
+# Build everything from the RTL to GDS and run the sign-off
+.PHONY: signoff
+signoff: synth equivalence check-floorplan final eco check-layout equivalence-final
+	signoff run signoff/nnt_slice.toml -j $(NUM_CORES)
+
+.PHONY: clean
+clean::
+	rm -rf build/synth build/signoff-mutants build/signoff-early build/signoff-early-synth build/signoff-bench
+
+ifneq ($(wildcard flow/layout.mk),)
+clean:: clean-layout
+endif

@@ -1,0 +1,9 @@
+# Scan shift mode
+
+# Bypass the reset synchronizers and hand the clock gates to scan_en
+set_case_analysis 1 [get_ports scan_mode]
+
+# Select the scan input of every flop and open every clock gate
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] scan.sdc]
