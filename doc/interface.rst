@@ -459,7 +459,9 @@ Tracks
    * - Track at the edge that ends the core cycle in which a CTRL write is served
      - The enable value from before the write applies
    * - Track while ``bist_en`` is 1
-     - Dropped and counted
+     - Dropped and counted. The input stage samples ``bist_en`` through a register, so a track at the first
+       edge after ``bist_en`` rises may still be accepted, and one at the first edge after it falls is still
+       dropped.
    * - Enable cleared while tracks wait in the capture or launch register or run in the engine
      - They run to their results. Busy falls at the edge that loads the last result, if the enable is still
        0.

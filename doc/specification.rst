@@ -836,7 +836,7 @@ Input stage and drop rule
 A track sampled at ``clk_core`` edge n is accepted when all of the following hold at that edge:
 
 - ``CTRL.enable`` is 1.
-- ``bist_en`` is 0.
+- ``bist_en`` was 0 at edge n-1 (the input stage samples it through a register).
 - The capture register is free.
 
 Otherwise the track is dropped and DROP_COUNT counts it. An accepted track holds the capture register in the

@@ -31,6 +31,7 @@ module nnt_input (
   logic [3:0]   stage;
   logic         capture_free;
   logic         accept;
+  logic         bist_mode;
   logic         capture_clk;
   logic [167:0] track;
   logic [9:0]   distance [9];
@@ -45,9 +46,21 @@ module nnt_input (
   logic [6:0]   launch_drift [9];
   logic [9:0]   launch_combined [9];
 
+  // Register the BIST mode pin
+  // The copy keeps the mode's case analysis off the capture and launch clock
+  // gates, which would otherwise leave their registers without a clock in the
+  // bist mode's timing. The pin is static, so the one clock of delay changes nothing.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_mode <= 1'b0;
+    end else begin
+      bist_mode <= bist_en;
+    end
+  end
+
   // Accept a track once the previous one leaves preprocessing
   assign capture_free = !(stage[0] || stage[1] || stage[2]);
-  assign accept       = trk_valid && enable && !bist_en && capture_free;
+  assign accept       = trk_valid && enable && !bist_mode && capture_free;
 
   // Count the four clocks of preprocessing
   always_ff @(posedge clk or negedge rst_n) begin

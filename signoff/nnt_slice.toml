@@ -54,3 +54,19 @@ reason = "the tester raises bist_start at any time; it enters a two-flop synchro
 workload = "test=workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
+
+# Ports that the locked limits leave out: the scan modes' tester timing, and
+# the drivers and loads of the clock, reset, scan and BIST ports
+[[timing.port]]
+name = "*"
+modes = ["scan_shift", "scan_capture"]
+input_ns = [5.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+driver = "sg13g2_buf_4"
+load_ff = 10
