@@ -1251,8 +1251,11 @@ window.
 Sizes and margins
 =================
 
-The planned size is corrected from the first synthesis at ``LANES`` = 144. The lane alone is about 710 cells
-with this library, so the plan expects about 130,000 cells against the earlier estimate of 105,000.
+The planned size is corrected from the first synthesis at ``LANES`` = 144. The plan expected about 130,000
+cells against the earlier estimate of 105,000. Synthesis of the full slice gives 179,746 cells (run place-2 of
+the run records, RTL commit 6d60449), of which the 144 lanes take about 115,000, or about 800 each. The
+planned size is therefore 180,000 cells, within the 210,000 that the sign-off limits allow. The outline that
+62% utilization gives still leaves 1.03 mm2 to the 7 mm2 limit.
 
 .. list-table::
    :header-rows: 1
@@ -1263,22 +1266,22 @@ with this library, so the plan expects about 130,000 cells against the earlier e
      - First synthesis
    * - Cells
      - about 130,000
-     - (set by the first synthesis)
+     - 179,746 (176,158 without buffers and ties)
    * - Standard-cell area
      - about 2.4 mm2
-     - (set by the first synthesis)
+     - 2.352 mm2 (2.617 mm2 with scan flops and the scan-enable tree)
    * - Core, 1.6:1
      - 3,020 x 1,888 um
-     - (set by the first synthesis)
+     - 3,032 x 1,898 um
    * - Die
      - 5.90 mm2
-     - (set by the first synthesis)
+     - 5.97 mm2 (3,072 x 1,943 um)
    * - Margin to the 7 mm2 die limit
      - 1.10 mm2
-     - (set by the first synthesis)
+     - 1.03 mm2
    * - Flops, and flops in a scan chain
      -
-     - (set by the first synthesis)
+     - 15,930, all in the 16 chains (995 or 996 a chain)
 
 Outline at RTL freeze
 =====================
