@@ -2,9 +2,9 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by reviewers who had no part in it.
-They worked concrete cases through the plan and recomputed its budgets. Findings R1 to R9 come from that
-review, and C1 to C4 from a second review of the fixed plan. The fixes are part of the specification, and
+The plan was reviewed against the requirements before any design work, by working concrete cases through
+it and recomputing its budgets. Findings R1 to R9 come from that review, and C1 to C4 from a second review
+of the fixed plan. The fixes are part of the specification, and
 the last column names the run that must show each one. ``test=NAME`` is a run of the top-level testbench.
 
 .. list-table::
@@ -31,7 +31,7 @@ the last column names the run that must show each one. ``test=NAME`` is a run of
      - Serious
      - Separate capture and launch registers. The capture register is free once preprocessing ends, and a
        track is dropped only if the launch register is still full.
-     - ``test=phases``
+     - ``test=phases+drops``
    * - R3
      - Weights, tables and settings could be written with tracks in flight. Clearing the enable and writing
        a hidden-weight row at once let the write meet a scheduled row read, or gave a track a mixed expert
@@ -39,7 +39,7 @@ the last column names the run that must show each one. ``test=NAME`` is a run of
      - Serious
      - Busy state shown in STATUS. Weight, table, THRESH and SHIFTS writes while busy get ERROR and change
        nothing. Disable stops acceptance and lets tracks finish.
-     - ``test=disable``
+     - ``test=disable+resets``
    * - R4
      - The embedding needs rows 0 and 1 together while the output layer of an earlier track held rows 9 and
        10, which needed three live row registers in one bank.
@@ -88,19 +88,19 @@ the last column names the run that must show each one. ``test=NAME`` is a run of
      - Serious
      - Tracks are accepted only while enabled, and every accepted track launches whether or not the enable
        is still set, so busy always falls.
-     - ``test=disable``, ``test=memory``
+     - ``test=disable+resets``, ``test=memory``
    * - C2
      - Rows 0 and 1 were read at slots 29 and 30 for the track launching at slot 0, before a track reaching
        the launch register in slots 30 to 31 was known, so its embedding ran with another expert's rows.
      - Serious
      - The track moves from the launch register into the engine at the edge that starts slot 29, and its
        rows are read with its own expert. The worst latency becomes 116 clocks, within 120.
-     - ``model/schedule.py``, ``test=phases``
+     - ``model/schedule.py``, ``test=phases+drops``
    * - C3
      - A second track sampled while the first was in preprocessing could overwrite the capture register.
      - Serious
      - The second track is dropped and counted, and the first is not affected.
-     - ``test=drops``
+     - ``test=phases+drops``
    * - C4
      - Scan chains stitched by placement alone crossed from ``clk_core`` flops to ``clk_ahb`` flops. The two
        trees are not balanced in scan, so shift data could be lost to hold at the crossing.
