@@ -68,7 +68,9 @@
       "+test=edge",
       "+test=memory",
       "+test=bist",
-      "+test=random"
+      "+test=random",
+      "+test=shifts_a",
+      "+test=shifts_b"
     ],
     "defines": [
       "FUNCTIONAL"

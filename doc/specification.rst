@@ -1078,9 +1078,11 @@ The model in ``model/`` uses the Python standard library only.
    * - ``python3 model/test_model.py``
      - Checks the integer functions, the full-scale case, the vector files and the schedule check
    * - ``python3 model/nnt_model.py tests/cases/SET INDEX``
-     - Prints every intermediate value of one track
+     - Prints every intermediate value of one track, with the SHIFTS value of ``cfg.hex`` (for the sweep
+       sets, that of the first group)
 
-Each set is a folder with four files for ``$readmemh``. Each file starts with a ``//`` comment line.
+Each set is a folder with four files for ``$readmemh``, and the shift sweep sets have a fifth. Each file
+starts with a ``//`` comment line.
 
 .. list-table::
    :header-rows: 1
@@ -1098,6 +1100,9 @@ Each set is a folder with four files for ``$readmemh``. Each file starts with a 
    * - ``expect.hex``
      - One result a line in track order, 11 hex digits ``{id[6:0], expert[4:0], z[11:0], theta[9:0],
        fake[7:0]}``, with the ID in bits 41 to 35
+   * - ``shifts.hex``
+     - Sweep sets only. One SHIFTS value a line, 8 hex digits, for the track of the same line. The testbench
+       writes it while the slice is idle, before the group of tracks that uses it.
 
 .. list-table::
    :header-rows: 1
@@ -1125,6 +1130,12 @@ Each set is a folder with four files for ``$readmemh``. Each file starts with a 
      - 64
      - 5, 8, 14, 20, 25, 26, 27, 31
      - Mixed hit patterns and inputs, THRESH = 0x00803C0C and SHIFTS = 0x09658785
+   * - ``shifts_a``, ``shifts_b``
+     - 128 each
+     - four sets
+     - Together every shift amount 0 to 15 of every layer setting, with sums that fit 13 bits, overflow by
+       one bit and overflow further, at both signs, in the token lanes and the hidden lanes. THRESH =
+       0x00090502.
 
 Track IDs are unique within a set. The full-scale tracks of ``edge`` use expert set 3, whose embedding
 weights are 127, hidden weights -128 and output weights -128. The set's tanh table has its two end entries

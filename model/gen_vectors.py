@@ -1,6 +1,8 @@
 # Test vector generator
 
 import argparse
+import heapq
+import math
 import random
 import sys
 from pathlib import Path
@@ -119,17 +121,25 @@ class VectorSet:
         self.tanh = nm.default_tanh()
         self.recip = nm.default_recip()
         self.tracks = []
+        self.track_shifts = []
         self.full_scale = {}
         self.ids = self.rng.sample(range(128), 128)
 
     def next_id(self):
         return self.ids[len(self.tracks)]
 
-    def add(self, track):
+    def add(self, track, shifts=None):
         _, _, expert = nm.preprocess(track, self.settings)
         if expert not in self.experts:
             raise ValueError(f"{self.name}: track {track.track_id} selects expert {expert}, which is not loaded")
         self.tracks.append(track)
+        self.track_shifts.append(self.settings.shifts if shifts is None else shifts)
+
+    def sweeps(self):
+        return any(shifts != self.settings.shifts for shifts in self.track_shifts)
+
+    def settings_of(self, index):
+        return nm.Settings(self.settings.thresh, self.track_shifts[index])
 
     def memory_writes(self):
         writes = nm.table_writes(self.tanh, self.recip)
@@ -249,12 +259,439 @@ def edge_set():
     return vectors
 
 
+# Layer boundaries at every shift amount
+
+SWEEP_THRESH = nm.Settings.pack_thresh(2, 5, 9)
+SWEEP_TRACKS = 128
+SWEEP_GROUP_COST = 6.0
+SWEEP_TRIES = 10
+SWEEP_LAYERS = nm.SHIFT_NAMES
+BALANCE_BITS = {"emb": 11, "q": 7, "k": 11, "v": 11, "s": 8, "h": 10, "o": 8}
+BALANCE_ORDER = (("emb",), ("q", "k", "v"), ("s",), ("h",), ("o",))
+CASE_FAULT = {"fit": "clamp", "shift": "clamp", "over": "wrap", "beyond": "wrap", "sat": "overflow", "round": "round"}
+CASE_WEIGHT = {"fit": 1.0, "shift": 16.0, "over": 1.0, "beyond": 1.0, "sat": 0.5, "round": 0.5, "out": 1.0}
+LAYER_OF_TRACE = {"e": "emb", "q": "q", "k": "k", "v": "v", "sc": "s", "a": "a", "hp": "h"}
+DEFAULT_SHIFTS = {layer: nm.Settings().shift(layer) for layer in SWEEP_LAYERS}
+OUTPUT_RANGE = ((-2048, 2047), (-512, 511), (0, 255))
+
+
+def boundary(total, bias, shift, bits, fault=None):
+    """Layer-boundary function as a lane computes it, optionally with one step gone wrong.
+
+    The lane shifts the sum, clamps it to 13 bits, then adds the bias and the rounding bit and saturates.
+    The faults clamp a sum that fits in 13 bits, wrap one that does not, flip the rounding bit, or let
+    the result overflow instead of saturating.
+    """
+    fits = shift >= 12 or -4096 <= total >> shift <= 4095
+    if fault == "clamp":
+        fits = False
+    elif fault == "wrap":
+        fits = True
+    clamped = nm.wrap(total >> shift, 13) if fits else (-4096 if total < 0 else 4095)
+    round_bit = (total >> (shift - 1)) & 1 if shift else 0
+    if fault == "round":
+        round_bit ^= 1
+    biased = clamped + bias + round_bit
+    if fault == "overflow":
+        return nm.wrap(biased, bits)
+    return nm.sat(biased, bits)
+
+
+def boundary_lanes(tokens):
+    """Lane (group, column) and trace entry of each layer-boundary call, in the order the model makes them."""
+    calls = []
+    for t in tokens:
+        calls += [((j, t), "e", (t, j)) for j in range(nm.EMBED)]
+    for t in tokens:
+        for o in range(4):
+            calls += [((o, t), "q", (t, o)), ((4 + o, t), "k", (t, o))]
+        calls += [((j, t), "v", (t, j)) for j in range(nm.EMBED)]
+    for t in tokens:
+        for u in tokens:
+            pair = 9 * t + u
+            calls.append(((pair % 8, pair // 8), "sc", (t, u)))
+    for t in tokens:
+        calls += [((j, 9 + t), "a", (t, j)) for j in range(nm.EMBED)]
+    calls += [((n // 4, 9 + n % 4), "hp", (n,)) for n in range(nm.HIDDEN)]
+    return calls
+
+
+class FixedMemory(nm.Memory):
+    """Memory image that no longer changes, so that the rows of each expert set are unpacked once."""
+
+    def __init__(self, memory):
+        super().__init__()
+        self.words, self.tanh_a, self.tanh_b, self.recip = memory.words, memory.tanh_a, memory.tanh_b, memory.recip
+        self.rows = {}
+
+    def expert_rows(self, expert):
+        if expert not in self.rows:
+            self.rows[expert] = super().expert_rows(expert)
+        return self.rows[expert]
+
+
+class Probe:
+    """One track through the model with every layer-boundary call recorded."""
+
+    def __init__(self, track, memory, settings):
+        self.track = track
+        self.memory = memory
+        self.settings = settings
+        self.result, self.trace, self.calls = self.run()
+        self.lanes = boundary_lanes([t for t in range(nm.SEGMENTS) if self.trace["hit"][t]])
+
+        # Check that the calls follow the order of boundary_lanes
+        if len(self.lanes) != len(self.calls):
+            raise SystemExit("the model's layer-boundary calls no longer match the lane map")
+        for (_, name, where), call in zip(self.lanes, self.calls):
+            value = self.trace[name]
+            for i in where:
+                value = value[i]
+            if value != call[4] or boundary(*call[:4]) != call[4]:
+                raise SystemExit("the model's layer-boundary calls no longer match the lane map")
+
+    def run(self, fault_at=None, fault=None):
+        calls = []
+        model_fin = nm.fin
+
+        def fin(acc, bias, shift, bits):
+            value = model_fin(acc, bias, shift, bits)
+            calls.append((acc, bias, shift, bits, value))
+            return boundary(acc, bias, shift, bits, fault) if len(calls) - 1 == fault_at else value
+
+        # Let the model call the recording function in place of its own
+        nm.fin = fin
+        try:
+            result, trace = nm.infer(self.track, self.memory, self.settings)
+        finally:
+            nm.fin = model_fin
+        return result, trace, calls
+
+    def cases(self):
+        """Boundary cases of this track, each with the call that shows it (None when an output shows it)."""
+        found = {}
+        for index, ((lane, name, _), (total, bias, shift, bits, value)) in enumerate(zip(self.lanes, self.calls)):
+            sign = int(total < 0)
+            scaled = total >> shift
+            if (shift >= 12 or -4096 <= scaled <= 4095) and boundary(total, bias, shift, bits, "clamp") != value:
+                found.setdefault((lane, shift, "fit", sign), index)
+                if name != "a":
+                    found.setdefault(("shift", LAYER_OF_TRACE[name], shift), None)
+            kind = overflow_kind(total, shift)
+            if kind and boundary(total, bias, shift, bits, "wrap") != value:
+                found.setdefault((lane, shift, kind, sign), index)
+            if boundary(total, bias, shift, bits, "overflow") != value:
+                found.setdefault((lane, bits, "sat", sign), index)
+            if shift and boundary(total, bias, shift, bits, "round") != value:
+                found.setdefault((lane, shift, "round"), index)
+        shift = self.settings.shift("o")
+        for o, value in enumerate(self.trace["out"]):
+            low, high = OUTPUT_RANGE[o]
+            band = "below" if value < low else "above" if value > high else "inside"
+            found.setdefault(("out", o, shift, band), None)
+            if band == "inside":
+                found.setdefault(("shift", "o", shift), None)
+        return found
+
+    def shows(self, case, index):
+        if index is None:
+            return True
+        return self.run(index, CASE_FAULT[case_kind(case)])[0] != self.result
+
+
+def case_kind(case):
+    return case[0] if case[0] in ("out", "shift") else case[2]
+
+
+def case_weight(case):
+    return CASE_WEIGHT[case_kind(case)]
+
+
+def sweep_experts(rng):
+    """Small, medium and large random weights, and one set whose signs line up through every layer."""
+    experts = {}
+    for expert, limit in enumerate((2, 8, 32)):
+        experts[expert] = random_expert(rng, limit, 64, limit, limit, limit, 64, limit, 64)
+
+    # Give the weight matrices signs of rank one, so that inputs of one sign drive every sum to its limit.
+    # The output weights keep random signs, so that the outputs stay in range with a small S_o.
+    def signs(count):
+        return [rng.choice((-1, 1)) for _ in range(count)]
+
+    def weight(sign):
+        return rng.randint(88, 127) if sign > 0 else -rng.randint(88, 128)
+
+    channel = signs(nm.EMBED)
+    query = signs(4)
+    node = signs(nm.HIDDEN)
+    aligned = random_expert(rng, 1, 64, 1, 1, 1, 64, 1, 64)
+    aligned.we = [[weight(channel[j]) for _ in range(3)] for j in range(nm.EMBED)]
+    aligned.wqk = [[weight(query[o % 4] * channel[c]) for c in range(nm.EMBED)] for o in range(8)]
+    aligned.wv = [[weight(channel[j] * channel[c]) for c in range(nm.EMBED)] for j in range(nm.EMBED)]
+    aligned.wh = [[weight(node[n] * channel[i]) for i in range(nm.EMBED)] for n in range(nm.HIDDEN)]
+    aligned.wo = [[weight(rng.choice((-1, 1))) for _ in range(nm.HIDDEN)] for _ in range(nm.OUTPUTS)]
+    experts[3] = aligned
+    return experts
+
+
+def sweep_track(rng, expert, settings, size=None, mixed=False):
+    """All-hit track of one expert set with features of random size.
+
+    For the aligned set every feature of a segment has one sign, which is the track's or, if mixed, the
+    segment's own. A given size puts every feature of that track near that magnitude.
+    """
+    curv = curvature_for(rng, expert, settings) if expert < 3 else rng.choice((-1, 1)) * rng.randint(9, 16)
+    track = nm.Track(phi=rng.randint(-8, 8), curv=curv)
+    sign = rng.choice((-1, 1)) if expert == 3 else 0
+    top = rng.choice((3, 5, 7, 9))
+    for s in range(nm.SEGMENTS):
+        if mixed:
+            sign = rng.choice((-1, 1))
+        crossing = nm.rnd(curv * (16 + 6 * s) + 16 * track.phi, 6)
+        magnitude = 2 ** rng.uniform(0, top) if size is None else size * rng.uniform(0.8, 1.2)
+        if not sign:
+            offset = rng.uniform(-magnitude, magnitude)
+        elif size is None:
+            offset = sign * rng.uniform(0, magnitude)
+        else:
+            offset = sign * magnitude
+        wire = max(-128, min(127, crossing + round(offset / 4)))
+        drift = rng.randint(0, min(63, int(magnitude / 8)))
+        right = int(sign > 0) if sign else rng.randint(0, 1)
+        track.segments[s] = nm.Segment(wire, drift, right, 1)
+    return track
+
+
+def overflow_kind(total, shift):
+    """Kind of 13-bit overflow of a shifted sum, for the bits that a lane compares with the sign.
+
+    "over" has the bit just above the 13 bits as its only bit unlike the sign. "beyond" keeps that bit
+    equal to the sign and differs higher up, which only a broken comparison chain lets through.
+    """
+    if shift >= 12:
+        return None
+    high = total >> (12 + shift)
+    if high in (0, -1):
+        return None
+    if high in (1, -2):
+        return "over"
+    return "beyond" if high & 1 == int(total < 0) else None
+
+
+def overflow_count(probe, names, kind):
+    """Number of layer-boundary calls of the named layers with one kind of overflow."""
+    count = 0
+    for (_, name, _), (total, _, shift, _, _) in zip(probe.lanes, probe.calls):
+        count += name in names and overflow_kind(total, shift) == kind
+    return count
+
+
+def aligned_candidates(memory, rng):
+    """Tracks of the aligned expert set, scaled so that one layer overflows 13 bits in most lanes at once.
+
+    The scale is set by the feature size for the embedding, S_emb for queries, keys, values and the
+    hidden layer, and S_k for the scores, with the queries saturated by S_q = 0. Tokens take mixed signs,
+    and the values are tried with S_q = S_k = S_s = 15, which spreads the attention evenly, so that the
+    attention sums stay in range and show a wrong value. The hidden layer takes tokens of one sign
+    instead, since its sums need pooled values at full scale.
+    """
+    settings = nm.Settings(SWEEP_THRESH)
+    candidates = []
+    for shift in range(9):
+        for _ in range(3):
+            trials = []
+            if shift <= 5:
+                for size in (2 ** (k / 2) for k in range(19)):
+                    track = sweep_track(rng, 3, settings, size, mixed=True)
+                    trials.append(({"emb": shift}, track, ("e",)))
+            mixed = sweep_track(rng, 3, settings, 2 ** rng.uniform(5, 9), mixed=True)
+            track = sweep_track(rng, 3, settings, 2 ** rng.uniform(5, 9))
+            for knob in range(16):
+                trials.append(({"emb": knob, "q": shift, "k": shift}, mixed, ("q", "k")))
+                trials.append(({"emb": knob, "q": 15, "k": 15, "v": shift, "s": 15}, mixed, ("v",)))
+                trials.append(({"emb": 6, "q": 0, "k": knob, "s": shift}, mixed, ("sc",)))
+                trials.append(({"emb": knob, "q": 15, "k": 15, "v": 15, "h": shift}, track, ("hp",)))
+
+            # Keep the two best scales of each layer and overflow kind, then balance the layers after them
+            ranked = {}
+            for forced, track, names in trials:
+                values = dict(DEFAULT_SHIFTS, **forced)
+                probe = Probe(track, memory, nm.Settings(SWEEP_THRESH, nm.Settings.pack_shifts(**values)))
+                for kind in ("over", "beyond"):
+                    trials_of_kind = ranked.setdefault((names, kind), [])
+                    trials_of_kind.append((overflow_count(probe, names, kind), len(trials_of_kind), forced, track))
+            for trials_of_kind in ranked.values():
+                for count, _, forced, track in sorted(trials_of_kind, key=lambda trial: trial[:2], reverse=True)[:2]:
+                    if count:
+                        shifts = balanced_shifts(track, memory, SWEEP_THRESH, forced, rng)
+                        candidates.append(Probe(track, memory, nm.Settings(SWEEP_THRESH, shifts)))
+    return candidates
+
+
+def balanced_shifts(track, memory, thresh, forced, rng):
+    """Shift amounts that keep each layer's largest sum near full scale, except the forced ones."""
+    values = dict(DEFAULT_SHIFTS)
+    for step in BALANCE_ORDER:
+        probe = Probe(track, memory, nm.Settings(thresh, nm.Settings.pack_shifts(**values)))
+        peak = {"o": max(abs(value) for value in probe.trace["out"]) << values["o"]}
+        for (_, name, _), call in zip(probe.lanes, probe.calls):
+            layer = LAYER_OF_TRACE[name]
+            peak[layer] = max(peak.get(layer, 0), abs(call[0]))
+        for layer in step:
+            if layer in forced:
+                values[layer] = forced[layer]
+            else:
+                wanted = math.ceil(math.log2(peak[layer] + 1)) - BALANCE_BITS[layer] + rng.choice((-1, 0, 0, 1))
+                values[layer] = max(0, min(15, wanted))
+    return nm.Settings.pack_shifts(**values)
+
+
+def choose_tracks(candidates, budget):
+    """Pick tracks greedily by the boundary cases they add per cost, where a new SHIFTS value costs extra.
+
+    A case counts only when its fault changes the result. A candidate whose cases mostly fail that test is
+    dropped, and a case that fails it on SWEEP_TRIES tracks is given up.
+    """
+    covered = set()
+    given_up = set()
+    failures = {}
+    chosen = []
+    groups = set()
+    pending = [probe.cases() for probe in candidates]
+
+    def score(i):
+        gain = sum(case_weight(case) for case in pending[i] if case not in covered and case not in given_up)
+        return gain / (1.0 + (0.0 if candidates[i].settings.shifts in groups else SWEEP_GROUP_COST))
+
+    heap = [(-score(i), i) for i in range(len(candidates))]
+    heapq.heapify(heap)
+    while heap and len(chosen) < budget:
+        _, i = heapq.heappop(heap)
+        value = score(i)
+        if value <= 0:
+            continue
+        if heap and value < -heap[0][0]:
+            heapq.heappush(heap, (-value, i))
+            continue
+
+        # Confirm the new cases of the best candidate
+        probe = candidates[i]
+        gained = []
+        tried = 0
+        failed = 0
+        for case, index in list(pending[i].items()):
+            if case in covered or case in given_up:
+                continue
+            if tried >= 8 and failed > 0.8 * tried:
+                pending[i] = {}
+                break
+            if index is not None:
+                tried += 1
+            if probe.shows(case, index):
+                gained.append(case)
+                continue
+            failed += 1
+            del pending[i][case]
+            failures[case] = failures.get(case, 0) + 1
+            if failures[case] >= SWEEP_TRIES:
+                given_up.add(case)
+        if gained:
+            covered.update(gained)
+            chosen.append(probe)
+            groups.add(probe.settings.shifts)
+            pending[i] = {}
+            if len(chosen) % 64 == 0:
+                print(f"  {len(chosen)} tracks chosen, {len(covered)} cases shown")
+        elif pending[i]:
+            heapq.heappush(heap, (-score(i), i))
+    return chosen, covered
+
+
+SWEEP = {}
+
+
+def sweep_tracks():
+    """Choose the tracks of both sweep sets together, so that the second covers what the first leaves."""
+    if SWEEP:
+        return SWEEP
+    vectors = VectorSet("sweep", nm.Settings(SWEEP_THRESH))
+    rng = vectors.rng
+    experts = sweep_experts(rng)
+    vectors.experts = experts
+    memory = FixedMemory(vectors.memory())
+
+    # Build candidates: each forced shift amount with the other layers balanced for one expert set
+    candidates = []
+    for layer in SWEEP_LAYERS:
+        for shift in range(16):
+            tracks = [sweep_track(rng, i % 4, vectors.settings) for i in range(8)]
+            for expert in range(4):
+                shifts = balanced_shifts(tracks[expert], memory, SWEEP_THRESH, {layer: shift}, rng)
+                for track in tracks:
+                    candidates.append(Probe(track, memory, nm.Settings(SWEEP_THRESH, shifts)))
+    candidates += aligned_candidates(memory, rng)
+
+    # Drop candidates that repeat a track with the same SHIFTS value
+    unique = {}
+    for probe in candidates:
+        unique.setdefault((probe.settings.shifts, probe.track.encode()), probe)
+    candidates = list(unique.values())
+    print(f"  {len(candidates)} candidate tracks")
+
+    # Keep the chosen tracks together by SHIFTS value, in the order the values were first chosen
+    chosen, covered = choose_tracks(candidates, 2 * SWEEP_TRACKS)
+    order = []
+    for probe in chosen:
+        if probe.settings.shifts not in order:
+            order.append(probe.settings.shifts)
+    SWEEP["experts"] = experts
+    SWEEP["probes"] = [probe for shifts in order for probe in chosen if probe.settings.shifts == shifts]
+    SWEEP["covered"] = covered
+    return SWEEP
+
+
+def sweep_set(name, half):
+    sweep = sweep_tracks()
+    vectors = VectorSet(name, nm.Settings(SWEEP_THRESH))
+    vectors.experts = sweep["experts"]
+    for probe in sweep["probes"][half * SWEEP_TRACKS:(half + 1) * SWEEP_TRACKS]:
+        track = nm.Track.decode(probe.track.encode())
+        track.track_id = vectors.next_id()
+        vectors.add(track, probe.settings.shifts)
+    vectors.settings = nm.Settings(SWEEP_THRESH, vectors.track_shifts[0])
+    return vectors
+
+
+def shifts_a_set():
+    return sweep_set("shifts_a", 0)
+
+
+def shifts_b_set():
+    return sweep_set("shifts_b", 1)
+
+
+def summarize_sweep(covered):
+    token = [(g, t) for g in range(8) for t in range(9)]
+    hidden = [(g, 9 + m) for g in range(8) for m in range(4)]
+    print(f"sweep: {len(covered)} boundary cases shown at the outputs by both sets")
+    print("  lanes with a sum that fits, overflows by one bit and overflows further, each at + and - signs;")
+    print("  token lanes of 72, hidden lanes of 32, and outputs in range")
+    for shift in range(16):
+        counts = []
+        for lanes in (token, hidden):
+            for kind in ("fit", "over", "beyond"):
+                counts += [sum((lane, shift, kind, sign) in covered for lane in lanes) for sign in (0, 1)]
+        outputs = sum(("out", o, shift, "inside") in covered for o in range(3))
+        print(f"  S = {shift:2d}: token " + " ".join(f"{count:2d}" for count in counts[:6])
+              + "   hidden " + " ".join(f"{count:2d}" for count in counts[6:]) + f"   outputs {outputs}")
+
+
 # Output files
 
 def write_case(vectors, folder):
     folder.mkdir(parents=True, exist_ok=True)
     memory = vectors.memory()
-    results = [nm.infer(track, memory, vectors.settings)[0] for track in vectors.tracks]
+    results = [nm.infer(track, memory, vectors.settings_of(i))[0] for i, track in enumerate(vectors.tracks)]
 
     lines = [f"{address:04X}{data:08X}" for address, data in vectors.memory_writes()] + [f"{nm.END_OF_LIST:012X}"]
     (folder / "mem.hex").write_text("\n".join([HEADER] + lines) + "\n")
@@ -264,12 +701,27 @@ def write_case(vectors, folder):
     (folder / "tracks.hex").write_text("\n".join([HEADER] + tracks) + "\n")
     expect = [f"{result.encode():011X}" for result in results]
     (folder / "expect.hex").write_text("\n".join([HEADER] + expect) + "\n")
+
+    # Give each track its SHIFTS value where the set changes it between groups of tracks
+    if vectors.sweeps():
+        shifts = [f"{value:08X}" for value in vectors.track_shifts]
+        (folder / "shifts.hex").write_text("\n".join([HEADER] + shifts) + "\n")
     return results
 
 
-def check_case(folder, results):
+def load_case(folder):
+    """Read a vector set with the settings of each track, which shifts.hex gives where the set has one."""
     memory, settings, tracks, expected = nm.load_case(folder)
-    again = [nm.infer(track, memory, settings)[0] for track in tracks]
+    sweep = Path(folder) / "shifts.hex"
+    shifts = nm.read_hex(sweep) if sweep.exists() else [settings.shifts] * len(tracks)
+    if len(shifts) != len(tracks):
+        raise SystemExit(f"{folder}: shifts.hex and tracks.hex differ in length")
+    return memory, [nm.Settings(settings.thresh, value) for value in shifts], tracks, expected
+
+
+def check_case(folder, results):
+    memory, settings, tracks, expected = load_case(folder)
+    again = [nm.infer(track, memory, settings[i])[0] for i, track in enumerate(tracks)]
     if again != expected or expected != results:
         raise SystemExit(f"{folder}: files do not reproduce the model results")
 
@@ -302,10 +754,17 @@ def summarize(vectors, results):
 def main():
     parser = argparse.ArgumentParser(description="Write the vector sets into tests/cases.")
     parser.add_argument("--out", type=Path, default=CASES_DIR, help="folder that receives one folder per set")
+    parser.add_argument("sets", nargs="*", help="sets to write (default: all)")
     args = parser.parse_args()
 
-    builders = {"workload": workload_set, "partial": partial_set, "edge": edge_set, "random": random_set}
+    builders = {"workload": workload_set, "partial": partial_set, "edge": edge_set, "random": random_set,
+                "shifts_a": shifts_a_set, "shifts_b": shifts_b_set}
+    for name in args.sets:
+        if name not in builders:
+            parser.error(f"no vector set {name}")
     for name, build in builders.items():
+        if args.sets and name not in args.sets:
+            continue
         print(f"{name}: building")
         vectors = build()
         folder = args.out / name
@@ -314,7 +773,11 @@ def main():
         summarize(vectors, results)
         if name == "edge":
             check_full_scale(vectors, results)
+        if vectors.sweeps():
+            print(f"  {len(set(vectors.track_shifts))} groups of tracks with their own SHIFTS value")
         print(f"{name}: wrote {folder}")
+    if SWEEP:
+        summarize_sweep(SWEEP["covered"])
     return 0
 
 

@@ -98,13 +98,48 @@ class Network(unittest.TestCase):
         self.assertEqual(nm.Track.decode(track.encode()), track)
 
 
+class LayerBoundary(unittest.TestCase):
+    def test_lane_order_matches_definition(self):
+        rng = random.Random(3)
+        for _ in range(2000):
+            total = rng.randint(-(1 << 23), (1 << 23) - 1) >> rng.randint(0, 23)
+            bias = rng.randint(-128, 127)
+            shift = rng.randrange(16)
+            bits = rng.choice((8, 12))
+            self.assertEqual(gen_vectors.boundary(total, bias, shift, bits), nm.fin(total, bias, shift, bits))
+
+    def test_overflow_kinds(self):
+        self.assertIsNone(gen_vectors.overflow_kind(4095 << 3, 3))
+        self.assertEqual(gen_vectors.overflow_kind(4096 << 3, 3), "over")
+        self.assertEqual(gen_vectors.overflow_kind(-4097 << 3, 3), "over")
+        self.assertEqual(gen_vectors.overflow_kind(8192 << 3, 3), "beyond")
+        self.assertEqual(gen_vectors.overflow_kind(-12288 << 3, 3), "beyond")
+        self.assertIsNone(gen_vectors.overflow_kind(12288 << 3, 3))
+        self.assertIsNone(gen_vectors.overflow_kind(1 << 23, 12))
+
+    def test_probe_follows_model(self):
+        memory, settings, tracks, _ = nm.load_case(CASES / "random")
+        probe = gen_vectors.Probe(tracks[0], memory, settings)
+        cases = probe.cases()
+        self.assertTrue(cases)
+        self.assertEqual(probe.run()[0], probe.result)
+
+
 class Vectors(unittest.TestCase):
     def test_cases_match_model(self):
-        for name in ("workload", "partial", "edge", "random"):
-            memory, settings, tracks, expected = nm.load_case(CASES / name)
+        for name in ("workload", "partial", "edge", "random", "shifts_a", "shifts_b"):
+            memory, settings, tracks, expected = gen_vectors.load_case(CASES / name)
             print(f"checking {name}: {len(tracks)} tracks", file=sys.stderr)
-            self.assertEqual([nm.infer(t, memory, settings)[0] for t in tracks], expected)
+            self.assertEqual([nm.infer(t, memory, settings[i])[0] for i, t in enumerate(tracks)], expected)
             self.assertEqual(len({t.track_id for t in tracks}), len(tracks))
+
+    def test_sweep_reaches_every_shift(self):
+        for layer in nm.SHIFT_NAMES:
+            seen = set()
+            for name in ("shifts_a", "shifts_b"):
+                _, settings, _, _ = gen_vectors.load_case(CASES / name)
+                seen |= {s.shift(layer) for s in settings}
+            self.assertEqual(seen, set(range(16)), f"S_{layer}")
 
 
 class Schedule(unittest.TestCase):

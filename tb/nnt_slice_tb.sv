@@ -157,6 +157,7 @@ module nnt_slice_tb;
   logic [31:0]  cfg_words [0:1];
   logic [171:0] track_words [0:255];
   logic [43:0]  expect_words [0:255];
+  logic [31:0]  shift_words [0:255];
   int           mem_total = 0;
   int           track_total = 0;
   logic [41:0]  expect_of_id [0:127];
@@ -164,18 +165,20 @@ module nnt_slice_tb;
   bit           expert_used [0:31];
   int           usable[$];
 
-  task automatic load_case(string name);
+  task automatic load_case(string name, bit sweep);
     string folder;
     void'($value$plusargs("cases=%s", cases_dir));
     folder = {cases_dir, "/", name, "/"};
     foreach (mem_words[i]) mem_words[i] = '1;
     foreach (track_words[i]) track_words[i] = '1;
     foreach (expect_words[i]) expect_words[i] = '1;
+    foreach (shift_words[i]) shift_words[i] = '1;
     foreach (id_known[i]) id_known[i] = 1'b0;
     $readmemh({folder, "mem.hex"}, mem_words);
     $readmemh({folder, "cfg.hex"}, cfg_words);
     $readmemh({folder, "tracks.hex"}, track_words);
     $readmemh({folder, "expect.hex"}, expect_words);
+    if (sweep) $readmemh({folder, "shifts.hex"}, shift_words);
 
     // Count the entries up to the end marker and the unused tails
     mem_total = 0;
@@ -185,6 +188,8 @@ module nnt_slice_tb;
     if (mem_total == 0 || mem_total == 4096) fail($sformatf("%smem.hex has no end marker", folder));
     if (track_total == 0 || expect_words[track_total - 1][43] || !expect_words[track_total][43])
       fail($sformatf("%stracks.hex and expect.hex differ in length", folder));
+    if (sweep && (shift_words[track_total - 1][31] || !shift_words[track_total][31]))
+      fail($sformatf("%stracks.hex and shifts.hex differ in length", folder));
 
     // Index the expected results by track ID
     for (int i = 0; i < track_total; i++) begin
@@ -1084,6 +1089,39 @@ module nnt_slice_tb;
     check_counters();
   endtask
 
+  // Tracks one interval apart in groups, with SHIFTS rewritten while the slice is idle between groups
+  task automatic run_sweep();
+    int results_before;
+    int first;
+    int groups;
+    results_before = result_edges.size();
+    first = 0;
+    groups = 1;
+    for (int i = 0; i <= track_total; i++) begin
+      if (i == track_total || shift_words[i] != model_shifts) begin
+        note($sformatf("SHIFTS %h: tracks %0d to %0d", model_shifts, first, i - 1));
+        wait_core_idle();
+        if (i == track_total) break;
+
+        // Change the shift amounts, which the slice refuses while busy
+        set_enable(1'b0);
+        write_word(ADDR_SHIFTS, shift_words[i]);
+        set_enable(1'b1);
+        first = i;
+        groups++;
+      end
+      send_track(i);
+      core_cycles(INTERVAL - 1);
+    end
+    read_image(ADDR_SHIFTS);
+    note($sformatf("%0d results in %0d groups", result_edges.size() - results_before, groups));
+    if (result_edges.size() - results_before != track_total)
+      fail($sformatf("%0d results for %0d tracks", result_edges.size() - results_before, track_total));
+    check_counters();
+    set_enable(1'b0);
+    read_check(ADDR_STATUS, '0);
+  endtask
+
   // Memory, registers and responses
   task automatic run_memory();
     ahb_request_t requests[$];
@@ -1317,11 +1355,30 @@ module nnt_slice_tb;
     read_check(ADDR_STATUS, 32'h100);
   endtask
 
+  // Raise bist_start at a drive point and count the clocks until bist_done falls and until it rises again.
+  // With a second start due at a given clock, bist_done must be high at the first rise and low one clock
+  // later, since that start takes effect after the run has ended.
+  task automatic bist_timed_run(output int fall, output int rise, input int restart = 0);
+    bist_state = 1;
+    bist_start = 1'b1;
+    fall = 0;
+    rise = 0;
+    for (int clock = 1; clock <= BIST_LIMIT && rise == 0; clock++) begin
+      core_cycles(1);
+      if (clock == 4) bist_start = 1'b0;
+      if (clock == restart) bist_start = 1'b1;
+      if (fall == 0 && !bist_done) fall = clock;
+      if (fall != 0 && bist_done) rise = clock;
+    end
+    if (rise == 0) fail($sformatf("BIST does not finish within %0d clocks", BIST_LIMIT));
+    bist_state = 2;
+  endtask
+
   task automatic run_bist();
     int clocks;
     bit [31:0] data;
     bit [15:0] addresses[6] = '{16'h0000, 16'h1234, 16'h7FFC, 16'h8000, 16'h87FC, 16'h8A48};
-    load_case("workload");
+    load_case("workload", 1'b0);
     use_experts({1});
 
     // Fill words that the March test must overwrite
@@ -1353,6 +1410,36 @@ module nnt_slice_tb;
     bist_begin();
     bist_finish(clocks);
     note($sformatf("BIST passed in %0d clocks", clocks));
+
+    // Time a start so that it takes effect in the first clock with bist_done high, which must begin a new run.
+    // The bench counts the clocks from its own bist_start edges, because the specification gives no count.
+    note("start in the first clock after a run ends");
+    begin
+      int fall;
+      int rise;
+      int again_fall;
+      int again_rise;
+      int waited;
+      bist_timed_run(fall, rise);
+      bist_timed_run(again_fall, again_rise, rise + 1 - fall);
+      if (again_fall != fall || again_rise != rise)
+        fail($sformatf("BIST run of %0d to %0d clocks after %0d to %0d", again_fall, again_rise, fall, rise));
+      bist_state = 1;
+      core_cycles(1);
+      if (bist_done) fail("a start in the first clock after a run ended was ignored");
+      waited = 0;
+      while (!bist_done && waited < BIST_LIMIT) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (!bist_done) fail("the run started after the end of the last one does not finish");
+      bist_state = 2;
+
+      // Hold bist_start high past the end of the run, which must not start another
+      core_cycles(8);
+      bist_start = 1'b0;
+      note($sformatf("bist_done falls %0d clocks after bist_start rises and rises %0d clocks after it", fall, rise));
+    end
 
     // A start with bist_en low is ignored, and the flags hold
     note("start with bist_en low");
@@ -1661,11 +1748,32 @@ module nnt_slice_tb;
     check_register_defaults();
   endtask
 
+  // Assert the core reset in the cycle in which res_valid is high, which must clear the pulse at once
+  task automatic core_reset_at_result();
+    int count;
+    note("core reset while res_valid is high");
+    send_track(0);
+    count = 0;
+    while (!res_valid && count < 2 * LATENCY_LIMIT) begin
+      core_cycles(1);
+      count++;
+    end
+    if (!res_valid) fail("no result for the track before the reset");
+    assert_resets(1'b1, 1'b0);
+    #(RESET_NS);
+    release_resets(1'b1, 1'b0);
+    repeat (6) @(posedge clk_ahb);
+    check_register_defaults_after_traffic();
+    configure();
+    set_enable(1'b1);
+  endtask
+
   task automatic run_resets();
     int ticket;
     int lifetime;
     reset_in_traffic(1'b1, 1'b0);
     core_view_edges();
+    core_reset_at_result();
     reset_in_traffic(1'b0, 1'b1);
     reset_in_traffic(1'b1, 1'b1);
 
@@ -1695,6 +1803,7 @@ module nnt_slice_tb;
       "partial": begin set_name = "partial"; experts = {18, 23}; end
       "edge": begin set_name = "edge"; experts = {0, 1, 2, 3, 28, 31}; end
       "random": begin set_name = "random"; experts = {5, 26, 31}; end
+      "shifts_a", "shifts_b": begin set_name = part; experts = {-1}; end
       "phases", "drops", "disable", "resets": experts = {1};
       default: set_name = "";
     endcase
@@ -1714,6 +1823,7 @@ module nnt_slice_tb;
       "bist": run_bist();
       "resets": run_resets();
       "random": run_random();
+      "shifts_a", "shifts_b": run_sweep();
       default: fail($sformatf("unknown test %s", part));
     endcase
   endtask
@@ -1754,7 +1864,7 @@ module nnt_slice_tb;
         experts.sort();
         if (experts[0] < 0) experts = {-1};
       end
-      load_case(set_name);
+      load_case(set_name, set_name.substr(0, 5) == "shifts");
       use_experts(experts);
       load_memory();
       configure();
