@@ -12,14 +12,28 @@ proc read_libraries {} {
   }
 }
 
-proc load_stage {stage} {
-  global slow_libs layout_dir sdc_file rc_script dont_use_cells
-  foreach lib $slow_libs {
-    read_liberty $lib
+# Read a saved stage with the slow corner alone, or with both corners
+# Behind the clock tree the constraints are read with ::clock_tree_built set, so that the clocks
+# propagate and port budgets count from the mean arrival at the registers.
+proc load_stage {stage {corners slow} {clock_tree_built 0}} {
+  global slow_libs fast_libs layout_dir sdc_file rc_script dont_use_cells
+  if {$corners eq "slow"} {
+    foreach lib $slow_libs {
+      read_liberty $lib
+    }
+  } else {
+    define_corners slow fast
+    foreach lib $slow_libs {
+      read_liberty -corner slow $lib
+    }
+    foreach lib $fast_libs {
+      read_liberty -corner fast $lib
+    }
   }
   read_db $layout_dir/$stage.odb
   # Leave scan_mode and scan_en free, so that repairs also see the shift paths
   set ::test_controls_free 1
+  set ::clock_tree_built $clock_tree_built
   read_sdc $sdc_file
   source $rc_script
   set_dont_use $dont_use_cells
@@ -117,7 +131,8 @@ proc macro_plan {core_w core_h} {
   return $plan
 }
 
-# Cover channels of a row narrower than the limit, between the halos and out to the core edge
+# Channels to keep the placer out of: those of a macro row narrower than the limit, between the
+# halos and out to the core edge, and those of the middle band
 proc channel_plan {plan core_h} {
   global macro_halo channel_block_limit
   set channels {}
@@ -145,6 +160,33 @@ proc channel_plan {plan core_h} {
         set y1 $core_h
       }
       lappend channels [list [expr {$left_x + $w + $macro_halo}] $y0 [expr {$right_x - $macro_halo}] $y1]
+    }
+  }
+
+  # Cover the channels of the middle band, from the reciprocal table to the tanh pair and on to
+  # the east pair. Vertical routes cross the memory band only there.
+  foreach entry $plan {
+    lassign $entry role x y orient w h
+    set box($role) [list $x $y [expr {$x + $w}] [expr {$y + $h}]]
+  }
+  foreach {lefts rights} {recip {tanh_a tanh_b} {tanh_a tanh_b} {bank3 bank4}} {
+    set left_x -1e30
+    set right_x 1e30
+    set low 1e30
+    set high -1e30
+    foreach role [concat $lefts $rights] {
+      lassign $box($role) x0 y0 x1 y1
+      if {$role in $lefts} {
+        set left_x [expr {max($left_x, $x1)}]
+      } else {
+        set right_x [expr {min($right_x, $x0)}]
+      }
+      set low [expr {min($low, $y0)}]
+      set high [expr {max($high, $y1)}]
+    }
+    if {$right_x - $left_x > 2 * $macro_halo} {
+      lappend channels [list [expr {$left_x + $macro_halo}] [expr {$low - $macro_halo}] \
+        [expr {$right_x - $macro_halo}] [expr {$high + $macro_halo}]]
     }
   }
   return $channels
@@ -202,4 +244,237 @@ proc keepout_rects {plan channels} {
       [expr {$x + $w + $macro_halo}] [expr {$y + $h + $macro_halo}]]
   }
   return $rects
+}
+
+# Take out the repair buffers of failing paths that hold long chains of them
+# Repairs can string dozens of small buffers along a net that crosses the die, and then fail on
+# the chain. Removing the buffers lets a later repair build the net again as a tree.
+proc remove_repair_chains {limit} {
+  set chains {}
+  set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+  foreach path $paths {
+    set repair_cells {}
+    foreach point [get_property $path points] {
+      set inst [[get_property $point pin] instance]
+      if {$inst ne "NULL" && [regexp {^(rebuffer|load_slew|fanout|split)[0-9]+$} [get_full_name $inst]]} {
+        lappend repair_cells $inst
+      }
+    }
+    if {[llength $repair_cells] > $limit} {
+      foreach inst $repair_cells {
+        if {[string match sg13g2_buf_* [get_property $inst ref_name]]} {
+          lappend chains [get_full_name $inst]
+        }
+      }
+    }
+  }
+  set chains [lsort -unique $chains]
+  # remove_buffers without names strips every buffer, the clock tree too
+  if {[llength $chains] > 0} {
+    remove_buffers {*}$chains
+  }
+  return [llength $chains]
+}
+
+# Setup and hold slack of each corner in ns, as {setup_wns ... hold_tns ...}
+proc corner_slacks {} {
+  set figures {}
+  foreach corner [sta::corners] {
+    set name [string map {default slow} [$corner name]]
+    foreach {check min_max} {setup max hold min} {
+      set wns [expr {[sta::worst_slack_scene $corner $min_max] * 1e9}]
+      set tns [expr {[sta::total_negative_slack_scene_cmd $corner $min_max] * 1e9}]
+      lappend figures ${check}_wns_${name}_ns [format %.3f $wns] ${check}_tns_${name}_ns [format %.3f $tns]
+    }
+  }
+  return $figures
+}
+
+# Cell count, cell area and utilization of the rows, leaving out fillers
+proc cell_figures {} {
+  set block [ord::get_db_block]
+  set cells 0
+  set area 0.0
+  set buffers 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    incr buffers [string match sg13g2_buf_* [$master getName]]
+  }
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+  }
+  return [list cells $cells buffers $buffers cell_area_um2 [format %.0f $area] \
+    row_utilization_pct [format %.2f [expr {100.0 * $area / $row_area}]]]
+}
+
+# Write a stage's figures to its report and to the log
+proc report_figures {stage figures} {
+  global report_dir
+  set channel [open $report_dir/$stage.figures w]
+  foreach {name value} $figures {
+    puts $channel "$name $value"
+    puts [format "figures: %-28s %s" $name $value]
+  }
+  close $channel
+}
+
+# Late rising arrival of a clock at a pin in one corner, in ns
+proc clock_arrival {pin clock corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return $late
+  }
+  return ""
+}
+
+# Clock pins of the registers and memories that a clock reaches, leaving out clock gates
+proc clock_sinks {clock} {
+  global clock_gate_cells memory_clock_pins
+  set sinks {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[string match $clock_gate_cells [get_property $cell ref_name]]} {
+      continue
+    }
+    lappend sinks $pin
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach name $memory_clock_pins {
+      set pin [get_pins -quiet [$inst getName]/$name]
+      if {[llength $pin] == 1 && $pin ni $sinks} {
+        lappend sinks $pin
+      }
+    }
+  }
+  return $sinks
+}
+
+# Insertion delay and skew of a clock in each corner, with the result and row registers apart
+proc clock_figures {clock} {
+  global result_registers row_registers memory_clock_pins
+  set figures {}
+  set sinks [clock_sinks $clock]
+  foreach corner [sta::corners] {
+    set name [$corner name]
+    set all {}
+    set memories {}
+    set results {}
+    set rows {}
+    foreach pin $sinks {
+      set arrival [clock_arrival $pin $clock $name]
+      if {$arrival eq ""} {
+        continue
+      }
+      lappend all $arrival
+      set cell [get_full_name [$pin instance]]
+      if {[get_name $pin] in $memory_clock_pins} {
+        lappend memories $arrival
+      } elseif {[string match $result_registers $cell]} {
+        lappend results $arrival
+      } elseif {[string match $row_registers $cell]} {
+        lappend rows $arrival
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set low [tcl::mathfunc::min {*}$all]
+    set high [tcl::mathfunc::max {*}$all]
+    set memory_span [format %.3f-%.3f [tcl::mathfunc::min {*}$memories] [tcl::mathfunc::max {*}$memories]]
+    lappend figures \
+      ${clock}_sinks_$name [llength $all] \
+      ${clock}_insertion_mean_${name}_ns [format %.3f $mean] \
+      ${clock}_insertion_max_${name}_ns [format %.3f $high] \
+      ${clock}_skew_${name}_ns [format %.3f [expr {$high - $low}]] \
+      ${clock}_memory_pins_${name}_ns $memory_span \
+      ${clock}_result_registers_max_${name}_ns [format %.3f [tcl::mathfunc::max {*}$results]] \
+      ${clock}_row_registers_min_${name}_ns [format %.3f [tcl::mathfunc::min {*}$rows]]
+  }
+  return $figures
+}
+
+# A figure that an earlier stage wrote
+proc stage_figure {stage name} {
+  global report_dir
+  set channel [open $report_dir/$stage.figures]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line "^$name (\\S+)$" $text -> value]} {
+    error "stage $stage has no figure $name"
+  }
+  return $value
+}
+
+# Global route overflow, summed over the gcells of the congestion report
+# The router writes the report only while congestion is left, so the caller removes it first.
+proc route_overflow {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set overflow 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {congestion:([0-9]+)} $line -> count]} {
+      incr overflow $count
+    }
+  }
+  close $channel
+  return $overflow
+}
+
+# Extract the routed wires and time both corners with them
+proc extract_corners {} {
+  global rcx_rules layout_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $layout_dir/extracted.spef
+  read_spef $layout_dir/extracted.spef
+}
+
+# Signal nets with two or more pins and no wires
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Supply pins of cells and macros that no supply net reaches
+proc unconnected_supply_pins {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# List the unconstrained endpoints with the scan controls held low, as in the functional mode
+# The constraints go into a mode of their own, which drops those of the session, so this comes last.
+proc check_functional_constraints {stage} {
+  global sdc_file report_dir
+  set ::test_controls_free 0
+  read_sdc -mode functional $sdc_file
+  set_mode functional
+  check_setup -verbose > $report_dir/${stage}_check_setup.txt
 }

@@ -1,64 +1,130 @@
-# Layout through placement
+# Layout
 
 LAYOUT_DIR ?= build/layout
 LAYOUT_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/nnt_slice.synth.v)
 LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_SDC_FILES ?= $(LAYOUT_SDC) constraints/mission.sdc constraints/common.sdc
 LAYOUT_RTL ?= $(or $(RTL_FILES),$(wildcard rtl/*.sv))
 LAYOUT_COMMON := flow/settings.tcl flow/helpers.tcl
+LAYOUT_STAMPS := $(LAYOUT_DIR)/stamps
 
 ifndef LAYOUT_PNR
 include tools/layout_tool.mk
 endif
 
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
-  LAYOUT_RTL="$(LAYOUT_RTL)"
+  LAYOUT_RTL="$(LAYOUT_RTL)" LAYOUT_THREADS=$(LAYOUT_THREADS)
+
+# Settings that change results beside the files
+LAYOUT_STAMP_SETTINGS = $(LAYOUT_PNR_VERSION) threads=$(LAYOUT_THREADS) sdc=$(LAYOUT_SDC)
 
 # Run one stage script on the database of the stage before
+# The stage's time joins the figures that the script wrote, if any.
 define layout_stage
 	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
 	@echo "layout: $(1)"
+	@rm -f $(LAYOUT_DIR)/reports/$(1).figures
 	@start=$$(date +%s); \
 	$(LAYOUT_ENV) $(LAYOUT_PNR) $(LAYOUT_PNR_LOG) $(LAYOUT_DIR)/logs/$(1).log flow/$(2).tcl > /dev/null \
 	  || { tail -n 30 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }; \
-	echo "layout: $(1) took $$(( $$(date +%s) - start )) s"; \
-	grep -E "^(floorplan|macros|pins|scan|power|place)" $(LAYOUT_DIR)/logs/$(1).log || true
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "layout: $(1) took $$seconds s"; \
+	echo "stage_seconds $$seconds" >> $(LAYOUT_DIR)/reports/$(1).figures; \
+	grep -E "^(floorplan|macros|pins|scan|power|place|cts|route|fill|final|eco|figures):" \
+	  $(LAYOUT_DIR)/logs/$(1).log || true
 endef
 
-$(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST)
-	$(call layout_stage,1_floorplan,floorplan)
+# Declare a stage: name, script, and the files that it reads beside the common settings
+# The stage is redone when the hash of these files' contents or of the settings changes.
+define layout_step
+$(LAYOUT_STAMPS)/$(1).sha256: $(3)
+$(LAYOUT_STAMPS)/$(1).sha256: STAMP_FILES = flow/$(2).tcl $(LAYOUT_COMMON) $(3)
+$(LAYOUT_STAMPS)/$(1).sha256: STAMP_SETTINGS = $$(LAYOUT_STAMP_SETTINGS)
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_STAMPS)/$(1).sha256
+	$$(call layout_stage,$(1),$(2))
+endef
 
-$(LAYOUT_DIR)/2_macros.odb: flow/macros.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/1_floorplan.odb
-	$(call layout_stage,2_macros,macros)
+# Placement stages
+$(eval $(call layout_step,1_floorplan,floorplan,$(LAYOUT_NETLIST)))
+$(eval $(call layout_step,2_macros,macros,$(LAYOUT_DIR)/1_floorplan.odb))
+$(eval $(call layout_step,3_pins,pins,$(LAYOUT_DIR)/2_macros.odb))
+$(eval $(call layout_step,4_scan_swap,scan_swap,$(LAYOUT_DIR)/3_pins.odb))
+$(eval $(call layout_step,5_power_grid,power_grid,$(LAYOUT_DIR)/4_scan_swap.odb))
+$(eval $(call layout_step,6_scan_stitch,scan_stitch,$(LAYOUT_RTL) $(LAYOUT_DIR)/5_power_grid.odb))
+$(eval $(call layout_step,7_place,place,$(LAYOUT_SDC_FILES) $(LAYOUT_DIR)/6_scan_stitch.odb))
 
-$(LAYOUT_DIR)/3_pins.odb: flow/pins.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_macros.odb
-	$(call layout_stage,3_pins,pins)
+# The placed netlist lies beside its database
+$(LAYOUT_DIR)/7_place.v: $(LAYOUT_DIR)/7_place.odb ;
 
-$(LAYOUT_DIR)/4_scan_swap.odb: flow/scan_swap.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/3_pins.odb
-	$(call layout_stage,4_scan_swap,scan_swap)
+# Clock tree, timing repair and routing stages
+$(eval $(call layout_step,8_cts,cts,$(LAYOUT_SDC_FILES) $(LAYOUT_DIR)/7_place.odb))
+$(eval $(call layout_step,9_grt,global_route,$(LAYOUT_SDC_FILES) $(LAYOUT_DIR)/8_cts.odb))
+$(eval $(call layout_step,10_drt,detailed_route,$(LAYOUT_SDC_FILES) $(LAYOUT_DIR)/9_grt.odb))
+$(eval $(call layout_step,11_fill,fill,$(LAYOUT_SDC_FILES) $(LAYOUT_DIR)/10_drt.odb))
+$(eval $(call layout_step,12_final,final,$(LAYOUT_SDC_FILES) $(LAYOUT_DIR)/11_fill.odb))
 
-$(LAYOUT_DIR)/5_power_grid.odb: flow/power_grid.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/4_scan_swap.odb
-	$(call layout_stage,5_power_grid,power_grid)
+# ECO on the final database
+$(eval $(call layout_step,13_eco,eco,$(LAYOUT_SDC_FILES) $(LAYOUT_DIR)/12_final.odb))
 
-$(LAYOUT_DIR)/6_scan_stitch.odb: flow/scan_stitch.tcl $(LAYOUT_COMMON) $(LAYOUT_RTL) $(LAYOUT_DIR)/5_power_grid.odb
-	$(call layout_stage,6_scan_stitch,scan_stitch)
+# GDS merge of a written DEF with the kit's cell and memory layouts
+LAYOUT_GDS_SCRIPT := flow/gds_merge.py
 
-$(LAYOUT_DIR)/7_place.odb: flow/place.tcl $(LAYOUT_COMMON) $(wildcard constraints/*.sdc) $(LAYOUT_DIR)/6_scan_stitch.odb
-	$(call layout_stage,7_place,place)
+define layout_gds
+$(LAYOUT_STAMPS)/$(1)_gds.sha256: $(LAYOUT_DIR)/$(1).odb
+$(LAYOUT_STAMPS)/$(1)_gds.sha256: STAMP_FILES = $(LAYOUT_GDS_SCRIPT) flow/settings.tcl $(LAYOUT_DIR)/$(1).def
+$(LAYOUT_STAMPS)/$(1)_gds.sha256: STAMP_SETTINGS = $$(shell klayout -v)
+$(LAYOUT_DIR)/$(1).gds: $(LAYOUT_STAMPS)/$(1)_gds.sha256
+	@echo "layout: GDS merge of $(1)"
+	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_STAGE=$(1) klayout -zz -r $(LAYOUT_GDS_SCRIPT) \
+	  > $(LAYOUT_DIR)/logs/$(1)_gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/$(1)_gds.log; exit 1; }
+	@grep "^gds:" $(LAYOUT_DIR)/logs/$(1)_gds.log
+endef
+$(eval $(call layout_gds,12_final))
+$(eval $(call layout_gds,13_eco))
 
-$(LAYOUT_DIR)/reports/7_place.png: flow/picture.tcl $(LAYOUT_DIR)/7_place.odb
-	LAYOUT_DIR=$(LAYOUT_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
-	  > $(LAYOUT_DIR)/logs/picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
-	@echo "layout: picture in $@"
+# Pictures of a stage, drawn by OpenROAD from the DEF
+define layout_picture
+$(LAYOUT_STAMPS)/$(1)_picture.sha256: $(LAYOUT_DIR)/$(1).odb
+$(LAYOUT_STAMPS)/$(1)_picture.sha256: STAMP_FILES = flow/picture.tcl flow/settings.tcl $(LAYOUT_DIR)/$(1).def
+$(LAYOUT_STAMPS)/$(1)_picture.sha256: STAMP_SETTINGS = $$(shell openroad -version)
+$(LAYOUT_DIR)/reports/$(1).png: $(LAYOUT_STAMPS)/$(1)_picture.sha256
+	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_PICTURE_STAGE=$(1) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/$(1)_picture.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/logs/$(1)_picture.log; exit 1; }
+	@echo "layout: picture in $$@"
+endef
+$(eval $(call layout_picture,7_place))
+$(eval $(call layout_picture,12_final))
 
-.PHONY: layout-place layout-picture check-floorplan check-floorplan-selftest clean-layout
+.PHONY: layout-place layout-picture layout-cts layout-route layout-final eco
 layout-place: $(LAYOUT_DIR)/7_place.odb
 layout-picture: $(LAYOUT_DIR)/reports/7_place.png
+layout-cts: $(LAYOUT_DIR)/8_cts.odb
+layout-route: $(LAYOUT_DIR)/10_drt.odb
+layout-final: $(LAYOUT_DIR)/12_final.gds $(LAYOUT_DIR)/reports/12_final.png
+eco: $(LAYOUT_DIR)/13_eco.gds
 
+# Checks of the placed design against the floorplan and scan targets
+.PHONY: check-floorplan check-floorplan-selftest
 check-floorplan: $(LAYOUT_DIR)/7_place.odb
 	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_RTL="$(LAYOUT_RTL)" python3 scripts/check_floorplan.py
 
 check-floorplan-selftest: $(LAYOUT_DIR)/7_place.odb
 	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_RTL="$(LAYOUT_RTL)" python3 scripts/check_floorplan.py --selftest
 
+# Checks of the routed design against its own reports
+# The ECO stage is read by default, as it repairs what detailed routing left; give
+# LAYOUT_CHECK_STAGE=10_drt to hold detailed routing alone to the same checks.
+LAYOUT_CHECK_STAGE ?= 13_eco
+
+.PHONY: check-layout check-layout-selftest
+check-layout: $(LAYOUT_DIR)/$(LAYOUT_CHECK_STAGE).odb
+	python3 scripts/check_layout.py --layout-dir $(LAYOUT_DIR) --stage $(LAYOUT_CHECK_STAGE)
+
+check-layout-selftest: $(LAYOUT_DIR)/$(LAYOUT_CHECK_STAGE).odb
+	python3 scripts/check_layout.py --layout-dir $(LAYOUT_DIR) --stage $(LAYOUT_CHECK_STAGE) --selftest
+
+.PHONY: clean-layout
 clean-layout:
-	rm -rf $(LAYOUT_DIR)/[1-7]_* $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	rm -rf $(LAYOUT_DIR)/[1-9]_* $(LAYOUT_DIR)/1[0-9]_* $(LAYOUT_DIR)/extracted.spef \
+	  $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports $(LAYOUT_STAMPS)

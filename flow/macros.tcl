@@ -63,7 +63,11 @@ foreach entry $plan {
   set y1 [expr {min($core_y + $core_h, $core_y + $y + $h + $macro_halo)}]
   create_blockage -region [list $x0 $y0 $x1 $y1]
 }
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Cut the rows around the halos
+# A row piece narrower than the TopMetal1 strap pitch may cross no strap of one supply, and the
+# grid builder cannot join its rails, so such pieces in the channels between macros are removed.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $topmetal1_strap_pitch
 
 # Keep each bank's row registers at its pin edge
 # The read path from the macro leaves little time, so its registers and their clock gates
@@ -102,7 +106,7 @@ dict for {wrapper entry} $wrappers {
   puts "macros: [llength [$region getRegionInsts]] cells of $wrapper in [$region getName]"
 }
 
-# Keep the placer out of the narrow channels
+# Keep the placer out of the channels between macros
 set channels [channel_plan $plan $core_h]
 foreach channel $channels {
   lassign $channel x0 y0 x1 y1

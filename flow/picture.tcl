@@ -13,8 +13,12 @@ foreach lef $macro_lefs {
 }
 read_def $layout_dir/$stage.def
 
-# Draw cells, macros, halos and pins, leaving out rows, wires and the grid
-save_image -width 1600 -display_option {Rows/CoreSite false} -display_option {Nets/Signal false} \
-  -display_option {Nets/Clock false} -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} -display_option {Misc/Scale\ bar true} $picture
+# Draw cells, macros, halos and pins, leaving out rows and the grid
+# A routed stage shows its signal and clock wires too, and no fillers.
+set routed [expr {[scan $stage %d] >= 10}]
+save_image -width 1600 -display_option {Rows/CoreSite false} \
+  -display_option [list Nets/Signal $routed] -display_option [list Nets/Clock $routed] \
+  -display_option [list Instances/Physical/Fill\ cell [expr {!$routed}]] \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Scale\ bar true} $picture
 puts "picture: wrote $picture"

@@ -7,14 +7,24 @@ load_stage 6_scan_stitch
 
 # Place globally
 # Synthesis buffers go first, as they were chosen without places. Timing-driven placement drops
-# buffers too, so the stitch stage marked the scan enable tree dont_touch.
+# buffers too, so the stitch stage marked the scan enable tree dont_touch. Routability-driven
+# placement spreads the dense band around the table memories, whose global routes overflowed
+# with timing alone.
 puts "place: global placement"
 remove_buffers
+set placement_options [list -density $place_density -random_seed $place_seed]
 if {$timing_driven_placement} {
-  global_placement -timing_driven -density $place_density -random_seed $place_seed
-} else {
-  global_placement -density $place_density -random_seed $place_seed
+  lappend placement_options -timing_driven
 }
+if {$routability_driven_placement} {
+  lappend placement_options -routability_driven
+}
+global_placement {*}$placement_options
+
+# Put a buffer at every port
+# Sign-off wants a buffer at each port that switches. Beside an input pin it also keeps the long
+# wire to the loads off the port's net, which has no driver in the block to drain antenna charge.
+buffer_ports
 
 # Give every tie load its own tie cell
 repair_tie_fanout sg13g2_tielo/L_LO -separation 1
@@ -29,11 +39,22 @@ repair_design
 puts "place: detailed placement"
 detailed_placement
 improve_placement
+
+# Build long repair chains on failing paths again as trees
+estimate_parasitics -placement
+set removed [remove_repair_chains $repair_chain_limit]
+puts "place: removed $removed buffers of repair chains"
+if {$removed > 0} {
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+}
 check_placement
 report_design_area
 
 # Report timing at the slow corner
 estimate_parasitics -placement
+report_figures 7_place [concat [corner_slacks] [cell_figures]]
 set timing_report $report_dir/place_timing.txt
 report_worst_slack -max -digits 3 > $timing_report
 report_tns -max -digits 3 >> $timing_report
@@ -43,4 +64,6 @@ puts [format "place: worst slack %.3f ns, total negative slack %.3f ns" \
   [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
 puts "place: timing report in $timing_report"
 
+# Write the placed netlist for the equivalence check
+write_verilog $layout_dir/7_place.v
 save_stage 7_place

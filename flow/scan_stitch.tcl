@@ -336,7 +336,7 @@ while {[llength $loads] > $scan_buffer_fanout} {
     set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
     set name ${scan_prefix}_enable_${level}_[incr buffers]
     set buffer [new_cell $scan_buffer_master $name $x $y]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     [$buffer findITerm X] connect $net
     foreach item $group {
       [lindex $item 0] connect $net
@@ -355,5 +355,8 @@ puts "scan stitch: scan_en tree of $buffers buffers in $level levels"
 foreach inst $scan_cells {
   $inst setDoNotTouch 1
 }
+
+# Join the new cells to the supplies
+global_connect
 
 save_stage 6_scan_stitch

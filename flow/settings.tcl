@@ -28,6 +28,10 @@ set slow_libs [list \
   $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit_dir/sg13g2_sram/lib/${bank_master}_slow_1p08V_125C.lib \
   $kit_dir/sg13g2_sram/lib/${table_master}_slow_1p08V_125C.lib]
+set fast_libs [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_dir/sg13g2_sram/lib/${bank_master}_fast_1p32V_m55C.lib \
+  $kit_dir/sg13g2_sram/lib/${table_master}_fast_1p32V_m55C.lib]
 set rc_script $platform_dir/setRC.tcl
 set dont_use_cells {sg13g2_sighold sg13g2_antennanp}
 
@@ -49,8 +53,8 @@ set north_channel 60.0
 set south_window 200.0
 set east_pair_gap 7.56
 set head_gap 120.0
-set table_to_pair 160.0
-set recip_to_head 100.0
+set table_to_pair 220.0
+set recip_to_head 160.0
 set channel_block_limit 120.0
 set row_register_depth 30.24
 set table_order {tanh_a tanh_b recip}
@@ -70,6 +74,9 @@ set rail_width 0.44
 set topmetal1_strap_width 2.2
 set topmetal1_strap_pitch 75.6
 set topmetal1_strap_offset 13.6
+set metal5_strap_width 1.2
+set metal5_strap_pitch_rows 20
+set metal5_strap_offset_rows 2
 set sram_strap_width 2.2
 set sram_strap_pitch 25.2
 set sram_strap_offset 6.3
@@ -88,4 +95,40 @@ set scan_prefix scan
 set place_density 0.72
 set place_seed 1
 set timing_driven_placement 1
+set routability_driven_placement 1
+set repair_chain_limit 16
 set report_paths 10
+
+# Clock tree
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_max_skew 0.4
+set clock_gate_cells sg13g2_*lgcp_*
+set clock_gate_spread_limit 1000.0
+set memory_clock_pins {A_CLK A_BIST_CLK}
+set result_registers {u_engine.u_output.res_*}
+set row_registers {u_engine.g_group*.u_bank.row*}
+set row_clock_gates {u_row0_gate.u_cell u_row1_gate.u_cell}
+set memory_clock_buffer sg13g2_buf_8
+set memory_clock_lead 0.1
+set memory_clock_chain_limit 12
+
+# Timing repair
+set setup_margin 0.05
+set hold_margin 0.1
+set eco_setup_margin 0.02
+set eco_rounds 3
+
+# Routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal4-Metal5
+set routing_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set route_iterations 64
+set route_seed 1
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# Fill
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

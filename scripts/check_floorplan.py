@@ -171,8 +171,10 @@ def union_area(rects, clip):
     return area
 
 
-def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+# Boxes that only touch do not overlap, whatever the rounding of their sums
+def overlaps(a, b, tolerance=1e-6):
+    return (a[0] < b[2] - tolerance and b[0] < a[2] - tolerance
+            and a[1] < b[3] - tolerance and b[1] < a[3] - tolerance)
 
 
 def component_box(entry, lef, units):
