@@ -8,7 +8,7 @@ SHELL := /bin/bash
 NUM_CORES ?= 8
 LANES ?= 144
 LAYOUT_DIR ?= build/layout
-LAYOUT_THREADS ?= $(NUM_CORES)
+LAYOUT_THREADS ?= 4
 
 # Take the RTL file list from the design description, else every file in rtl/
 RTL_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))

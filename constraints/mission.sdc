@@ -42,7 +42,9 @@ set_false_path -hold -from [get_ports {rst_core_n rst_ahb_n}]
 
 # BIST control
 # bist_start comes from the tester at any time and enters a two-flop
-# synchronizer. Bound it to one core period like the resets.
+# synchronizer. It gets an input delay so that its paths have a launch, and a
+# bound of one core period like the resets.
+set_input_delay {*}$core_edge 0.0 [get_ports bist_start]
 set_max_delay 7.86 -ignore_clock_latency -from [get_ports bist_start]
 # An asynchronous start has no hold relation to clk_core
 set_false_path -hold -from [get_ports bist_start]
@@ -55,7 +57,8 @@ set_false_path -hold -to [get_ports {bist_done bist_fail}]
 # Scan ports
 # Outside the scan modes scan_en holds every flop on its functional input, so
 # nothing that enters at a scan input is captured. Bound the scan inputs to one
-# core period so that the pins stay timed.
+# core period so that the pins stay timed, with an input delay for their launch.
+set_input_delay {*}$core_edge 0.0 [get_ports scan_in[*]]
 set_max_delay 7.86 -ignore_clock_latency -from [get_ports scan_in[*]]
 # Nothing launches on the scan inputs in step with either clock here
 set_false_path -hold -from [get_ports scan_in[*]]

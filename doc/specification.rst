@@ -1026,8 +1026,13 @@ The chains follow these rules:
 - No chain ends on the first stage of a synchronizer.
 - The chains are stitched in placement order.
 
-The tester shifts at 25 MHz. It drives ``scan_in`` and ``scan_en`` and samples ``scan_out`` with 20 ns of
-the 40 ns period each.
+- Each chain ends on a flop with a reset, so that ``scan_out`` is known after reset in functional mode.
+
+The tester shifts at 25 MHz, with one 40 ns clock on both clock ports. It changes its inputs 5 to 10 ns
+after the rising edge and strobes ``scan_out`` and the other outputs 10 ns before the next one. In capture
+the tester pulses ``clk_core`` and ``clk_ahb`` one after the other, never together, so that no path between
+the two domains captures in the same pulse as it launches. The constraints of the scan modes therefore give
+each port its own scan clock and bound the paths between them as crossings.
 
 Clock gating
 ============

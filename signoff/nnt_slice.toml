@@ -1,9 +1,16 @@
 include = "signoff/nnt_slice.limits.toml"
 design = "design.json"
 
+# Builds other than the default ones are named with -D on the command line
+[vars]
+synth_dir = "build/synth"
+layout_dir = "build/layout"
+stage = "13_eco"
+
 [files]
-synth = "build/synth/nnt_slice.synth.v"
-def = "build/layout/7_place.def"
+synth = "$synth_dir/nnt_slice.synth.v"
+def = "$layout_dir/$stage.def"
+gds = "$layout_dir/$stage.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
