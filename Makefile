@@ -29,6 +29,7 @@ FORCE:
 include tools/flow.mk
 -include flow/layout.mk
 include tools/checks.mk
+include tools/power.mk
 
 # Synthesis and its equivalence with the RTL
 .PHONY: synth equivalence equivalence-place equivalence-final
