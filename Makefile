@@ -86,7 +86,7 @@ mutants:
 
 # Checks of every landing
 CI_STEPS ?= model-test bench mutants synth equivalence place check-floorplan check-floorplan-selftest \
-  early
+  early eco check-layout check-layout-selftest checks
 .PHONY: ci
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)

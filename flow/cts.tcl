@@ -125,7 +125,7 @@ foreach inst $banks {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $feed
     foreach pin_name $memory_clock_pins {
