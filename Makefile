@@ -42,11 +42,11 @@ equivalence-place: $(LAYOUT_DIR)/7_place.v
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(LAYOUT_DIR)/7_place.v EQ_SCAN=1
 
 # Prove the final netlist, with its scan chains, equal to the RTL
-equivalence-final: $(LAYOUT_DIR)/12_final.v
-	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(LAYOUT_DIR)/12_final.v EQ_SCAN=1
+equivalence-final: $(LAYOUT_DIR)/13_eco.v
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(LAYOUT_DIR)/13_eco.v EQ_SCAN=1
 
-# The final stage writes its netlist beside the database
-$(LAYOUT_DIR)/12_final.v: $(LAYOUT_DIR)/12_final.odb ;
+# The ECO stage writes its netlist beside the database
+$(LAYOUT_DIR)/13_eco.v: $(LAYOUT_DIR)/13_eco.odb ;
 
 # Layout stages under short names
 .PHONY: place cts route final
@@ -93,7 +93,7 @@ ci:
 
 # Build everything from the RTL to GDS and run the sign-off
 .PHONY: signoff
-signoff: synth equivalence check-floorplan final eco check-layout equivalence-final
+signoff: synth equivalence check-floorplan final eco check-layout checks check-power equivalence-final
 	signoff run signoff/nnt_slice.toml -j $(NUM_CORES)
 
 .PHONY: clean

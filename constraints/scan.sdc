@@ -17,16 +17,24 @@ source [file join [file dirname [info script]] common.sdc]
 
 # Tester inputs
 # The tester changes its inputs 5 to 10 ns after the rising edge of the scan
-# clock. The resets and bist_start count among them, because the tester drives
-# them in step with the scan clock.
+# clock. bist_start counts among them, because the tester drives it in step
+# with the scan clock.
 set core_tester_edge [at_mean_arrival clk_scan_core]
-set core_tester_inputs [get_ports {rst_* trk_* bist_start bist_en scan_in[*]}]
+set core_tester_inputs [get_ports {trk_* bist_start bist_en scan_in[*]}]
 set_input_delay {*}$core_tester_edge -max 10.0 $core_tester_inputs
 set_input_delay {*}$core_tester_edge -min 5.0 $core_tester_inputs
 set bus_tester_edge [at_mean_arrival clk_scan_ahb]
 set bus_tester_inputs [get_ports -filter "direction == input" ahb_*]
 set_input_delay {*}$bus_tester_edge -max 10.0 $bus_tester_inputs
 set_input_delay {*}$bus_tester_edge -min 5.0 $bus_tester_inputs
+
+# Resets
+# In scan mode both resets reach the flops of both trees straight from their
+# ports, and the tester changes them only while the scan clocks stand still.
+# Bound their flight to one core period, as in the functional modes.
+set_max_delay 7.86 -ignore_clock_latency -from [get_ports {rst_core_n rst_ahb_n}]
+# A reset changes only with the clocks stopped, so removal has no meaning here
+set_false_path -hold -from [get_ports {rst_core_n rst_ahb_n}]
 
 # Tester outputs
 # The tester strobes every output 10 ns before the next rising edge of the scan clock.

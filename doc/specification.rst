@@ -1031,7 +1031,8 @@ The chains follow these rules:
 The tester shifts at 25 MHz, with one 40 ns clock on both clock ports. It changes its inputs 5 to 10 ns
 after the rising edge and strobes ``scan_out`` and the other outputs 10 ns before the next one. In capture
 the tester pulses ``clk_core`` and ``clk_ahb`` one after the other, never together, so that no path between
-the two domains captures in the same pulse as it launches. The constraints of the scan modes therefore give
+the two domains captures in the same pulse as it launches. The tester changes ``rst_core_n`` and
+``rst_ahb_n`` only while the scan clocks stand still. The constraints of the scan modes therefore give
 each port its own scan clock and bound the paths between them as crossings.
 
 Clock gating

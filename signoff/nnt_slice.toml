@@ -77,3 +77,35 @@ name = "*"
 modes = ["func", "bist"]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches that the scan stitch places at each change of clock port within a chain"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[0] tells SEQ from NONSEQ, and the slave serves both alike, one single transfer at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.u_request_fifo.read_gray", "u_ahb_bridge.u_request_fifo.write_gray", "u_ahb_bridge.u_response_fifo.read_gray", "u_ahb_bridge.u_response_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, each bit into a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_active"]
+reason = "the core's out-of-reset state, a level, enters a two-flop synchronizer on the bus side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.u_request_fifo.g_entry[*].entry"]
+to = ["u_regs.addr_q", "u_regs.size_q", "u_regs.wdata_q", "u_regs.write_q"]
+reason = "request words are read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.u_response_fifo.g_entry[*].entry"]
+to = ["u_ahb_slave.rdata", "u_ahb_slave.state"]
+reason = "response words are read only once the synchronized write pointer shows them written"

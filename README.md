@@ -13,30 +13,40 @@ The picture is the placed design of run place-2, drawn by `flow/picture.tcl` and
 
 ## Status
 
-The design is not signed off. The RTL, testbench, constraints and the layout through placement are in place
-and checked in CI. Clock tree, routing, GDS and the whole sign-off run are the next work.
+The design is not signed off. The RTL, testbench, constraints and the whole flow to GDS are in place, and
+CI runs them at full size through detailed routing and the ECO stage. One whole sign-off run has been made
+(run signoff-1); its misses and the fixes that followed are in `runs/`, and what is still open stands in
+`signoff/pending` and `tb/pending`.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Interval between results, sustained | 32 clocks | 32 | bench `test=workload`, commit 5b324d4 |
-| Latency, sampling edge to result | at most 120 clocks | 85 to 116 over all 32 phases | bench runs, commit 5b324d4 |
-| Results against the reference model | bit-exact | 9 of 9 bench runs pass | `make bench`, commit 5b324d4 |
-| Line and branch coverage | 90% | passed | `make mutants`, commit 29d2df3 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 24 of 30, control passed | `make mutants`, commit 29d2df3 |
-| Cells (planned size) | 210,000 x 1.5 | 179,746 | run place-2, RTL 6d60449 |
-| Die area | at most 7 mm2 | 5.97 mm2 | run place-2 |
-| Outline aspect, west-east | 1.6:1 | 1.598 | run place-2 |
-| Utilization at the floorplan | 62% | 61.9% | run place-2 |
-| Placed setup slack, slow corner, OCV, ideal clocks | at least -0.39 ns | +0.195 ns | run place-2 |
-| Flops behind clock gates | at least 90% | 99.6% by the synthesis count | synthesis, RTL 5b324d4 |
-| Scan chains | 16, balanced | 16 of 995 or 996 flops | run place-2 |
+| Interval between results, sustained | 32 clocks | 32 | bench `test=workload`, commit 8a971c9 |
+| Latency, sampling edge to result | at most 120 clocks | 85 to 116 over all 32 phases | bench runs, commit 8a971c9 |
+| Results against the reference model | bit-exact | 11 of 11 bench runs pass | `make bench`, commit 8a971c9 |
+| Line and branch coverage | 90% | passed | `make mutants`, commit 8a971c9 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `make mutants`, commit 8a971c9 |
+| Cells (planned size) | 210,000 x 1.5 | 180,376 synthesized, 210,875 routed | runs route-2, signoff-1 |
+| Die area | at most 7 mm2 | 6.11 mm2 (3108.48 x 1965.60 um) | run route-2 |
+| Outline aspect, west-east | 1.6:1 | 1.598 | run route-2 |
+| Utilization at the floorplan | 62% | 61.9% | run route-2 |
+| Placed setup slack, slow corner, OCV, ideal clocks | at least -0.39 ns | +0.195 ns with repair at placement | run place-2 |
+| Setup slack, slow corner, routed | not negative | +0.022 ns by the flow, -0.320 ns by sign-off (earlier layout) | runs route-2, signoff-1 |
+| Hold slack, fast corner, routed | not negative | +0.119 ns by the flow | run route-2 |
+| Router violations, overflow | none | 0, 0 | run route-2 |
+| Clock insertion delay, slow corner | at most 3.0 ns | 2.776 ns (SRAM clock pins 2.477 to 2.607) | run route-2 |
+| Clock skew, slow corner | at most 0.6 ns | 0.336 ns | run route-2 |
+| Result registers' clock, slow corner | 2.7 ns or earlier | 2.551 ns | run route-2 |
+| Flops behind clock gates | at least 90% | 99.59% (15,865 of 15,930) | `make check-gated-flops` |
+| Idle power against full load | at most 15% | 3.16% | `make check-power`, run route-1 era layout |
+| Partial-load power against full load | at most 40% | 32.68% | `make check-power`, run route-1 era layout |
+| Scan chains | 16, balanced | 16 of 995 or 996 flops, shift simulation passes | `make check-scan` |
+| LVS | clean | 11 of 11 items | run signoff-1 |
+| Static IR drop | 3% a rail | 1.6% by the flow's estimate, not yet by sign-off | run route-1 |
 | Synthesized netlist equal to the RTL | proved | proved | `make equivalence` |
-| Clock insertion delay, skew | 3.0 ns, 0.6 ns | not measured yet | |
-| Setup and hold, slow and fast corners, routed | no negative slack | not measured yet | |
-| Static IR drop | 3% a rail | not measured yet | |
-| Idle and partial-load power against full load | 15%, 40% | not measured yet | |
+| Routed netlist equal to the RTL | proved | no answer within 30 minutes | open |
 
-The run records in `runs/` give the paths and figures behind each layout figure.
+The run records in `runs/` give the paths and figures behind each layout figure. Figures from the flow's
+own extraction are estimates; sign-off extracts afresh at maximum and minimum RC.
 
 ## Layout of the repository
 
@@ -63,17 +73,25 @@ installed.
 
 ## Building and testing
 
-`make synth`, `make place`, `make bench`, `make mutants` and `make equivalence` run one step each. A step is
-redone when the content of its inputs changes. `NUM_CORES` sets the thread count (8 by default).
+`make synth`, `make place`, `make eco`, `make bench`, `make mutants`, `make equivalence`, `make checks` and
+`make check-power` run one step each. A step is redone when the content of its inputs changes. `NUM_CORES`
+sets the thread count (8 by default); layout runs keep four threads, so that they repeat exactly.
+`make signoff` builds the level from the RTL to GDS and runs the sign-off command and the own checks.
 
 The test command is `make ci`. It runs the model tests, the testbench, mutants and coverage, synthesis and
-its equivalence with the RTL, the layout through placement, the floorplan check (and its check on a bad
-input), and the early sign-off on the placed layout. `.ci/run` installs what it needs and calls it.
+its equivalence with the RTL, the layout through placement with the floorplan check, the early sign-off on
+the placed layout, clock tree, routing and the ECO stage with the layout check, and the own checks of
+gating, reset, scan shift and clock insertion. `.ci/run` installs what it needs and calls it.
+
+The sign-off command itself is not wrapped: `signoff run signoff/nnt_slice.toml` judges the build in
+`build/`. Once a run is whole and on the final database, its figures go into `runs/signoff.csv` with
+`--record`; none is recorded yet.
 
 ## Open items
 
-- Two mutants more must be caught for the mutation bar; the survivors sit in the layer-boundary clamp at
-  shift amounts that no vector set uses.
-- The power grid has Metal1 rails and TopMetal1 straps over the logic, and Metal5 straps only over the SRAMs.
-- Clock tree, routing, GDS, the own checks for insertion delay, gated share, power ratios and scan shift,
-  and the whole sign-off run are not done.
+- Sign-off is not passed. `signoff/pending` lists each failing check with its figure and cause.
+- Equivalence of the routed netlist with the RTL gives no answer within its budget, because timing repair
+  rebuilds logic cones. The synthesized netlist is proved equal.
+- Two mutants of the default draw survive; no legal test separates them from the design (`tb/README.rst`).
+- No bench run makes the March test fail, because the SRAM model has no fault input (`tb/pending`).
+- RTL freeze is not declared, and the outline is not yet fixed in the specification.
