@@ -16,7 +16,7 @@ The picture is the placed design of run place-2, drawn by `flow/picture.tcl` and
 The design is not signed off. The RTL, testbench, constraints and the whole flow to GDS are in place, and
 CI runs them at full size through detailed routing and the ECO stage. One whole sign-off run has been made
 (run signoff-1); its misses and the fixes that followed are in `runs/`, and what is still open stands in
-`signoff/pending` and `tb/pending`.
+`signoff/pending`.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -53,7 +53,7 @@ own extraction are estimates; sign-off extracts afresh at maximum and minimum RC
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `nnt_slice` is the top |
-| `tb/` | Self-checking testbench, its runs and the list of known misses (`tb/pending`) |
+| `tb/` | Self-checking testbench and its runs |
 | `model/` | Bit-exact reference model, the schedule check and the vector generator |
 | `tests/cases/` | Test vectors written by `model/gen_vectors.py` |
 | `constraints/` | One SDC for each mode: `func`, `scan_shift`, `scan_capture`, `bist` |
@@ -93,5 +93,5 @@ The sign-off command itself is not wrapped: `signoff run signoff/nnt_slice.toml`
 - Equivalence of the routed netlist with the RTL gives no answer within its budget, because timing repair
   rebuilds logic cones. The synthesized netlist is proved equal.
 - Two mutants of the default draw survive; no legal test separates them from the design (`tb/README.rst`).
-- No bench run makes the March test fail, because the SRAM model has no fault input (`tb/pending`).
+- No bench run makes the March test fail, because the SRAM model has no fault input (`signoff/pending`).
 - RTL freeze is not declared, and the outline is not yet fixed in the specification.
