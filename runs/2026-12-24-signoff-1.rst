@@ -4,7 +4,7 @@ First whole sign-off run
 The sign-off command was run with every check on the ECO stage of a layout
 built from RTL commit 5b324d4 (the flow's working files of that time:
 0 router violations, -0.016 ns setup at the slow corner by the flow's own
-extraction). It ran about 90 minutes at six jobs. The constraints of the
+extraction). It ran 82 minutes at six jobs. The constraints of the
 scan modes were edited while it ran, so the checks that read them late
 (``sdc``) saw the new files while ``slack`` and ``clocks`` saw the old
 ones. Its verdict does not count, and its findings decided the next fixes.
@@ -24,6 +24,9 @@ grid           pass
 macros         pass    eleven SRAMs inside the die, on the grid, reaching the grid
 lvs            pass    11 of 11 items; SRAMs as black boxes
 corners        pass
+routing        pass    6 of 6 items
+drc            pass    3 of 3 items; SRAMs as black boxes, density not checked
+goals          pass    die area, interval and latency
 constrained    pass
 exceptions     pass
 rtl, equiv,    error   the final netlist could not be read: a scan-enable buffer
@@ -62,4 +65,7 @@ Diagnosis and fixes
   0.35 ns more slack than sign-off's maximum-RC extraction. It is left to
   the next run, with the open items listing it.
 
-DRC was still running when this record was written.
+DRC, which ran last, passed (3 of 3 items, SRAMs as black boxes, density
+not checked) after 81 minutes, as did routing (6 of 6) and the goals
+(3 of 3). The record check failed, because ``runs/signoff.csv`` holds no
+recorded run yet. The whole run took 82 minutes at six jobs.

@@ -14,13 +14,15 @@ Check          Result  Figure
 equiv          pass    final netlist against the synthesized one, scan held off
 rtl            pass    7 of 7 items
 gatesim        pass    22 of 22 runs on the synthesized and final netlists
-power          pass    4 of 4 items, workload window 186,573 to 203,315 ns
-ir             pass    static, fed over the TopMetal1 pins
+power          pass    147.8 mW over the workload window 186,573 to 203,315 ns
+ir             pass    0.15% static drop, fed over the TopMetal1 pins
 parasitics     pass    every loaded net annotated at all three corners
 antenna        pass
 placement,     pass
 grid, macros
 corners        pass
+clocks         pass    latency 2.670 ns, skew 0.359 ns
+slack (hold)   met     +0.120 ns, the worst hold over modes and corners
 electrical     fail    one port buffer (trk_data[79]) at 409 fF and 2.73 ns
 slack          fail    func setup -0.716 ns on 22 endpoints; scan_in[12] setup
                        -5.44 ns and rst_ahb_n recovery -7.76 ns in the scan modes
@@ -42,5 +44,9 @@ Diagnosis
 * Chain 12 starts on a bus-tree flop, so its scan input crosses from the
   core scan clock. The stitch must put the core stretch of a chain first.
 * A port buffer drives the long net to its capture flop without repair.
+
+Its ``exceptions`` check read the scan constraints while they were being
+edited and failed on one reason; an early run on the finished file passed
+``exceptions``, ``constrained`` and ``sdc`` in every mode.
 
 Each miss stands in ``signoff/pending``.

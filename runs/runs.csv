@@ -4,6 +4,6 @@ place-1,2026-12-23,before 6d60449,placement,188973,2709000,6114000,-1.857,-24.08
 synth-2,2026-12-23,6d60449,synthesis,179746,2351928,,-1.382,,,,,estimate of the layout met with 0.08 ns to spare
 place-2,2026-12-23,6d60449,placement,179735,2617020,5969583,0.195,0.000,,,,slow corner with OCV and uncertainty; ideal clocks
 route-1,2026-12-24,5b324d4,eco (routed),210655,2876403,6110028,-0.016,-0.101,0.112,0,0,flow's own extraction; hold at the fast corner
-signoff-1,2026-12-24,5b324d4,sign-off,210655,,6110028,-0.320,-4.302,-1.153,0,,slow max RC; hold miss in the scan modes; netlist unreadable to several checks
+signoff-1,2026-12-24,5b324d4,sign-off,210655,,6110028,-0.320,-4.302,-1.153,0,0,slow max RC; hold miss in the scan modes; netlist unreadable to several checks
 route-2,2026-12-24,879adcf,eco (routed),210875,2887044,6110028,0.022,0.000,0.119,0,0,flow's own extraction; placement -1.096 before timing repair
 signoff-2,2026-12-24,879adcf,sign-off (no decks),210875,,6110028,-0.716,-5.858,,0,,slow max RC; scan-mode misses from scan_in[12] and the resets

@@ -14,8 +14,8 @@ The picture is the placed design of run place-2, drawn by `flow/picture.tcl` and
 ## Status
 
 The design is not signed off. The RTL, testbench, constraints and the whole flow to GDS are in place, and
-CI runs them at full size through detailed routing and the ECO stage. One whole sign-off run has been made
-(run signoff-1); its misses and the fixes that followed are in `runs/`, and what is still open stands in
+CI runs them at full size through detailed routing and the ECO stage. Two sign-off runs have been made
+(runs signoff-1 and signoff-2); their misses and the fixes that followed are in `runs/`, and what is still open stands in
 `signoff/pending`.
 
 | Target (specification) | Limit | Measured | Source |
@@ -30,18 +30,19 @@ CI runs them at full size through detailed routing and the ECO stage. One whole 
 | Outline aspect, west-east | 1.6:1 | 1.598 | run route-2 |
 | Utilization at the floorplan | 62% | 61.9% | run route-2 |
 | Placed setup slack, slow corner, OCV, ideal clocks | at least -0.39 ns | +0.195 ns with repair at placement | run place-2 |
-| Setup slack, slow corner, routed | not negative | +0.022 ns by the flow, -0.320 ns by sign-off (earlier layout) | runs route-2, signoff-1 |
+| Setup slack, slow corner, routed | not negative | +0.022 ns by the flow, -0.716 ns by sign-off | runs route-2, signoff-2 |
 | Hold slack, fast corner, routed | not negative | +0.119 ns by the flow | run route-2 |
 | Router violations, overflow | none | 0, 0 | run route-2 |
 | Clock insertion delay, slow corner | at most 3.0 ns | 2.776 ns (SRAM clock pins 2.477 to 2.607) | run route-2 |
-| Clock skew, slow corner | at most 0.6 ns | 0.336 ns | run route-2 |
+| Clock skew, slow corner | at most 0.6 ns | 0.336 ns (sign-off: 0.359 ns, latency 2.670 ns) | runs route-2, signoff-2 |
 | Result registers' clock, slow corner | 2.7 ns or earlier | 2.551 ns | run route-2 |
 | Flops behind clock gates | at least 90% | 99.59% (15,865 of 15,930) | `make check-gated-flops` |
 | Idle power against full load | at most 15% | 3.16% | `make check-power`, run route-1 era layout |
 | Partial-load power against full load | at most 40% | 32.68% | `make check-power`, run route-1 era layout |
 | Scan chains | 16, balanced | 16 of 995 or 996 flops, shift simulation passes | `make check-scan` |
-| LVS | clean | 11 of 11 items | run signoff-1 |
-| Static IR drop | 3% a rail | 1.6% by the flow's estimate, not yet by sign-off | run route-1 |
+| LVS, DRC | clean | 11 of 11 and 3 of 3 items (earlier layout) | run signoff-1 |
+| Gate-level simulation, power, parasitics, antenna | pass | all items | run signoff-2 |
+| Static IR drop | 3% a rail | 0.15% at 147.8 mW (workload) | run signoff-2 |
 | Synthesized netlist equal to the RTL | proved | proved | `make equivalence` |
 | Routed netlist equal to the RTL | proved | no answer within 30 minutes | open |
 
