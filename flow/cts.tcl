@@ -96,18 +96,32 @@ foreach inst $banks {
   regexp {^(.*bank[^.]*)\.} [$inst getName] -> wrapper
   set branch ""
   foreach gate_name $row_clock_gates {
-    set net [[[$block findInst $wrapper.$gate_name] findITerm CLK] getNet]
-    if {[llength [$net getITerms]] <= $cts_cluster_size && ($branch eq "" \
-      || [llength [$net getITerms]] < [llength [$branch getITerms]])} {
+    set gate [$block findInst $wrapper.$gate_name]
+    set net [[$gate findITerm CLK] getNet]
+    if {$branch eq "" || [llength [$net getITerms]] < [llength [$branch getITerms]]} {
       set branch $net
+      set branch_gate $gate
     }
-  }
-  if {$branch eq ""} {
-    continue
   }
   set target [expr {[dict get $row_arrival [string map {\\ {}} $wrapper]] - $memory_clock_lead}]
   set clock_pin [get_pins [$inst getName]/A_CLK]
-  lassign [[$block findInst $wrapper.[lindex $row_clock_gates 0]] getLocation] x y
+  lassign [$branch_gate getLocation] x y
+
+  # Give a full branch a buffer for the row clock gate and the bank alone
+  # Adding the bank's buffer to a branch that already drives the fanout limit would break it.
+  if {[llength [$branch getITerms]] > $cts_cluster_size} {
+    set name ${wrapper}_memory_clock_[incr buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$branch_gate findITerm CLK] disconnect
+    [$branch_gate findITerm CLK] connect $net
+    [$buffer findITerm X] connect $net
+    set branch $net
+  }
   set old_nets {}
   foreach name $memory_clock_pins {
     set old [[$inst findITerm $name] getNet]

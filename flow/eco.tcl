@@ -10,6 +10,7 @@ extract_corners
 foreach {name value} [corner_slacks] {
   puts [format "eco: before %-20s %s" $name $value]
 }
+puts "eco: before electrical_violations [electrical_violations]"
 set violations [stage_figure 12_final router_violations]
 puts "eco: before router_violations $violations"
 
@@ -20,22 +21,25 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Repair setup and hold, route the changes and time them again, until both are met and the router
-# leaves no violation, or a round gains no setup slack. The touched nets lose their global routes
-# and are routed again at the end of each session.
+# Repair slew, capacitance, setup and hold, route the changes and time them again, until all are
+# met and the router leaves no violation, or a round gains no setup slack. The setup margin covers
+# the difference to sign-off's timing of the same extraction, 0.12 ns on the worst paths. The touched nets lose
+# their global routes and are routed again at the end of each session.
 lassign [split $signal_layers -] bottom_layer top_layer
 set previous ""
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
-  set clean [expr {$hold >= 0 && $violations == 0}]
-  if {$clean && ($setup >= 0 || ($previous ne "" && $setup <= $previous))} {
+  set electrical [electrical_violations]
+  set clean [expr {$hold >= 0 && $violations == 0 && $electrical == 0}]
+  if {$clean && ($setup >= $eco_setup_margin * 1e-9 || ($previous ne "" && $setup <= $previous))} {
     break
   }
   set previous $setup
-  puts [format "eco: round %d from setup %.3f ns, hold %.3f ns" $round \
-    [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
+  puts [format "eco: round %d from setup %.3f ns, hold %.3f ns, %d electrical violations" $round \
+    [expr {$setup * 1e9}] [expr {$hold * 1e9}] $electrical]
   global_route -start_incremental
+  repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
@@ -63,7 +67,7 @@ report_checks -path_delay min -group_path_count $report_paths -sort_by_slack \
   -fields {capacitance slew fanout} -digits 3 >> $timing_report
 write_verilog -remove_cells $filler_cells $layout_dir/13_eco.v
 report_figures 13_eco [concat [corner_slacks] [cell_figures] [list router_violations $violations \
-  antenna_violations $antennas unrouted_nets [unrouted_nets] \
+  electrical_violations [electrical_violations] antenna_violations $antennas unrouted_nets [unrouted_nets] \
   unconnected_supply_pins [unconnected_supply_pins]] [clock_figures clk_core]]
 save_stage 13_eco
 check_functional_constraints 13_eco

@@ -69,6 +69,21 @@ for {set round 0} {$round < 8} {incr round} {
 }
 set free_area [expr {$core_w * $core_h - $keepout}]
 set utilization [expr {$scan_cell_area / $free_area}]
+puts [format "floorplan: the netlist gives a core of %.2f x %.2f um at %.4f utilization" \
+  $core_w $core_h $utilization]
+
+# Take the outline fixed at RTL freeze
+# The outline stays as derived from the frozen netlist, so later netlists are placed into it
+# and only their utilization is reported.
+if {[llength $frozen_core] == 2} {
+  lassign $frozen_core core_w core_h
+  set plan [macro_plan $core_w $core_h]
+  set channels [channel_plan $plan $core_h]
+  set keepout [union_area [keepout_rects $plan $channels] [list 0 0 $core_w $core_h]]
+  set free_area [expr {$core_w * $core_h - $keepout}]
+  set utilization [expr {$scan_cell_area / $free_area}]
+  puts [format "floorplan: frozen core of %.2f x %.2f um" $core_w $core_h]
+}
 
 # Keep the core margin on the track and row grid
 set margin_x [expr {ceil($core_margin / $track_pitch_x) * $track_pitch_x}]

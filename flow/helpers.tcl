@@ -36,8 +36,34 @@ proc load_stage {stage {corners slow} {clock_tree_built 0}} {
   set ::clock_tree_built $clock_tree_built
   read_sdc $sdc_file
   source $rc_script
+  scale_wire_estimates $corners
   set_dont_use $dont_use_cells
   puts "loaded $stage"
+}
+
+# Scale the platform's wire capacitance to each corner's extraction
+# The platform gives nominal values, and the extraction takes the maximum RC at the slow corner
+# and the minimum at the fast one, so each estimate follows its corner's capacitance.
+proc scale_wire_estimates {corners} {
+  global rc_script corner_capacitance
+  set channel [open $rc_script]
+  set lines [split [read $channel] \n]
+  close $channel
+  set scaled 0
+  foreach line $lines {
+    if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)-capacitance\s+(\S+)(.*)$} $line -> command before capacitance after]} {
+      continue
+    }
+    foreach corner $corners {
+      set value [expr {$capacitance * [dict get $corner_capacitance $corner]}]
+      set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+      $command {*}$before -capacitance $value {*}$after {*}$corner_option
+    }
+    incr scaled
+  }
+  if {$scaled == 0} {
+    error "no wire capacitance in $rc_script"
+  }
 }
 
 proc save_stage {stage} {
@@ -431,12 +457,27 @@ proc route_overflow {report} {
 }
 
 # Extract the routed wires and time both corners with them
+# The slow corner takes the maximum RC and the fast corner the minimum, which the kit puts at 1.12
+# and 0.88 times the nominal capacitance.
 proc extract_corners {} {
-  global rcx_rules layout_dir
+  global rcx_rules layout_dir corner_capacitance
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $layout_dir/extracted.spef
-  read_spef $layout_dir/extracted.spef
+  dict for {corner scale} $corner_capacitance {
+    set spef $layout_dir/extracted_$corner.spef
+    exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $layout_dir/extracted.spef > $spef
+    if {[catch {exec grep -q "^\\*C_UNIT $scale PF" $spef}]} {
+      error "no capacitance unit to scale in $spef"
+    }
+    read_spef -corner $corner $spef
+  }
+}
+
+# Count the pins over their slew, capacitance or fanout limit
+proc electrical_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
 }
 
 # Signal nets with two or more pins and no wires

@@ -126,5 +126,5 @@ check-layout-selftest: $(LAYOUT_DIR)/$(LAYOUT_CHECK_STAGE).odb
 
 .PHONY: clean-layout
 clean-layout:
-	rm -rf $(LAYOUT_DIR)/[1-9]_* $(LAYOUT_DIR)/1[0-9]_* $(LAYOUT_DIR)/extracted.spef \
+	rm -rf $(LAYOUT_DIR)/[1-9]_* $(LAYOUT_DIR)/1[0-9]_* $(LAYOUT_DIR)/extracted*.spef \
 	  $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports $(LAYOUT_STAMPS)

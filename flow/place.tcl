@@ -26,6 +26,35 @@ global_placement {*}$placement_options
 # wire to the loads off the port's net, which has no driver in the block to drain antenna charge.
 buffer_ports
 
+# Buffer the inputs that buffer_ports leaves out
+# It skips inputs that the constraints hold by case analysis, such as bist_en in the functional
+# mode, and those switch in other modes.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_name $source]
+  }
+}
+set block [ord::get_db_block]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match $port_buffer_pattern [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -net [get_nets [string map {[ \[ ] \]} [$net getName]]] -buffer_cell $port_buffer_cell \
+      -buffer_name port_buffer_[incr port_buffers] -net_name port_buffer_[set port_buffers]_out
+    puts "place: buffer at input [$bterm getName]"
+  }
+}
+
 # Give every tie load its own tie cell
 repair_tie_fanout sg13g2_tielo/L_LO -separation 1
 repair_tie_fanout sg13g2_tiehi/L_HI -separation 1

@@ -189,31 +189,51 @@ foreach column_flops [split_by $flops 1 $column_sizes] {
   incr column
 }
 
-# Order each chain by clock port, then along a serpentine path
+# Order each chain by clock port, each port's flops along a serpentine path
+# The scan ports are timed against the core tree's scan clock, so a chain that also holds flops of
+# another tree starts and ends on core flops, with the other trees' flops between the two halves.
 # A segment must not end on a synchronizer's first stage, so the last other flop moves to its end.
+proc port_segment {segment port} {
+  global first_stages
+  set segment [serpentine $segment [band_height $segment 2.0]]
+  for {set i [expr {[llength $segment] - 1}]} {$i >= 0} {incr i -1} {
+    if {![dict exists $first_stages [lindex $segment $i 0]]} {
+      break
+    }
+  }
+  if {$i < 0} {
+    error "a chain segment on $port holds only synchronizer first stages"
+  }
+  set last [lindex $segment $i]
+  set segment [lreplace $segment $i $i]
+  lappend segment $last
+  return $segment
+}
+
 set ordered_chains {}
 foreach chain_flops $chains {
   set by_port [dict create]
   foreach flop $chain_flops {
     dict lappend by_port [lindex $flop 3] $flop
   }
-  set order {}
-  foreach port [lsort [dict keys $by_port]] {
-    set segment [dict get $by_port $port]
-    set segment [serpentine $segment [band_height $segment 2.0]]
-    for {set i [expr {[llength $segment] - 1}]} {$i >= 0} {incr i -1} {
-      if {![dict exists $first_stages [lindex $segment $i 0]]} {
-        break
-      }
-    }
-    if {$i < 0} {
-      error "a chain segment on $port holds only synchronizer first stages"
-    }
-    set last [lindex $segment $i]
-    set segment [lreplace $segment $i $i]
-    lappend segment $last
-    lappend order {*}$segment
+  if {![dict exists $by_port $scan_lead_port]} {
+    error "a chain holds no flop on $scan_lead_port"
   }
+  set lead [serpentine [dict get $by_port $scan_lead_port] [band_height [dict get $by_port $scan_lead_port] 2.0]]
+  set others [lsort [lsearch -all -inline -not -exact [dict keys $by_port] $scan_lead_port]]
+  if {[llength $others] == 0} {
+    lappend ordered_chains [port_segment $lead $scan_lead_port]
+    continue
+  }
+  if {[llength $lead] < 2} {
+    error "a chain holds too few flops on $scan_lead_port to start and end on them"
+  }
+  set half [expr {[llength $lead] / 2}]
+  set order [port_segment [lrange $lead 0 [expr {$half - 1}]] $scan_lead_port]
+  foreach port $others {
+    lappend order {*}[port_segment [dict get $by_port $port] $port]
+  }
+  lappend order {*}[port_segment [lrange $lead $half end] $scan_lead_port]
   lappend ordered_chains $order
 }
 

@@ -37,6 +37,8 @@ set dont_use_cells {sg13g2_sighold sg13g2_antennanp}
 
 # Floorplan
 set target_utilization 0.62
+# Core outline fixed at RTL freeze, width and height in um
+set frozen_core {3068.16 1920.24}
 set aspect_ratio 1.6
 set core_margin 20.0
 set die_limit_um2 7.0e6
@@ -83,6 +85,7 @@ set sram_strap_offset 6.3
 
 # Scan
 set scan_chains 16
+set scan_lead_port clk_core
 set scan_flop_map {sg13g2_dfrbp_ sg13g2_sdfrbp_ sg13g2_dfrbpq_ sg13g2_sdfrbpq_}
 set lockup_master sg13g2_dllrq_1
 set lockup_tie_master sg13g2_tiehi
@@ -93,6 +96,8 @@ set scan_prefix scan
 
 # Placement
 set place_density 0.72
+set port_buffer_cell sg13g2_buf_4
+set port_buffer_pattern sg13g2_buf_*
 set place_seed 1
 set timing_driven_placement 1
 set routability_driven_placement 1
@@ -117,7 +122,7 @@ set memory_clock_chain_limit 12
 # Timing repair
 set setup_margin 0.05
 set hold_margin 0.1
-set eco_setup_margin 0.02
+set eco_setup_margin 0.15
 set eco_rounds 3
 
 # Routing
@@ -129,6 +134,7 @@ set antenna_margin 30
 set route_iterations 64
 set route_seed 1
 set rcx_rules $platform_dir/rcx_patterns.rules
+set corner_capacitance {slow 1.12 fast 0.88}
 
 # Fill
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

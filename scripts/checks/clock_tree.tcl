@@ -60,7 +60,19 @@ foreach net [$block getNets] {
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
-  puts "clock: $label: parasitics extracted from the routed wires"
+
+  # Scale the capacitance to the corner's extraction, maximum RC at slow and minimum at fast
+  set scale [dict get $corner_capacitance $corner]
+  set spef $work_dir/${mode}_$corner.spef
+  write_spef $spef.nominal
+  exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef.nominal > $spef
+  file delete $spef.nominal
+  if {[catch {exec grep -q "^\\*C_UNIT $scale PF" $spef}]} {
+    error "no capacitance unit to scale in $spef"
+  }
+  read_spef $spef
+  file delete $spef
+  puts "clock: $label: parasitics extracted from the routed wires, capacitance times $scale"
 } else {
   estimate_parasitics -placement
   puts "clock: $label: parasitics estimated from placement"
