@@ -86,14 +86,21 @@ mutants:
 
 # Checks of every landing
 CI_STEPS ?= model-test bench mutants synth equivalence place check-floorplan check-floorplan-selftest \
-  early eco check-layout check-layout-selftest checks
+  early eco check-layout check-layout-selftest equivalence-final checks
 .PHONY: ci
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
 
+# Run the own checks on the final netlist and database
+FINAL_STAGE := 13_eco
+.PHONY: checks-final
+checks-final: $(LAYOUT_DIR)/$(FINAL_STAGE).odb
+	$(MAKE) --no-print-directory checks GATED_NETLIST=$(LAYOUT_DIR)/$(FINAL_STAGE).v \
+	  RESET_NETLIST=$(LAYOUT_DIR)/$(FINAL_STAGE).v SCAN_STAGE=$(FINAL_STAGE) CLOCK_STAGE=$(FINAL_STAGE)
+
 # Build everything from the RTL to GDS and run the sign-off
 .PHONY: signoff
-signoff: synth equivalence check-floorplan final eco check-layout checks check-power equivalence-final
+signoff: synth equivalence check-floorplan final eco check-layout checks-final check-power equivalence-final
 	signoff run signoff/nnt_slice.toml -j $(NUM_CORES)
 
 .PHONY: clean
