@@ -95,6 +95,15 @@ $(LAYOUT_DIR)/reports/$(1).png: $(LAYOUT_STAMPS)/$(1)_picture.sha256
 endef
 $(eval $(call layout_picture,7_place))
 $(eval $(call layout_picture,12_final))
+$(eval $(call layout_picture,13_eco))
+
+# Picture of the final layout for the documents
+.PHONY: doc-picture
+doc-picture: $(LAYOUT_DIR)/13_eco.odb
+	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_PICTURE_STAGE=13_eco LAYOUT_PICTURE=$(CURDIR)/doc/images/nnt_slice_routed.png \
+	  LAYOUT_PICTURE_WIDTH=1000 LAYOUT_PICTURE_WIRES=0 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
+	  > $(LAYOUT_DIR)/logs/doc_picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/doc_picture.log; exit 1; }
+	@echo "layout: picture in doc/images/nnt_slice_routed.png"
 
 .PHONY: layout-place layout-picture layout-cts layout-route layout-final eco
 layout-place: $(LAYOUT_DIR)/7_place.odb
