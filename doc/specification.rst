@@ -1303,7 +1303,15 @@ planned size is therefore 180,000 cells, within the 210,000 that the sign-off li
 Outline at RTL freeze
 =====================
 
-The outline is fixed at RTL freeze from the scan-inserted netlist and then stays as it is.
+The RTL is frozen from commit 8a971c9, the last change to the RTL sources. Later changes to the RTL need a
+reason from a sign-off report, a review finding or a failing test, and they are placed into the outline below.
+
+The floorplan stage of the layout flow derives the outline from the synthesized netlist of the frozen RTL,
+with the scan flops and the scan-enable tree added (run route-3 of the run records). The core width is the square root of
+1.6 times the area that the standard cells need at 62% plus the macro and halo keep-out, rounded up to the
+0.48 um site. The height is the width over 1.6, rounded up to the 3.78 um row. The keep-out depends on where
+the macros land, so the derivation is repeated until it settles. The layout flow keeps these figures fixed
+from here on and reports the utilization of each later netlist against them.
 
 .. list-table::
    :header-rows: 1
@@ -1311,11 +1319,17 @@ The outline is fixed at RTL freeze from the scan-inserted netlist and then stays
 
    * - Quantity
      - Value
+   * - Standard cells of the synthesized netlist
+     - 180,365 cells, 2,354,968 um2
+   * - Scan flop swap (15,931 flops) and scan-enable tree (2,278 buffers)
+     - 231,242 um2 and 33,066 um2
    * - Standard-cell area of the scan-inserted netlist
-     - (set at RTL freeze)
+     - 2,619,275 um2
+   * - Macro and halo keep-out inside the core
+     - 1,658,272 um2
    * - Core width x height
-     - (set at RTL freeze)
+     - 3,068.16 x 1,920.24 um (5,891,603 um2, aspect 1.598)
    * - Die width x height
-     - (set at RTL freeze)
+     - 3,108.48 x 1,965.60 um (6.110 mm2), 0.89 mm2 under the 7 mm2 limit
    * - Utilization over the core less macros and halos
-     - 62%
+     - 2,619,275 / 4,233,331 um2 = 61.9%
