@@ -16,18 +16,18 @@ Changes
 * The flow's extraction writes one parasitics file for each corner, with
   the capacitance unit scaled as sign-off scales it, and the platform's
   wire estimates before routing are scaled alike.
-* A first layout on these corners (working files, run quick-1 below) read
-  +0.013 ns in the flow and -0.107 ns in sign-off on two endpoints. The
-  ECO stage now repairs with a setup margin of 0.15 ns, and repairs slew
-  and capacitance in each round as well.
+* A first layout on these corners (run route-3a, from working files) read
+  +0.013 ns in the flow and -0.107 ns in sign-off on two endpoints (run
+  signoff-quick-1). The ECO stage now repairs with a setup margin of
+  0.15 ns, and repairs slew and capacitance in each round as well.
 * Chains 8 and 12 hold both trees' flops. Each chain now starts and ends
   on core-tree flops, with the bus-tree stretch between two lock-up
   latches, so that ``scan_in`` and ``scan_out`` meet only the core scan
   clock.
 * ``bist_en`` is held by case analysis in the functional constraints, so
   the port-buffer step left it out (sign-off: ``port_buffers`` failed on
-  it in run quick-1). Every input without a buffer now gets one.
-* In run quick-1 weight bank 4 was not hung on its row registers' branch,
+  it in run signoff-quick-1). Every input without a buffer now gets one.
+* In run route-3a weight bank 4 was not hung on its row registers' branch,
   because both branches already drove eight loads, and its clock arrived
   at 2.03 ns against 2.68 ns at the latest register (skew 0.65 ns in the
   flow). A full branch now gets a buffer of its own, shared by the row
@@ -62,7 +62,7 @@ violation to +0.151 ns, none). The routed netlist is proved equal to the
 synthesized one, and that one to the RTL (``make equivalence-final``, 3
 seconds for the second job).
 
-Sign-off on this layout (run quick-2: slack, electrical, clocks,
+Sign-off on this layout (run signoff-quick-2: slack, electrical, clocks,
 crossings, structure and parasitics alone)::
 
   PASS  structure    7 of 7 items passed
@@ -73,6 +73,9 @@ crossings, structure and parasitics alone)::
   FAIL  slack        78 of 82 items passed
         fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
 
-Every failure left was a row of ``signoff/pending`` that nothing fails
+Sign-off read +0.007 ns of setup where the flow read +0.151 ns, so the
+difference between the two timers on the same extraction is about
+0.14 ns on these paths, and the margin leaves little to spare. Every
+failure left was a row of ``signoff/pending`` that nothing fails
 under any more: the functional setup, both scan modes' ``scan_in`` and
 recovery misses, and the port buffer. Those rows were removed.

@@ -7,3 +7,8 @@ route-1,2026-12-24,5b324d4,eco (routed),210655,2876403,6110028,-0.016,-0.101,0.1
 signoff-1,2026-12-24,5b324d4,sign-off,210655,,6110028,-0.320,-4.302,-1.153,0,0,slow max RC; hold miss in the scan modes; netlist unreadable to several checks
 route-2,2026-12-24,879adcf,eco (routed),210875,2887044,6110028,0.022,0.000,0.119,0,0,flow's own extraction; placement -1.096 before timing repair
 signoff-2,2026-12-24,879adcf,sign-off (no decks),210875,,6110028,-0.716,-5.858,,0,,slow max RC; scan-mode misses from scan_in[12] and the resets
+route-3a,2026-12-24,before 4482406,eco (routed),212863,2933409,6110028,0.013,0.000,0.114,0,0,working files; flow at sign-off's RC corners; ECO margin 0.02 ns
+signoff-quick-1,2026-12-24,before 4482406,sign-off (slack electrical clocks crossings),212863,,6110028,-0.107,-0.136,0.118,,,layout route-3a; port buffer missing on bist_en; bank 4 clock 2.03 ns
+route-3,2026-12-24,4482406,eco (routed),210955,2930864,6110028,0.151,0.000,0.119,0,0,sign-off's RC corners; ECO margin 0.15 ns
+signoff-quick-2,2026-12-24,4482406,sign-off (slack electrical clocks crossings structure parasitics),210955,,6110028,0.007,0.000,0.121,,,layout route-3; only stale pending rows failed
+signoff-3,2026-12-24,bd774f2,sign-off (whole),210955,2930860,6110028,0.007,0.000,0.121,0,0,SIGNOFF PASS; layout route-3; figures recorded in runs/signoff.csv
