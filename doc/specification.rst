@@ -1155,11 +1155,13 @@ Floorplan
 Outline
 -------
 
-The outline is a rectangle, 1.6 times as wide (west to east) as it is high. Its area is fixed at RTL freeze
-so that the standard cells of the scan-inserted netlist, before the clock tree and repair, fill 62% of the
-core less the macro footprints and their halos. The halo is 30 um on each side of a weight bank (half of a
-60 um channel) and 20 um around a table SRAM. The core is inset by 20 um from the die edge on every side.
-The die must stay within 7 mm2.
+The outline is the die, a rectangle 1.6 times as wide (west to east) as it is high, because chip
+integration places the block in a slot of that ratio. Its area is fixed at RTL freeze so that the standard
+cells of the scan-inserted netlist, before the clock tree and repair, fill 62% of the core less the macro
+footprints, their halos and the blocked channels between them. Every macro has a halo of 20 um on each side,
+clipped at the core edge. The core is inset on the row grid by four rows (15.12 um) at the north and south
+edges, and by whatever the west and east margins need to bring the die to 1.6:1 on the 0.48 um track grid.
+The die area must lie between 6.04 and 6.13 mm2 and its ratio between 1.595 and 1.605.
 
 .. list-table::
    :header-rows: 1
@@ -1174,20 +1176,18 @@ The die must stay within 7 mm2.
    * - Table SRAM, 236.80 x 118.78 um
      - 0.0281 mm2
      - 0.0844 mm2
-   * - Weight bank with halo, 844.48 x 251.34 um
-     - 0.2123 mm2
-     - 1.6980 mm2
-   * - Table SRAM with halo, 276.80 x 158.78 um
-     - 0.0440 mm2
-     - 0.1319 mm2
-   * - Macros with halos
+   * - Halos inside the core (20 um, clipped at the core edge)
      -
-     - 1.8299 mm2
+     - 0.2305 mm2
+   * - Blocked channels beyond the halos
+     -
+     - 0.1426 mm2
+   * - Keep-out inside the core
+     -
+     - 1.6583 mm2
 
-The core area is therefore the standard-cell area divided by 0.62, plus 1.830 mm2. With the plan's 2.4 mm2
-of standard cells (about 130,000 cells) the core is 5.70 mm2, 3,020 x 1,888 um, and the die 5.90 mm2. The
-largest standard-cell area that keeps the die within 7 mm2 is 3.07 mm2, which gives a die of 3,335 x
-2,099 um.
+The core area is therefore the standard-cell area divided by 0.62, plus 1.658 mm2. The halos and channels
+depend on where the macros land, so the floorplan stage repeats the sum until it settles.
 
 Macros
 ------
@@ -1199,11 +1199,15 @@ Macros
 - East pair: banks 3 (MX) and 4 (R0) back to back at mid-height on the east edge, pins facing north and
   south.
 - Table SRAMs in the middle band, pins toward the softmax and head logic.
-- Soft blockages cover every macro channel.
+- Soft blockages cover every channel narrower than 120 um between macros in a row, and the channels of the
+  middle band between the reciprocal table, the tanh pair and the east pair.
 
 Row registers and weight selects sit at the pin edge of their bank, and the lane groups fill the middle band
-between the rows. The north row needs 2,473 um of width and the south row 2,753 um, and the rows and the east
-pair need 1,005 um of height with their channels, all inside the core above.
+between the rows. The north row needs 2,473.44 um of width (three banks and two 60 um channels). The south
+row needs about 2,834 um, three banks and two pin windows of at least 200 um clear of the halos. The frozen
+core is 3,068.16 um wide, so the south windows are 316.96 and 317.44 um wide between the halos, and
+595.04 um of the north edge remain east of the north row. The middle band between the halos of the north
+and south rows is 1,496.12 um high, and the east pair takes 430.24 um of it at mid-height with its halos.
 
 Pins
 ----
@@ -1217,13 +1221,13 @@ Pins
      - Pins
    * - West
      - ``trk_valid``, ``trk_data``
-     - 169, about 11 um apart
+     - 169, about 8.9 um apart over the 1,496 um between the north and south rows
    * - East
      - ``res_*``
      - 43
    * - South
      - AHB, clocks, resets, scan and BIST
-     - 132, in two windows of 200 um at about 3 um
+     - 132, in the two south windows (317 um each) at about 3 um
    * - North
      - none, kept clear for the neighboring slice
      - 0
@@ -1307,11 +1311,12 @@ The RTL is frozen from commit 8a971c9, the last change to the RTL sources. Later
 reason from a sign-off report, a review finding or a failing test, and they are placed into the outline below.
 
 The floorplan stage of the layout flow derives the outline from the synthesized netlist of the frozen RTL,
-with the scan flops and the scan-enable tree added (run route-3 of the run records). The core width is the square root of
-1.6 times the area that the standard cells need at 62% plus the macro and halo keep-out, rounded up to the
-0.48 um site. The height is the width over 1.6, rounded up to the 3.78 um row. The keep-out depends on where
-the macros land, so the derivation is repeated until it settles. The layout flow keeps these figures fixed
-from here on and reports the utilization of each later netlist against them.
+with the scan flops and the scan-enable tree added. The core width is the square root of 1.6 times the area
+that the standard cells need at 62% plus the keep-out, rounded up to the 0.48 um site. The core height is
+the width over 1.6, rounded up to the 3.78 um row. The keep-out depends on where the macros land, so the
+derivation is repeated until it settles. The core is then inset by four rows at the north and south edges,
+and the west and east margins bring the die to 1.6:1 on the 0.48 um track grid. The layout flow keeps the
+core fixed from here on and reports the utilization of each later netlist against it.
 
 .. list-table::
    :header-rows: 1
@@ -1325,11 +1330,13 @@ from here on and reports the utilization of each later netlist against them.
      - 231,242 um2 and 33,066 um2
    * - Standard-cell area of the scan-inserted netlist
      - 2,619,275 um2
-   * - Macro and halo keep-out inside the core
+   * - Macros, halos and blocked channels inside the core
      - 1,658,272 um2
    * - Core width x height
-     - 3,068.16 x 1,920.24 um (5,891,603 um2, aspect 1.598)
+     - 3,068.16 x 1,920.24 um (5,891,603 um2, ratio 1.598)
+   * - Margins, north and south, west and east
+     - 15.12 um, 26.40 um
    * - Die width x height
-     - 3,108.48 x 1,965.60 um (6.110 mm2), 0.89 mm2 under the 7 mm2 limit
-   * - Utilization over the core less macros and halos
+     - 3,120.96 x 1,950.48 um (6.087 mm2, ratio 1.600)
+   * - Utilization over the core less keep-out
      - 2,619,275 / 4,233,331 um2 = 61.9%

@@ -53,7 +53,9 @@ set tree_area [expr {$enable_buffers * $buffer_w * $buffer_h}]
 set scan_cell_area [expr {$cell_area + $swap_area + $tree_area}]
 
 # Size the core around the macro arrangement
-# The keepout depends on where the macros land in the core, so the size is refined a few times.
+# Utilization counts the core less the macro footprints, their halos and the blocked channels
+# between them, since no cell may sit there. The keepout depends on where the macros land in
+# the core, so the size is refined a few times.
 lassign [site_size] site_w row_h
 lassign [master_size $bank_master] bank_w bank_h
 set min_core_w [expr {3 * $bank_w + 2 * ($south_window + 2 * $macro_halo + $site_w)}]
@@ -85,11 +87,16 @@ if {[llength $frozen_core] == 2} {
   puts [format "floorplan: frozen core of %.2f x %.2f um" $core_w $core_h]
 }
 
-# Keep the core margin on the track and row grid
-set margin_x [expr {ceil($core_margin / $track_pitch_x) * $track_pitch_x}]
+# Inset the core on the track and row grid
+# The die, which chip integration places in a slot of the outline's ratio, is held to 1.6:1, and
+# the west and east margins take up what the rounding of the core left.
 set margin_y [expr {ceil($core_margin / $row_h) * $row_h}]
-set die_w [expr {$core_w + 2 * $margin_x}]
 set die_h [expr {$core_h + 2 * $margin_y}]
+set margin_x [expr {round(($aspect_ratio * $die_h - $core_w) / 2.0 / $track_pitch_x) * $track_pitch_x}]
+if {$margin_x < $core_margin} {
+  error "the core leaves a west-east margin of $margin_x um, less than $core_margin um"
+}
+set die_w [expr {$core_w + 2 * $margin_x}]
 set die_area [expr {$die_w * $die_h}]
 
 # Report the figures
@@ -105,7 +112,8 @@ set figures [list \
   "core um" [format "%.2f x %.2f" $core_w $core_h] \
   "die um" [format "%.2f x %.2f" $die_w $die_h] \
   "die area um2" [format %.0f $die_area] \
-  "aspect" [format %.3f [expr {$core_w / $core_h}]] \
+  "core aspect" [format %.4f [expr {$core_w / $core_h}]] \
+  "die aspect" [format %.4f [expr {$die_w / $die_h}]] \
   "utilization" [format %.4f $utilization]]
 set report [open $report_dir/floorplan.txt w]
 foreach {name value} $figures {
@@ -116,8 +124,9 @@ close $report
 if {$row_bound} {
   puts "floorplan: the south row sets the width, so utilization stays under the target"
 }
-if {$die_area > $die_limit_um2} {
-  puts "floorplan: die area [format %.0f $die_area] um2 is over the limit of [format %.0f $die_limit_um2] um2"
+lassign $die_area_range die_min die_max
+if {$die_area < $die_min || $die_area > $die_max} {
+  puts "floorplan: die area [format %.0f $die_area] um2 is outside [format %.0f $die_min] to [format %.0f $die_max] um2"
 }
 
 # Make the die and rows

@@ -40,8 +40,9 @@ set target_utilization 0.62
 # Core outline fixed at RTL freeze, width and height in um
 set frozen_core {3068.16 1920.24}
 set aspect_ratio 1.6
-set core_margin 20.0
-set die_limit_um2 7.0e6
+set core_margin 15.0
+set die_area_range {6.04e6 6.13e6}
+set die_aspect_range {1.595 1.605}
 set site_name CoreSite
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x 0.48

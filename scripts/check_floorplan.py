@@ -228,10 +228,21 @@ def check_floorplan(report, placed, stitched, lef, settings):
     aspect = float(settings["aspect_ratio"])
     die_area = (die[2] - die[0]) * (die[3] - die[1])
 
-    report.check("outline aspect", abs(core_w / core_h - aspect) <= ASPECT_TOLERANCE * aspect,
-                 f"core {core_w:.2f} x {core_h:.2f} um, {core_w / core_h:.3f} against {aspect}")
-    report.check("die area", die_area <= float(settings["die_limit_um2"]),
-                 f"{die_area:.0f} um2 against at most {float(settings['die_limit_um2']):.0f}")
+    die_w, die_h = die[2] - die[0], die[3] - die[1]
+    aspect_min, aspect_max = (float(v) for v in settings["die_aspect_range"].split())
+    report.check("die aspect", aspect_min <= die_w / die_h <= aspect_max,
+                 f"die {die_w:.2f} x {die_h:.2f} um, {die_w / die_h:.4f} against {aspect_min} to {aspect_max}")
+    report.check("core aspect", abs(core_w / core_h - aspect) <= ASPECT_TOLERANCE * aspect,
+                 f"core {core_w:.2f} x {core_h:.2f} um, {core_w / core_h:.4f} against {aspect} +- {ASPECT_TOLERANCE:.0%}")
+    area_min, area_max = (float(v) for v in settings["die_area_range"].split())
+    report.check("die area", area_min <= die_area <= area_max,
+                 f"{die_area:.0f} um2 against {area_min:.0f} to {area_max:.0f}")
+    margins = (core[0] - die[0], die[2] - core[2], core[1] - die[1], die[3] - core[3])
+    rows_in_margin = margins[2] / row_height
+    report.check("core inset", abs(margins[0] - margins[1]) < 1e-6 and abs(margins[2] - margins[3]) < 1e-6
+                 and abs(rows_in_margin - round(rows_in_margin)) < 1e-6 and min(margins) > 0,
+                 f"margins west {margins[0]:.2f}, east {margins[1]:.2f}, south {margins[2]:.2f}, "
+                 f"north {margins[3]:.2f} um, rows of {row_height:.2f} um")
 
     macros = {name: entry for name, entry in placed["components"].items() if is_macro(entry, lef)}
     halo_boxes = {}

@@ -52,9 +52,18 @@ output_ns = [0.0, 9.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Outline fixed at RTL freeze: the frozen netlist at 62% starting utilization,
+# a 1.6:1 rectangle, wide along west-east
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+min = 6040000
+max = 6130000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.595
+max = 1.605
 
 [[goal]]
 figure = "bench_interval_clocks"
