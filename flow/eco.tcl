@@ -23,8 +23,8 @@ foreach {layer adjustment} $routing_adjustments {
 
 # Repair slew, capacitance, setup and hold, route the changes and time them again, until all are
 # met and the router leaves no violation, or a round gains no setup slack. The setup margin covers
-# the difference to sign-off's timing of the same extraction, 0.12 ns on the worst paths. The touched nets lose
-# their global routes and are routed again at the end of each session.
+# what the extraction still reads differently from sign-off's on single endpoints. The touched nets
+# lose their global routes and are routed again at the end of each session.
 lassign [split $signal_layers -] bottom_layer top_layer
 set previous ""
 for {set round 1} {$round <= $eco_rounds} {incr round} {

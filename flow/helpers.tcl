@@ -1,5 +1,7 @@
 # Layout helpers
 
+source $layout_hooks
+
 proc read_libraries {} {
   global tech_lef cell_lef macro_lefs slow_libs
   read_lef $tech_lef
@@ -456,17 +458,65 @@ proc route_overflow {report} {
   return $overflow
 }
 
+# Read each cut layer's resistance from the technology LEF
+proc lef_via_resistance {} {
+  global tech_lef
+  set resistance {}
+  set channel [open $tech_lef]
+  set layer ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set resistance $layer $ohms
+    }
+  }
+  close $channel
+  if {[dict size $resistance] == 0} {
+    error "no cut layer resistance in $tech_lef"
+  }
+  return $resistance
+}
+
+# Extract the routed wires at nominal capacitance into a SPEF
+# The platform's wire script sets the cut layers to a tenth of the LEF's resistance, and
+# extraction reads them from the database, so every via came out at 2 ohms instead of 20. The
+# extraction takes the LEF's values, and the database gets its own back afterwards.
+proc extract_nominal {spef} {
+  global rcx_rules
+  set tech [ord::get_db_tech]
+  set previous {}
+  dict for {layer ohms} [lef_via_resistance] {
+    set cut [$tech findLayer $layer]
+    dict set previous $layer [$cut getResistance]
+    $cut setResistance $ohms
+  }
+  layout_tool_extraction
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $spef
+  dict for {layer ohms} $previous {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+}
+
 # Extract the routed wires and time both corners with them
 # The slow corner takes the maximum RC and the fast corner the minimum, which the kit puts at 1.12
 # and 0.88 times the nominal capacitance.
-proc extract_corners {} {
-  global rcx_rules layout_dir corner_capacitance
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $layout_dir/extracted.spef
+proc extract_corners {{spef_dir ""}} {
+  global layout_dir corner_capacitance
+  if {$spef_dir eq ""} {
+    set spef_dir $layout_dir
+  }
+  extract_nominal $spef_dir/extracted.spef
   dict for {corner scale} $corner_capacitance {
-    set spef $layout_dir/extracted_$corner.spef
-    exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $layout_dir/extracted.spef > $spef
+    set spef $spef_dir/extracted_$corner.spef
+    exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef_dir/extracted.spef > $spef
     if {[catch {exec grep -q "^\\*C_UNIT $scale PF" $spef}]} {
       error "no capacitance unit to scale in $spef"
     }

@@ -5,7 +5,7 @@ LAYOUT_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/nnt_slice.synth.v)
 LAYOUT_SDC ?= constraints/func.sdc
 LAYOUT_SDC_FILES ?= $(LAYOUT_SDC) constraints/mission.sdc constraints/common.sdc
 LAYOUT_RTL ?= $(or $(RTL_FILES),$(wildcard rtl/*.sv))
-LAYOUT_COMMON := flow/settings.tcl flow/helpers.tcl
+LAYOUT_COMMON := flow/settings.tcl flow/helpers.tcl tools/layout_hooks.tcl
 LAYOUT_STAMPS := $(LAYOUT_DIR)/stamps
 
 ifndef LAYOUT_PNR
@@ -133,7 +133,33 @@ check-layout: $(LAYOUT_DIR)/$(LAYOUT_CHECK_STAGE).odb
 check-layout-selftest: $(LAYOUT_DIR)/$(LAYOUT_CHECK_STAGE).odb
 	python3 scripts/check_layout.py --layout-dir $(LAYOUT_DIR) --stage $(LAYOUT_CHECK_STAGE) --selftest
 
+# Correlation of the flow's timing with a sign-off run on the same layout
+# Give TIMER_COMPARE_SIGNOFF the run folder of a whole sign-off run of the stage's DEF, and
+# TIMER_COMPARE_SPEF_DIR a folder with extracted_slow.spef and extracted_fast.spef to time those in
+# place of a new extraction. The stage is read as it stands and never built from here. The worst
+# slack must agree within the tolerance, and every listed endpoint within the ECO's setup margin.
+TIMER_COMPARE_STAGE ?= 13_eco
+TIMER_COMPARE_SIGNOFF ?= build/signoff/nnt_slice
+TIMER_COMPARE_DIR ?= $(LAYOUT_DIR)/timer_compare
+TIMER_COMPARE_TOLERANCE ?= 0.020
+TIMER_COMPARE_ENDPOINT_TOLERANCE ?= 0.100
+
+.PHONY: timer-compare
+timer-compare:
+	@test -f $(LAYOUT_DIR)/$(TIMER_COMPARE_STAGE).odb || { echo "timer-compare: no $(LAYOUT_DIR)/$(TIMER_COMPARE_STAGE).odb"; exit 1; }
+	@test -f $(TIMER_COMPARE_SIGNOFF)/report.json || { echo "timer-compare: no sign-off run in $(TIMER_COMPARE_SIGNOFF)"; exit 1; }
+	@mkdir -p $(TIMER_COMPARE_DIR)
+	$(LAYOUT_ENV) TIMER_COMPARE_STAGE=$(TIMER_COMPARE_STAGE) TIMER_COMPARE_DIR=$(TIMER_COMPARE_DIR) \
+	  TIMER_COMPARE_SPEF_DIR=$(TIMER_COMPARE_SPEF_DIR) \
+	  $(LAYOUT_PNR) $(LAYOUT_PNR_LOG) $(TIMER_COMPARE_DIR)/timer_compare.log flow/timer_compare.tcl > /dev/null \
+	  || { tail -n 30 $(TIMER_COMPARE_DIR)/timer_compare.log; exit 1; }
+	@grep "^compare:" $(TIMER_COMPARE_DIR)/timer_compare.log
+	python3 scripts/timer_compare.py --flow $(TIMER_COMPARE_DIR)/flow_endpoints.tsv --signoff $(TIMER_COMPARE_SIGNOFF) \
+	  --tolerance $(TIMER_COMPARE_TOLERANCE) --endpoint-tolerance $(TIMER_COMPARE_ENDPOINT_TOLERANCE) \
+	  --csv $(TIMER_COMPARE_DIR)/timer_correlation.csv --summary $(TIMER_COMPARE_DIR)/timer_correlation.json
+
 .PHONY: clean-layout
 clean-layout:
 	rm -rf $(LAYOUT_DIR)/[1-9]_* $(LAYOUT_DIR)/1[0-9]_* $(LAYOUT_DIR)/extracted*.spef \
 	  $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports $(LAYOUT_STAMPS)
+

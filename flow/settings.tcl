@@ -24,15 +24,19 @@ set table_master RM_IHPSG13_1P_256x16_c2_bm_bist
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set macro_lefs [list $kit_dir/sg13g2_sram/lef/$bank_master.lef $kit_dir/sg13g2_sram/lef/$table_master.lef]
+# Time the standard cells with the platform's Liberty, the one that sign-off reads. The kit's later
+# release gives each input pin a capacitance range, whose upper end made the worst setup paths
+# 0.1 to 0.25 ns slower than sign-off finds them.
 set slow_libs [list \
-  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit_dir/sg13g2_sram/lib/${bank_master}_slow_1p08V_125C.lib \
   $kit_dir/sg13g2_sram/lib/${table_master}_slow_1p08V_125C.lib]
 set fast_libs [list \
-  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit_dir/sg13g2_sram/lib/${bank_master}_fast_1p32V_m55C.lib \
   $kit_dir/sg13g2_sram/lib/${table_master}_fast_1p32V_m55C.lib]
 set rc_script $platform_dir/setRC.tcl
+set layout_hooks $repo_dir/tools/layout_hooks.tcl
 set dont_use_cells {sg13g2_sighold sg13g2_antennanp}
 
 # Floorplan
@@ -123,7 +127,9 @@ set memory_clock_chain_limit 12
 # Timing repair
 set setup_margin 0.05
 set hold_margin 0.1
-set eco_setup_margin 0.15
+# Leave room for the routed extraction, which reads up to 0.09 ns more setup slack than sign-off's
+# on single endpoints while the worst slack agrees within 0.02 ns
+set eco_setup_margin 0.10
 set eco_rounds 3
 
 # Routing
@@ -139,3 +145,4 @@ set corner_capacitance {slow 1.12 fast 0.88}
 
 # Fill
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+

@@ -2,6 +2,7 @@
 
 set check_dir [file dirname [file normalize [info script]]]
 source [file join [file dirname [file dirname $check_dir]] flow settings.tcl]
+source [file join [file dirname [file dirname $check_dir]] flow helpers.tcl]
 
 set database $::env(CHECK_DATABASE)
 set mode $::env(CHECK_MODE)
@@ -58,13 +59,11 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_rules
-
-  # Scale the capacitance to the corner's extraction, maximum RC at slow and minimum at fast
+  # Extract as the flow does, and scale the capacitance to the corner's extraction, maximum RC
+  # at slow and minimum at fast
   set scale [dict get $corner_capacitance $corner]
   set spef $work_dir/${mode}_$corner.spef
-  write_spef $spef.nominal
+  extract_nominal $spef.nominal
   exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef.nominal > $spef
   file delete $spef.nominal
   if {[catch {exec grep -q "^\\*C_UNIT $scale PF" $spef}]} {
