@@ -5,6 +5,12 @@ source $flow_dir/settings.tcl
 source $flow_dir/helpers.tcl
 load_stage 8_cts {slow fast} 1
 
+# Estimate Metal4 and Metal5 as extraction finds them
+# The platform gives Metal5 half its extracted capacitance. Repair on the global routes then left the
+# lane broadcasts, which run mostly on Metal5, with weak drivers, and detailed routing found them up
+# to 1.8 ns slower (run route-3).
+set_upper_layer_estimates {slow fast}
+
 # Keep signals and clocks below the grid's TopMetal1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

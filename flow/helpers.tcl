@@ -39,6 +39,7 @@ proc load_stage {stage {corners slow} {clock_tree_built 0}} {
   read_sdc $sdc_file
   source $rc_script
   scale_wire_estimates $corners
+  set_via_estimates
   set_dont_use $dont_use_cells
   puts "loaded $stage"
 }
@@ -65,6 +66,27 @@ proc scale_wire_estimates {corners} {
   }
   if {$scaled == 0} {
     error "no wire capacitance in $rc_script"
+  }
+}
+
+# Estimate vias at the LEF's resistance
+# The platform's wire script gives the vias a tenth of it, while the extraction of the routed wires
+# finds the LEF's values, so long nets that step between layers were estimated light.
+proc set_via_estimates {} {
+  global rc_script
+  set channel [open $rc_script]
+  set vias [regexp -all -inline {set_layer_rc\s+-via\s+\S+} [read $channel]]
+  close $channel
+  set resistance [lef_via_resistance]
+  foreach via $vias {
+    set layer [lindex $via end]
+    if {![dict exists $resistance $layer]} {
+      error "no resistance for $layer in the technology LEF"
+    }
+    set_layer_rc -via $layer -resistance [expr {[dict get $resistance $layer] * 1e-3}]
+  }
+  if {[llength $vias] == 0} {
+    error "no via resistance in $rc_script"
   }
 }
 
@@ -568,4 +590,18 @@ proc check_functional_constraints {stage} {
   read_sdc -mode functional $sdc_file
   set_mode functional
   check_setup -verbose > $report_dir/${stage}_check_setup.txt
+}
+
+# Give the upper layers the wire resistance and capacitance that extraction finds
+# The capacitance is scaled to each corner as the platform's values are.
+proc set_upper_layer_estimates {corners} {
+  global estimate_layer_rc corner_capacitance
+  foreach corner $corners {
+    set scale [dict get $corner_capacitance $corner]
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    dict for {layer values} $estimate_layer_rc {
+      lassign $values resistance capacitance
+      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}] {*}$corner_option
+    }
+  }
 }

@@ -146,3 +146,9 @@ set corner_capacitance {slow 1.12 fast 0.88}
 # Fill
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# Wire estimates of the upper layers
+# Resistance in kohm/um and nominal capacitance in pF/um of a signal wire on Metal4 and Metal5,
+# fitted over the 9,935 signal nets longer than 200 um of run route-3 after detailed routing. The
+# platform's values give Metal5 half this capacitance, so the global routes' estimates took the
+# long nets there at half their load.
+set estimate_layer_rc {Metal4 {0.44e-3 0.176e-3} Metal5 {0.44e-3 0.177e-3}}
