@@ -55,7 +55,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 puts "cts: building the clock trees"
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+  -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -tree_buf $cts_tree_buffer
 report_cts -out_file $report_dir/cts.txt
 
 # Legalize the tree's cells

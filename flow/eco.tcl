@@ -21,23 +21,24 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Repair slew, capacitance, setup and hold, route the changes and time them again, until all are
+# Repair slew, capacitance, setup, hold and antennas, route the changes and time them again, until all are
 # met and the router leaves no violation, or a round gains no setup slack. The setup margin covers
 # what the extraction still reads differently from sign-off's on single endpoints. The touched nets
 # lose their global routes and are routed again at the end of each session.
 lassign [split $signal_layers -] bottom_layer top_layer
 set previous ""
+set antennas [check_antennas]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
   set electrical [electrical_violations]
-  set clean [expr {$hold >= 0 && $violations == 0 && $electrical == 0}]
+  set clean [expr {$hold >= $eco_hold_margin * 1e-9 && $violations == 0 && $electrical == 0 && $antennas == 0}]
   if {$clean && ($setup >= $eco_setup_margin * 1e-9 || ($previous ne "" && $setup <= $previous))} {
     break
   }
   set previous $setup
-  puts [format "eco: round %d from setup %.3f ns, hold %.3f ns, %d electrical violations" $round \
-    [expr {$setup * 1e9}] [expr {$hold * 1e9}] $electrical]
+  puts [format "eco: round %d from setup %.3f ns, hold %.3f ns, %d electrical and %d antenna violations" \
+    $round [expr {$setup * 1e9}] [expr {$hold * 1e9}] $electrical $antennas]
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
@@ -45,9 +46,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   detailed_placement
   check_placement
   global_route -end_incremental
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  check_placement
   detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1
   set violations [drt::detailed_route_num_drvs]
+  set antennas [check_antennas]
   extract_corners
 }
 set antennas [check_antennas -report_file $report_dir/antennas_eco.txt]

@@ -55,6 +55,37 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Keep each port's buffer at its pin
+# Repairs at later stages rebuffered some port nets and left up to 1.6 mm of wire between a pin and
+# its first cell, which the block's timing model cannot show. The buffers move to their pins, are
+# kept from repair, and stay fixed once legalized, since repair at the clock tree stage moved them
+# by up to 900 um. Their port nets stay open to repair, which puts antenna diodes there.
+set core [$block getCoreArea]
+set pinned_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[string match $port_buffer_pattern [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  if {[llength $buffers] != 1 || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set buffer [lindex $buffers 0]
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  set_dont_touch [get_cells [string map {[ \[ ] \]} [$buffer getName]]]
+  lappend pinned_buffers $buffer
+}
+puts "place: [llength $pinned_buffers] port buffers moved to their pins"
+
 # Give every tie load its own tie cell
 repair_tie_fanout sg13g2_tielo/L_LO -separation 1
 repair_tie_fanout sg13g2_tiehi/L_HI -separation 1
@@ -79,6 +110,9 @@ if {$removed > 0} {
   detailed_placement
 }
 check_placement
+foreach buffer $pinned_buffers {
+  $buffer setPlacementStatus FIRM
+}
 report_design_area
 
 # Report timing at the slow corner

@@ -111,9 +111,17 @@ set report_paths 10
 
 # Clock tree
 set cts_root_buffer sg13g2_buf_16
+# Drive the trunks with the strongest buffer
+# Left to its choice, the tree put buf_8 on trunk wires of 0.15 to 0.3 pF at 0.23 to 0.30 ns a level,
+# and the latest register saw the clock at 3.48 ns at the slow corner; with buf_16 the tree's own
+# estimate fell from 2.70-2.92 to 2.00-2.40 ns on the same placement.
+set cts_tree_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
-set cts_max_skew 0.4
+# Bound the skew that the tree builder may spend on data paths
+# At 0.4 ns it built 0.44 ns of skew on purpose, which routing took to 0.53 ns against the limit of
+# 0.6 ns; 0.25 ns leaves room for what routing adds.
+set cts_max_skew 0.25
 set clock_gate_cells sg13g2_*lgcp_*
 set clock_gate_spread_limit 1000.0
 set memory_clock_pins {A_CLK A_BIST_CLK}
@@ -130,6 +138,9 @@ set hold_margin 0.1
 # Leave room for the routed extraction, which reads up to 0.09 ns more setup slack than sign-off's
 # on single endpoints while the worst slack agrees within 0.02 ns
 set eco_setup_margin 0.10
+# Keep some hold slack at the fast corner, where the SRAM inputs' hold times of 0.37 ns meet short
+# write-data paths; detailed routing left 0.014 ns of the 0.1 ns that repair at global route gave
+set eco_hold_margin 0.05
 set eco_rounds 3
 
 # Routing
