@@ -105,6 +105,42 @@ doc-picture: $(LAYOUT_DIR)/13_eco.odb
 	  > $(LAYOUT_DIR)/logs/doc_picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/doc_picture.log; exit 1; }
 	@echo "layout: picture in doc/images/nnt_slice_routed.png"
 
+# Worst setup paths of a stage, listed by the layout tool and drawn by OpenROAD
+# The stage is read as it stands and never built from here, and the outputs go to PATH_DIR, so a
+# kept run can be drawn in place. The parasitics follow the stage: placement estimates up to the
+# clock tree, global routes at 9_grt, and otherwise the extracted SPEF files, which must be the
+# stage's own (PATH_SPEF_DIR names another folder of them).
+# To set two pictures one above the other, such as before and after a change:
+#   $(PYTHON_EXE) scripts/stack_pictures.py BEFORE.png AFTER.png STACK.png
+PATH_STAGE ?= 13_eco
+PATH_COUNT ?= 8
+PATH_DIR ?= $(LAYOUT_DIR)/paths
+PATH_LIST ?= $(PATH_DIR)/$(PATH_STAGE)_paths.tsv
+PATH_PICTURE ?= $(PATH_DIR)/$(PATH_STAGE)_paths.png
+PATH_PICTURE_WIDTH ?= 900
+PATH_TITLE ?= $(PATH_STAGE), worst setup paths of clk_core at the slow corner
+PATH_GROUPS ?= kind
+PATH_PARASITICS ?= $(if $(filter 7_place 8_cts,$(PATH_STAGE)),placement,$(if $(filter 9_grt,$(PATH_STAGE)),global_routing,spef))
+PATH_SPEF_DIR ?=
+PATH_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_SDC=$(LAYOUT_SDC) PATH_STAGE=$(PATH_STAGE) PATH_COUNT=$(PATH_COUNT) \
+  PATH_DIR=$(PATH_DIR) PATH_LIST=$(PATH_LIST) PATH_PARASITICS=$(PATH_PARASITICS) PATH_SPEF_DIR=$(PATH_SPEF_DIR) \
+  PATH_PICTURE=$(PATH_PICTURE) PATH_PICTURE_WIDTH=$(PATH_PICTURE_WIDTH) PATH_TITLE="$(PATH_TITLE)" \
+  PATH_GROUPS=$(PATH_GROUPS)
+
+.PHONY: path-list path-picture
+path-list:
+	@test -f $(LAYOUT_DIR)/$(PATH_STAGE).odb || { echo "path-list: no $(LAYOUT_DIR)/$(PATH_STAGE).odb"; exit 1; }
+	@mkdir -p $(PATH_DIR)
+	$(PATH_ENV) $(LAYOUT_PNR) $(LAYOUT_PNR_LOG) $(PATH_LIST:.tsv=.log) flow/path_list.tcl > /dev/null \
+	  || { tail -n 20 $(PATH_LIST:.tsv=.log); exit 1; }
+	@grep "^paths:" $(PATH_LIST:.tsv=.log)
+
+path-picture: path-list
+	@test -f $(LAYOUT_DIR)/$(PATH_STAGE).def || { echo "path-picture: no $(LAYOUT_DIR)/$(PATH_STAGE).def"; exit 1; }
+	$(PATH_ENV) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/path_picture.tcl \
+	  > $(PATH_PICTURE:.png=_picture.log) 2>&1 || { tail -n 20 $(PATH_PICTURE:.png=_picture.log); exit 1; }
+	@grep "^paths: wrote" $(PATH_PICTURE:.png=_picture.log)
+
 .PHONY: layout-place layout-picture layout-cts layout-route layout-final eco
 layout-place: $(LAYOUT_DIR)/7_place.odb
 layout-picture: $(LAYOUT_DIR)/reports/7_place.png
