@@ -86,7 +86,8 @@ mutants:
 
 # Checks of every landing
 CI_STEPS ?= model-test bench mutants synth equivalence place check-floorplan check-floorplan-selftest \
-  early eco check-layout check-layout-selftest equivalence-final checks
+  early eco check-layout check-layout-selftest equivalence-final checks \
+  views check-views check-views-selftest check-views-timing check-views-timing-selftest
 .PHONY: ci
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
@@ -99,9 +100,12 @@ checks-final: $(LAYOUT_DIR)/$(FINAL_STAGE).odb
 	  RESET_NETLIST=$(LAYOUT_DIR)/$(FINAL_STAGE).v SCAN_STAGE=$(FINAL_STAGE) CLOCK_STAGE=$(FINAL_STAGE)
 
 # Build everything from the RTL to GDS and run the sign-off
+# SIGNOFF_ARGS passes options such as --record or --release to the sign-off command.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: synth equivalence check-floorplan final eco check-layout checks-final check-power equivalence-final
-	signoff run signoff/nnt_slice.toml -j $(NUM_CORES)
+signoff: synth equivalence check-floorplan final eco views check-layout checks-final check-power equivalence-final \
+  check-views check-views-timing
+	signoff run signoff/nnt_slice.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 .PHONY: clean
 clean::

@@ -199,3 +199,103 @@ clean-layout:
 	rm -rf $(LAYOUT_DIR)/[1-9]_* $(LAYOUT_DIR)/1[0-9]_* $(LAYOUT_DIR)/extracted*.spef \
 	  $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports $(LAYOUT_STAMPS)
 
+# Hand-off views
+# The views come from the final stage, each timing model from a session with its corner alone. The LEF
+# and the timing models are also committed under views/, and sign-off compares the two.
+VIEWS_STAGE := 13_eco
+VIEWS_CORNERS := slow fast
+VIEWS_DIR = $(LAYOUT_DIR)/views
+VIEWS_COMMITTED := views
+VIEWS_ENV = LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_STAGE=$(VIEWS_STAGE) LAYOUT_SDC=$(LAYOUT_SDC)
+VIEWS_SDC := constraints/integration.sdc
+
+# Run one views script in the layout tool: script, log name, settings
+define views_run
+	@mkdir -p $(VIEWS_DIR) $(LAYOUT_DIR)/logs
+	@start=$$(date +%s); \
+	$(VIEWS_ENV) $(3) $(LAYOUT_PNR) $(LAYOUT_PNR_LOG) $(LAYOUT_DIR)/logs/$(2).log flow/$(1).tcl > /dev/null \
+	  || { tail -n 30 $(LAYOUT_DIR)/logs/$(2).log; exit 1; }; \
+	grep "^views:" $(LAYOUT_DIR)/logs/$(2).log; \
+	echo "views: $(2) took $$(( $$(date +%s) - start )) s"
+endef
+
+# The ECO stage writes its parasitics beside the database
+$(LAYOUT_DIR)/extracted_slow.spef $(LAYOUT_DIR)/extracted_fast.spef: $(LAYOUT_DIR)/$(VIEWS_STAGE).odb ;
+
+# Abstract
+$(LAYOUT_STAMPS)/views_lef.sha256: $(LAYOUT_DIR)/$(VIEWS_STAGE).odb
+$(LAYOUT_STAMPS)/views_lef.sha256: STAMP_FILES = flow/views_lef.tcl flow/views_header.tcl flow/settings.tcl \
+  $(LAYOUT_DIR)/$(VIEWS_STAGE).odb
+$(LAYOUT_STAMPS)/views_lef.sha256: STAMP_SETTINGS = $(LAYOUT_PNR_VERSION)
+$(VIEWS_DIR)/nnt_slice.lef: $(LAYOUT_STAMPS)/views_lef.sha256
+	$(call views_run,views_lef,views_lef)
+
+# Timing model of one corner, with its mean clock arrival beside it
+define views_model
+$(LAYOUT_STAMPS)/views_$(1).sha256: $(LAYOUT_DIR)/$(VIEWS_STAGE).odb $(LAYOUT_DIR)/extracted_$(1).spef
+$(LAYOUT_STAMPS)/views_$(1).sha256: STAMP_FILES = flow/views_timing.tcl flow/views_header.tcl flow/settings.tcl \
+  $(LAYOUT_SDC_FILES) $(LAYOUT_DIR)/$(VIEWS_STAGE).odb $(LAYOUT_DIR)/extracted_$(1).spef
+$(LAYOUT_STAMPS)/views_$(1).sha256: STAMP_SETTINGS = $$(LAYOUT_PNR_VERSION) sdc=$$(LAYOUT_SDC)
+$(VIEWS_DIR)/nnt_slice_$(1).lib: $(LAYOUT_STAMPS)/views_$(1).sha256
+	$$(call views_run,views_timing,views_timing_$(1),VIEWS_CORNER=$(1))
+$(VIEWS_DIR)/nnt_slice_$(1)_arrival.tcl: $(VIEWS_DIR)/nnt_slice_$(1).lib ;
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(corner))))
+
+# Copies of the final netlist, parasitics, layout and integration constraints
+$(VIEWS_DIR)/nnt_slice.v: $(LAYOUT_DIR)/$(VIEWS_STAGE).v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/nnt_slice_%.spef: $(LAYOUT_DIR)/extracted_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/nnt_slice.gds: $(LAYOUT_DIR)/$(VIEWS_STAGE).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/nnt_slice.sdc: $(VIEWS_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+VIEWS_FILES = $(VIEWS_DIR)/nnt_slice.lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/nnt_slice_$(corner).lib \
+  $(VIEWS_DIR)/nnt_slice_$(corner)_arrival.tcl $(VIEWS_DIR)/nnt_slice_$(corner).spef) \
+  $(VIEWS_DIR)/nnt_slice.v $(VIEWS_DIR)/nnt_slice.gds $(VIEWS_DIR)/nnt_slice.sdc
+VIEWS_KEPT = nnt_slice.lef $(foreach corner,$(VIEWS_CORNERS),nnt_slice_$(corner).lib nnt_slice_$(corner)_arrival.tcl)
+
+.PHONY: views views-commit
+views: $(VIEWS_FILES)
+	@echo "views: $(VIEWS_DIR) holds $(notdir $(VIEWS_FILES))"
+
+# Copy the abstract, the timing models and their clock arrival into the committed folder
+views-commit: $(addprefix $(VIEWS_DIR)/,$(VIEWS_KEPT))
+	@mkdir -p $(VIEWS_COMMITTED)
+	cp $^ $(VIEWS_COMMITTED)/
+	@echo "views: copied $(VIEWS_KEPT) to $(VIEWS_COMMITTED)/"
+
+# Checks of the abstract against the final layout, and of the timing models against the final netlist
+.PHONY: check-views check-views-selftest check-views-timing check-views-timing-selftest
+check-views: $(VIEWS_DIR)/nnt_slice.lef $(LAYOUT_DIR)/$(VIEWS_STAGE).odb
+	python3 scripts/check_views.py --lef $(VIEWS_DIR)/nnt_slice.lef --def $(LAYOUT_DIR)/$(VIEWS_STAGE).def
+
+check-views-selftest: $(VIEWS_DIR)/nnt_slice.lef $(LAYOUT_DIR)/$(VIEWS_STAGE).odb
+	python3 scripts/check_views.py --lef $(VIEWS_DIR)/nnt_slice.lef --def $(LAYOUT_DIR)/$(VIEWS_STAGE).def --selftest
+
+VIEWS_TIMING_ARGS = --layout-dir $(LAYOUT_DIR) --views-dir $(VIEWS_DIR) --stage $(VIEWS_STAGE) \
+  --corners "$(VIEWS_CORNERS)" --sdc $(VIEWS_SDC) --timer "$(LAYOUT_PNR)"
+
+VIEWS_TIMING_INPUTS = $(VIEWS_DIR)/nnt_slice.lef $(LAYOUT_DIR)/$(VIEWS_STAGE).v $(VIEWS_SDC) \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/nnt_slice_$(corner).lib $(VIEWS_DIR)/nnt_slice_$(corner)_arrival.tcl \
+  $(LAYOUT_DIR)/extracted_$(corner).spef)
+
+check-views-timing: $(VIEWS_TIMING_INPUTS)
+	python3 scripts/check_views_timing.py $(VIEWS_TIMING_ARGS)
+
+check-views-timing-selftest: $(VIEWS_TIMING_INPUTS)
+	python3 scripts/check_views_timing.py $(VIEWS_TIMING_ARGS) --selftest
+
+.PHONY: clean-views
+clean-layout: clean-views
+clean-views:
+	rm -rf $(VIEWS_DIR) $(LAYOUT_DIR)/views_check

@@ -157,6 +157,10 @@ set corner_capacitance {slow 1.12 fast 0.88}
 # Fill
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# Hand-off views
+# The run that the committed views come from, named in their headers
+set views_run route-4
+
 # Wire estimates of the upper layers
 # Resistance in kohm/um and nominal capacitance in pF/um of a signal wire on Metal4 and Metal5,
 # fitted over the 9,935 signal nets longer than 200 um of run route-3 after detailed routing. The

@@ -109,3 +109,16 @@ scheme = "qualified"
 from = ["u_ahb_bridge.u_response_fifo.g_entry[*].entry"]
 to = ["u_ahb_slave.rdata", "u_ahb_slave.state"]
 reason = "response words are read only once the synchronized write pointer shows them written"
+
+# Hand-off views, committed and as make views builds them from the layout
+[[rebuilt]]
+committed = "views/nnt_slice.lef"
+built = "$layout_dir/views/nnt_slice.lef"
+
+[[rebuilt]]
+committed = "views/nnt_slice_*.lib"
+built = "$layout_dir/views/nnt_slice_*.lib"
+
+[[rebuilt]]
+committed = "views/nnt_slice_*_arrival.tcl"
+built = "$layout_dir/views/nnt_slice_*_arrival.tcl"
