@@ -108,3 +108,47 @@ the last column names the run that must show each one. ``test=NAME`` is a run of
      - Chains are grouped by clock port with a lock-up latch at each change (specification, section Scan).
        The scan stitch places them.
      - Scan shift simulation through every chain, placement check of the chains
+
+Findings on the first signed-off layout
+=======================================
+
+The records, constraints, floorplan scripts, testbench notes and layout picture of the first layout that
+passed sign-off (runs route-3 and signoff-3) were read against the requirements, without new runs. Findings
+L1 to L4 come from that reading. The last column names the run or test that shows each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - The die was 3,108.48 x 1,965.60 um, 1.581:1. A 1.6:1 slot of that width is 1,942.8 um high, so the
+       block was 22.8 um too tall for it. Only the core had been made 1.6:1.
+     - Serious
+     - The die is 1.6:1 with the core inset on the row and track grid, 3,120.96 x 1,950.48 um
+       (specification, section Outline at RTL freeze). The limits hold the die's area and ratio as goals.
+     - Sign-off goals, floorplan check (fails on the old outline)
+   * - L2
+     - The flow read +0.151 ns of setup where sign-off read +0.007 ns on the same routed paths, and the
+       ECO stage hid the gap behind a 0.15 ns margin.
+     - Serious
+     - The flow extracts with the LEF's via resistance, reads sign-off's standard-cell Liberty and an
+       extraction engine closer to sign-off's. The ECO margin is 0.10 ns.
+     - ``make timer-compare``, run record Timer correlation with sign-off
+   * - L3
+     - The lane broadcasts read +0.056 ns at global route and -0.492 ns after detailed routing, and only
+       sizing in the ECO stage recovered them.
+     - Serious
+     - Estimates on the global routes take the extracted capacitance of Metal4 and Metal5 and the LEF's
+       via resistance. The clock trunks are driven by the strongest buffer.
+     - Run records Lane broadcasts at global route and Layout on the 1.6:1 outline
+   * - L4
+     - No run made ``bist_fail`` rise, and a core reset during a BIST run was not tested.
+     - Serious
+     - A run with a stuck SRAM read bit on each of the eleven SRAMs, and a run with a core reset in the
+       middle of a BIST run followed by a start in the first cycle after it.
+     - ``test=bist_fault``, ``test=bist+bist_reset``

@@ -12,3 +12,9 @@ signoff-quick-1,2026-12-24,before 4482406,sign-off (slack electrical clocks cros
 route-3,2026-12-24,4482406,eco (routed),210955,2930864,6110028,0.151,0.000,0.119,0,0,sign-off's RC corners; ECO margin 0.15 ns
 signoff-quick-2,2026-12-24,4482406,sign-off (slack electrical clocks crossings structure parasitics),210955,,6110028,0.007,0.000,0.121,,,layout route-3; only stale pending rows failed
 signoff-3,2026-12-24,bd774f2,sign-off (whole),210955,2930860,6110028,0.007,0.000,0.121,0,0,SIGNOFF PASS; layout route-3; figures recorded in runs/signoff.csv
+route-4a,2026-12-24,1d0e12c,eco (routed),213020,2941669,6087370,0.152,0.000,0.125,0,0,1.6:1 die only; clock latest 2.998 ns
+timer-compare-1,2026-12-24,5adc8e2,timing of route-3 eco,210955,,6110028,0.151,,0.119,,,flow against signoff-3: worst setup +145 ps; FAIL
+timer-compare-2,2026-12-24,6161bfe,timing of route-3 eco,210955,,6110028,0.019,,0.123,,,flow against signoff-3: worst setup +12 ps; 83 of 100 within 20 ps; PASS
+broadcast-1,2026-12-24,5adc8e2 + estimates,eco (routed),216449,2999762,6110028,0.195,0.000,0.062,0,0,upper-layer estimates at global route; ECO stage ran no round
+signoff-quick-4,2026-12-24,working files,sign-off (slack clocks electrical parasitics),216394,,6087370,0.164,0.000,0.125,,,layout before the port buffers were fixed; flow read +0.196 ns
+route-4,2026-12-24,e4bbd29,eco (routed),214721,2974861,6087370,0.237,0.000,0.124,0,0,1.6:1 die; port buffers at pins; buf_16 trunks; clock latest 2.761 ns
