@@ -14,9 +14,11 @@ gds = "$layout_dir/$stage.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = "tb/nnt_sram_models.v"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = "tb/nnt_sram_models.v"
 
 [[mode]]
 name = "func"

@@ -263,6 +263,7 @@ module nnt_slice_tb;
   logic [31:0] model_thresh = THRESH_RESET;
   logic [31:0] model_shifts = SHIFTS_RESET;
   int          bist_state = 0;
+  bit          bist_fail_due = 1'b0;
   longint      result_edges[$];
   longint      latency_worst = 0;
   longint      latency_best = 0;
@@ -287,6 +288,7 @@ module nnt_slice_tb;
     model_thresh = THRESH_RESET;
     model_shifts = SHIFTS_RESET;
     bist_state = 0;
+    bist_fail_due = 1'b0;
   endfunction
 
   function automatic void step_input_model();
@@ -400,7 +402,9 @@ module nnt_slice_tb;
     last_res_valid = res_valid;
 
     // Check the BIST pins
-    if (bist_fail) fail("bist_fail is high");
+    if (bist_fail && !bist_done) fail("bist_fail high while bist_done is low");
+    if (bist_fail && !bist_fail_due) fail("bist_fail is high");
+    if (bist_state == 2 && !bist_fail && bist_fail_due) fail("bist_fail low after a run that read a stuck bit");
     if (bist_state == 0 && bist_done) fail("bist_done high with no BIST run");
     if (bist_state == 2 && !bist_done) fail("bist_done fell with no new start");
   endfunction
@@ -1482,6 +1486,208 @@ module nnt_slice_tb;
     figure("bist_clocks", clocks);
   endtask
 
+  // Stuck read-data bits. The project's SRAM models apply them from the plusargs +sram_fault (one instance
+  // path fragment for each BIST run), +sram_fault_bit, +sram_fault_value and +sram_fault_cycles, the last two
+  // cycled over the runs. The bench cannot see the fault itself, so it insists on exactly these plusargs and
+  // fails if any run ends without bist_fail, as it does with the kit's models.
+  localparam int FAULT_BIT = 13;
+  localparam int ONE_FROM  = 600;
+  localparam int ONE_TO    = 1500;
+  localparam int ZERO_FROM = 1600;
+  localparam int ZERO_TO   = 2500;
+
+  function automatic string fault_sites_text(string sites[$]);
+    string text;
+    text = "";
+    foreach (sites[i]) text = {text, i == 0 ? "" : ",", sites[i]};
+    return text;
+  endfunction
+
+  // Check one fault plusarg against the part's own setting
+  function automatic void check_fault_plusarg(string name, string expected);
+    string given;
+    if (!$value$plusargs({name, "=%s"}, given)) given = "";
+    if (given != expected) fail($sformatf("bist_fault needs +%s=%s, given '%s'", name, expected, given));
+  endfunction
+
+  // Run the March test with a read-data bit stuck from clock FROM to clock TO of the run. The model counts
+  // from its first BIST write, the bench from the fall of bist_done, a clock or two apart. The run must fail
+  // at its end and not before.
+  task automatic bist_fault_run(string site, bit value, int from, int to);
+    int clocks;
+    int ticket;
+    note($sformatf("%s: bit %0d stuck at %0d from clock %0d to %0d of the run", site, FAULT_BIT, value, from, to));
+    bist_begin();
+    bist_fail_due = 1'b1;
+    clocks = 0;
+    ticket = -1;
+    while (!bist_done && clocks <= BIST_LIMIT) begin
+      if (clocks == to) ticket = ahb_push(transfer(1'b0, ADDR_STATUS));
+      core_cycles(1);
+      clocks++;
+    end
+    if (!bist_done) fail($sformatf("BIST does not finish within %0d clocks", BIST_LIMIT));
+    if (clocks < BIST_CLOCKS) fail($sformatf("BIST finished after %0d clocks", clocks));
+    bist_state = 2;
+    if (ticket < 0) begin
+      fail("the run ended before the stuck bit was released");
+    end else begin
+      ahb_wait(ticket);
+      expect_resp(ticket, RESP_OKAY, "STATUS read after the stuck bit");
+      if (ahb_rdata_of[ticket] != '0)
+        fail($sformatf("STATUS %h during the run, after the stuck bit", ahb_rdata_of[ticket]));
+    end
+    core_cycles(2);
+    bist_status_check(32'h300, $sformatf("run ended %0d clocks after the start", clocks));
+  endtask
+
+  // Pulse the core reset alone and report the BIST pins in it
+  task automatic bist_core_reset();
+    ahb_point();
+    assert_resets(1'b1, 1'b0);
+    #(RESET_NS / 2.0);
+    note($sformatf("in core reset: bist_done %b, bist_fail %b", bist_done, bist_fail));
+    #(RESET_NS / 2.0);
+    release_resets(1'b1, 1'b0);
+    repeat (6) @(posedge clk_ahb);
+  endtask
+
+  // Read STATUS and report it with the BIST pins
+  task automatic bist_status_check(bit [31:0] expected, string when);
+    bit [31:0] status;
+    read_word(ADDR_STATUS, status);
+    note($sformatf("%s: bist_done %b, bist_fail %b, STATUS %h", when, bist_done, bist_fail, status));
+    if (status != expected) fail($sformatf("STATUS %h %s, expected %h", status, when, expected));
+  endtask
+
+  task automatic run_bist_fault();
+    string sites[$];
+    int clocks;
+    for (int b = 0; b < 8; b++) sites.push_back($sformatf("group[%0d]", b));
+    sites.push_back("table[0]");
+    sites.push_back("table[1]");
+    sites.push_back("recip");
+    check_fault_plusarg("sram_fault", fault_sites_text(sites));
+    check_fault_plusarg("sram_fault_bit", $sformatf("%0d", FAULT_BIT));
+    check_fault_plusarg("sram_fault_value", "1,0");
+    check_fault_plusarg("sram_fault_cycles", $sformatf("%0d:%0d,%0d:%0d", ONE_FROM, ONE_TO, ZERO_FROM, ZERO_TO));
+    note("BIST with a stuck read-data bit in each SRAM in turn");
+    core_cycles(1);
+    bist_en = 1'b1;
+    core_cycles(8);
+
+    // Stick the bit at 1 while the second element reads zeros, or at 0 while the third reads ones. A core
+    // reset clears both flags after every other failed run, and the next start clears bist_fail after the
+    // others.
+    foreach (sites[i]) begin
+      if (i % 2 == 0) begin
+        bist_fault_run(sites[i], 1'b1, ONE_FROM, ONE_TO);
+      end else begin
+        bist_fault_run(sites[i], 1'b0, ZERO_FROM, ZERO_TO);
+        bist_core_reset();
+        bist_status_check('0, "after a core reset");
+      end
+    end
+
+    // Check that a run without the fault passes
+    note("run without a fault after a failed one");
+    bist_begin();
+    bist_fail_due = 1'b0;
+    bist_finish(clocks);
+    bist_status_check(32'h100, "after the next run");
+    core_cycles(1);
+    bist_en = 1'b0;
+    core_cycles(8);
+    bist_core_reset();
+    bist_status_check('0, "after a core reset");
+  endtask
+
+  // A core reset during a run abandons it. Words of the weight SRAMs are checked against the March elements:
+  // rows 0 and 1 hold ones from early in the second element, and rows 510 and 511 hold zeros until its end.
+  task automatic run_bist_reset();
+    bit [15:0] low_rows[2] = '{16'h0000, 16'h0074};
+    bit [15:0] high_rows[2] = '{16'h7F88, 16'h7FFC};
+    bit [15:0] tables[3] = '{16'h8000, 16'h87FC, 16'h8A48};
+    bit [31:0] data;
+    int rise;
+
+    note("core reset during a BIST run, with no new start");
+    foreach (low_rows[i]) write_word(low_rows[i], 32'h5A5A_A5A5);
+    foreach (high_rows[i]) write_word(high_rows[i], 32'hA5A5_5A5A);
+    foreach (tables[i]) write_word(tables[i], 32'h0000_5AA5);
+    core_cycles(1);
+    bist_en = 1'b1;
+    core_cycles(8);
+    bist_begin();
+    core_cycles(900 + $urandom_range(0, 63));
+    bist_core_reset();
+    bist_status_check('0, "after the core reset");
+
+    // Wait longer than a run: bist_done must stay low
+    core_cycles(BIST_LIMIT);
+    bist_status_check('0, $sformatf("%0d clocks later", BIST_LIMIT));
+    core_cycles(1);
+    bist_en = 1'b0;
+    core_cycles(8);
+    foreach (low_rows[i]) read_check(low_rows[i], 32'hFFFF_FFFF);
+    foreach (high_rows[i]) read_check(high_rows[i], '0);
+    foreach (tables[i]) begin
+      read_word(tables[i], data);
+      if (data != '0 && data != 32'h0000_FFFF)
+        fail($sformatf("table word %h reads %h after the abandoned run", tables[i], data));
+    end
+
+    // Assert the core reset in the fourth element and start again in the first cycle after it
+    note("core reset during a BIST run, with a start in the first cycle after it");
+    foreach (low_rows[i]) write_word(low_rows[i], 32'h5A5A_A5A5);
+    foreach (high_rows[i]) write_word(high_rows[i], 32'hA5A5_5A5A);
+    foreach (tables[i]) write_word(tables[i], 32'h0000_5AA5);
+    core_cycles(1);
+    bist_en = 1'b1;
+    core_cycles(8);
+    bist_begin();
+    core_cycles(3000 + $urandom_range(0, 63));
+    ahb_point();
+    assert_resets(1'b1, 1'b0);
+    #(RESET_NS);
+    release_resets(1'b1, 1'b0);
+    bist_state = 1;
+    bist_start = 1'b1;
+
+    // Count the clocks to the end of the new run, with an AHB reset alone in its middle
+    rise = 0;
+    for (int clock = 1; clock <= BIST_LIMIT && rise == 0; clock++) begin
+      core_cycles(1);
+      if (clock == 4) bist_start = 1'b0;
+      if (clock == 2000) begin
+        fork
+          begin
+            note("AHB reset during the BIST run");
+            pulse_resets(1'b0, 1'b1);
+          end
+        join_none
+      end
+      if (bist_done) rise = clock;
+    end
+    if (rise == 0)
+      fail($sformatf("the run started after the core reset does not finish within %0d clocks", BIST_LIMIT));
+    else if (rise < BIST_CLOCKS)
+      fail($sformatf("the run started after the core reset ends after %0d clocks", rise));
+    bist_state = 2;
+    core_cycles(2);
+    bist_status_check(32'h100, $sformatf("new run, %0d clocks after bist_start rose", rise));
+
+    // Check that the completed run leaves every SRAM all zero
+    core_cycles(1);
+    bist_en = 1'b0;
+    core_cycles(8);
+    foreach (low_rows[i]) read_check(low_rows[i], '0);
+    foreach (high_rows[i]) read_check(high_rows[i], '0);
+    foreach (tables[i]) read_check(tables[i], '0);
+    bist_core_reset();
+    bist_status_check('0, "after a core reset");
+  endtask
+
   // Resets
 
   function automatic string reset_kind(bit core, bit ahb);
@@ -1821,6 +2027,8 @@ module nnt_slice_tb;
       "drops": run_drops();
       "memory": run_memory();
       "bist": run_bist();
+      "bist_fault": run_bist_fault();
+      "bist_reset": run_bist_reset();
       "resets": run_resets();
       "random": run_random();
       "shifts_a", "shifts_b": run_sweep();
@@ -1886,3 +2094,4 @@ module nnt_slice_tb;
   end
 
 endmodule
+
