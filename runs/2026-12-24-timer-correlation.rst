@@ -172,3 +172,24 @@ Open points
   its own. Both follow the extraction in the next layout run.
 * The layout was not rebuilt with the change. Every stage reads the new
   Liberty, so placement, the tree and repairs will differ on the next run.
+
+On the layout of run route-4
+----------------------------
+
+The layout of run route-4 was built with this change and with the
+estimates of run record Lane broadcasts at global route, and timed by the
+sign-off run that recorded its figures (run signoff-record-4, slack,
+power and the other recorded checks). ``make timer-compare`` on its ECO
+database (``runs/2026-12-24-timer-correlation-route-4.csv``)::
+
+  timer-compare: setup at slow_1p08V_125C: worst flow 0.237 ns, sign-off 0.237 ns, difference +0 ps
+  timer-compare: setup over 100 endpoints: difference mean +0.2 ps, from -73.9 to +10.8 ps, deviation 11.3 ps, 2 outside 20 ps
+  timer-compare: hold at fast_1p32V_m40C: worst flow 0.124 ns, sign-off 0.124 ns, difference -0 ps
+  timer-compare: hold over 100 endpoints: difference mean -0.5 ps, from -57.0 to +2.8 ps, deviation 5.8 ps, 1 outside 20 ps
+  timer-compare: PASS, worst slack within 20 ps and every endpoint within 100 ps
+
+98 of the 100 worst setup endpoints and 99 of the 100 worst hold endpoints
+agree within 20 ps. The largest difference is on the softmax register
+``partial2[3]``, which the flow reads 74 ps worse than sign-off. The worst
+setup path is now a bank read into its row register, and no lane path is
+among the 100 worst endpoints, which end at +0.321 ns in the flow.

@@ -18,3 +18,5 @@ timer-compare-2,2026-12-24,6161bfe,timing of route-3 eco,210955,,6110028,0.019,,
 broadcast-1,2026-12-24,5adc8e2 + estimates,eco (routed),216449,2999762,6110028,0.195,0.000,0.062,0,0,upper-layer estimates at global route; ECO stage ran no round
 signoff-quick-4,2026-12-24,working files,sign-off (slack clocks electrical parasitics),216394,,6087370,0.164,0.000,0.125,,,layout before the port buffers were fixed; flow read +0.196 ns
 route-4,2026-12-24,e4bbd29,eco (routed),214721,2974861,6087370,0.237,0.000,0.124,0,0,1.6:1 die; port buffers at pins; buf_16 trunks; clock latest 2.761 ns
+signoff-record-4,2026-12-24,e9da4e7,sign-off (bench size placement power slack constrained exceptions),214721,2974900,6087370,0.237,0.000,0.124,,,layout route-4; --record; 155.0 mW
+timer-compare-4,2026-12-24,e9da4e7,timing of route-4 eco,214721,,6087370,0.237,,0.124,,,flow against signoff-record-4: worst setup and hold +0 ps; 98 and 99 of 100 within 20 ps; PASS
