@@ -7,6 +7,7 @@ nnt_slice,bench_traffic_start_ns,186573
 nnt_slice,cell_area_um2,2.97486e+06
 nnt_slice,core_area_um2,5.8916e+06
 nnt_slice,die_area_um2,6.08737e+06
+nnt_slice,die_aspect,1.6001
 nnt_slice,excepted_endpoints,61588
 nnt_slice,exceptions,28
 nnt_slice,hold_slack_ns,0.124091
