@@ -1,0 +1,574 @@
+===========================
+nnt_slice integration notes
+===========================
+
+``nnt_slice`` is the hardened neural track-trigger inference slice. The first-level trigger ASIC carries four
+of them, one for each detector quadrant. Each slice takes 2D tracks from the Hough finder on its west edge and
+sends vertex z, polar angle and a fake-track score to the global decision logic on its east edge. It accepts a
+track every 32 clocks of ``clk_core`` and loads each result at most 116 clocks after the track was sampled
+(*nnt_slice specification*, section Latency and throughput). A 32-bit AHB-Lite slave on the fabric clock
+``clk_ahb`` loads the weights and tables and holds the settings and counters.
+
+You place one slice in each quadrant between the two neighbors, and the top balances the clocks of all four
+slices and of both neighbors to the block's clock insertion delay. The measured figures below come from the
+routed layout of run route-4 and from the whole release run of sign-off on that layout, run signoff-4, in
+which every check passed but the comparison with the record, which lacked the new figure of the die's ratio.
+
+Placement
+=========
+
+Outline
+-------
+
+The block is a rectangle 1.6 times as wide from west to east as it is high, because the top places it in a
+slot of that ratio. The outline was fixed at RTL freeze (*nnt_slice specification*, section Outline at RTL
+freeze).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Die, width x height
+     - 3,120.96 x 1,950.48 um
+   * - Die area and ratio
+     - 6.087 mm2, 1.600
+   * - Core, width x height
+     - 3,068.16 x 1,920.24 um
+   * - Core inset from the die edge
+     - 26.40 um at the west and east edges, 15.12 um at the north and south edges
+
+Edges and pins
+--------------
+
+The south pins are placed in two windows between the halos of the south SRAM row, which are 316.96 and
+317.44 um wide (*nnt_slice specification*, section Floorplan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 47 20 15
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+   * - West
+     - ``trk_valid``, ``trk_data``
+     - 169, about 8.9 um apart over the 1,496 um between the north and south SRAM rows
+     - Metal3
+   * - East
+     - ``res_valid``, ``res_z``, ``res_theta``, ``res_fake``, ``res_track_id``, ``res_expert``
+     - 43
+     - Metal3
+   * - South, western window
+     - ``ahb_*``, ``clk_ahb``, ``rst_ahb_n``
+     - 92
+     - Metal2
+   * - South, eastern window
+     - ``clk_core``, ``rst_core_n``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``bist_en``,
+       ``bist_start``, ``bist_done``, ``bist_fail``
+     - 40
+     - Metal2
+   * - North
+     - none
+     - 0
+     -
+
+The north edge is kept clear for the neighboring slice. The position and size of every pin are given in the
+abstract ``nnt_slice.lef`` (section Views), and the direction and clock of every port in the *nnt_slice
+interface*, section Ports.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Layer
+     - Use inside the block
+     - Open to the top over the block
+   * - Metal1
+     - Standard-cell rails and cell pins
+     - No
+   * - Metal2 to Metal5
+     - Signal routing and the pins. Metal5 also carries the inner supply straps.
+     - Pins only
+   * - TopMetal1
+     - Supply straps, which are the VDD and VSS pins
+     - Supply pins only
+   * - TopMetal2
+     - Nothing
+     - Yes
+
+Sign-off found no signal net above Metal5 and no wire on TopMetal1 or TopMetal2 other than the supply grid
+(run signoff-4). The abstract blocks Metal1 to TopMetal1 over the whole die except at the pins, so your routes
+can cross the block on TopMetal2 alone, which runs west to east in the kit's technology LEF.
+
+Power
+=====
+
+Supply pins
+-----------
+
+The block has one supply, VDD with VSS. The SRAMs' supply pins, the array supply included, are tied to it
+inside the block. VDD and VSS are pins on the TopMetal1 straps of the block's grid, which run north to south
+over the core. Each strap is 2.2 um wide, and each net repeats every 75.6 um. The final layout of run route-4
+has 40 VDD and 41 VSS strap shapes (sign-off IR check, run signoff-4). Below them the grid has Metal5 straps
+every 20 rows, denser Metal5 straps over the SRAMs that cross their Metal4 supply pins, and Metal1 rails along
+the rows.
+
+Run your TopMetal2 straps west to east across the block and connect them to the TopMetal1 straps with vias
+at the crossings. Connect nothing else inside the outline, and draw no TopMetal1 of your own there.
+
+IR drop
+-------
+
+Sign-off measures the static drop inside the block from the TopMetal1 pins, which it holds at the ideal
+supply. The drop of your grid up to those pins adds to it, so the chip's budget for each rail has to cover
+both. The block's share is its limit of 3% per rail, and its layout aims at 2% to leave room for the top. The
+top's share is therefore the chip's budget less the block's limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Rail
+     - Static drop, typical corner, full-load workload
+     - Source
+   * - VDD
+     - 0.145% (1.73 mV)
+     - Sign-off IR check, run signoff-4
+   * - VSS
+     - 0.096% (1.16 mV)
+     - Sign-off IR check, run signoff-4
+
+Consumption
+-----------
+
+Full load is the testbench run ``test=workload``, a track every interval. Partial load is ``test=partial``,
+one interval in four occupied with about two superlayers missing, and idle is ``test=idle``, enabled with no
+valid track. All figures are at the typical corner (1.2 V, 25 C).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 24 16 22
+
+   * - Figure
+     - Value
+     - Limit
+     - Source
+   * - Block at full load, SRAMs included
+     - 155.0 mW
+     -
+     - Sign-off power check, run signoff-4
+   * - Standard cells at full load
+     - 144.3 mW
+     -
+     - ``make check-power``, run route-4
+   * - Standard cells at idle against full load
+     - 3.68% (5.31 mW)
+     - at most 15%
+     - ``make check-power``, run route-4
+   * - Standard cells at partial load against full load
+     - 33.14% (47.8 mW)
+     - at most 40%
+     - ``make check-power``, run route-4
+   * - Flops behind clock gates
+     - 99.59%
+     - at least 90%
+     - ``make checks-final``, final netlist of run route-4
+
+At full load the block draws about 129 mA from the supply (run signoff-4).
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 30 40
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``clk_core``
+     - ``clk_core``
+     - 7.86 ns
+     - Everything but the AHB slave and its side of the crossing
+   * - ``clk_ahb``
+     - ``clk_ahb``
+     - 20 ns, asynchronous to ``clk_core``
+     - AHB slave and its side of the crossing
+
+In the scan modes both ports carry the tester's scan clock (section Scan). Each clock enters at its pin in a
+south window and drives a tree of its own. The specification allows ``clk_core`` at most 3.0 ns of insertion
+delay (aim 2.7 ns) with at most 0.6 ns of skew, counted at every register and at all 22 SRAM clock pins
+(``A_CLK`` and ``A_BIST_CLK``). The result registers must see the clock at 2.7 ns or earlier, because the
+output budget leaves only about 0.1 ns at 3.0 ns of insertion (*nnt_slice specification*, section Clocking
+budget).
+
+Insertion delay
+---------------
+
+All figures are counted from the clock pin, in ns. The mean arrival is taken over the registers by sign-off's
+clocks check. The latest arrival, skew, SRAM pins and result registers come from the clock check of
+``make checks-final``, which measures the slow and fast corners only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+     - Source
+   * - ``clk_core`` mean arrival at the registers
+     - 2.482
+     - 1.620
+     - 1.120
+     - Sign-off, run signoff-4
+   * - ``clk_core`` port registers (213), largest distance from the mean
+     - 0.099
+     - 0.083
+     - 0.073
+     - Sign-off, run signoff-4
+   * - ``clk_core`` latest arrival at a register
+     - 2.761
+     - not measured
+     - 1.270
+     - ``make checks-final``, run route-4
+   * - ``clk_core`` skew
+     - 0.408
+     - not measured
+     - 0.189
+     - ``make checks-final``, run route-4
+   * - ``clk_core`` at the SRAM clock pins
+     - 2.352 to 2.554
+     - not measured
+     - 1.081 to 1.164
+     - ``make checks-final``, run route-4
+   * - ``clk_core`` at the result registers, latest
+     - 2.524
+     - not measured
+     - 1.169
+     - ``make checks-final``, run route-4
+   * - ``clk_ahb`` mean arrival at the registers
+     - 1.138
+     - 0.745
+     - 0.517
+     - Sign-off, run signoff-4
+   * - ``clk_ahb`` port registers (119), largest distance from the mean
+     - 0.011
+     - 0.009
+     - 0.012
+     - Sign-off, run signoff-4
+   * - ``clk_ahb`` latest arrival at a register
+     - 1.226
+     - not measured
+     - 0.558
+     - ``make checks-final``, run route-4
+   * - ``clk_ahb`` skew
+     - 0.037
+     - not measured
+     - 0.023
+     - ``make checks-final``, run route-4
+
+Balancing the top
+-----------------
+
+The port budgets count from the mean clock arrival at the block's registers. At each corner, clock the
+registers in the Hough finder that launch ``trk_valid`` and ``trk_data`` and the registers in the decision
+logic that capture the results at that arrival, and deliver the clock to the ``clk_core`` pins of all four
+slices at the same time. The clock must therefore reach each slice's ``clk_core`` pin earlier than the
+neighbors' registers by the mean arrival in the table above. A neighbor register that is clocked earlier or
+later than this arrival takes the difference from the port budget, from setup in one direction and from hold
+in the other. Balance the registers of the AHB master to the mean ``clk_ahb`` arrival in the same way.
+
+The timing models hold the mean arrival of their corner inside their arcs, and the arrival file beside each
+model gives the figure for the integration constraints (section Port budgets).
+
+Port budgets
+============
+
+Each budget is the part of the period that belongs to the top, counted from the mean clock arrival at the
+block's registers. A minimum of 0 ns means that the block meets hold for data that changes at that clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - Ports
+     - Clock
+     - Largest delay outside the block
+     - Smallest delay outside the block
+   * - ``trk_valid``, ``trk_data``
+     - ``clk_core``
+     - input, 3.1 ns
+     - 0 ns
+   * - ``res_*``
+     - ``clk_core``
+     - output, 3.9 ns
+     - 0 ns
+   * - AHB inputs
+     - ``clk_ahb``
+     - input, 9 ns
+     - 0 ns
+   * - AHB outputs
+     - ``clk_ahb``
+     - output, 9 ns
+     - 0 ns
+   * - ``rst_core_n``, ``rst_ahb_n``, ``bist_start``, ``scan_in``
+     - none
+     - one ``clk_core`` period from the pin
+     - no hold check
+   * - ``bist_done``, ``bist_fail``, ``scan_out``
+     - none
+     - one ``clk_core`` period to the pin
+     - no hold check
+
+Both clocks carry a setup uncertainty of 0.24 ns and a hold uncertainty of 0.05 ns, and every cell and net
+delay is derated by 5% for on-chip variation. The block was timed with each input, the clock pins included,
+driven by an ``sg13g2_buf_4`` and with each output loaded with 10 fF. Setup and hold are signed off at the
+slow, typical and fast corners. The east outputs have 2.578 ns of setup slack at the slow corner and 0.202 ns
+of hold slack at the fast corner (sign-off, run signoff-4). The scan modes have the tester's timing instead
+(section Scan).
+
+Integration constraints
+-----------------------
+
+``constraints/integration.sdc`` describes the block's boundary in the functional mode, for timing the views in
+your context. ``make views`` copies it into the views as ``nnt_slice.sdc``. It creates both clocks with their
+uncertainty, propagates them, holds ``scan_mode``, ``scan_en`` and ``bist_en`` at 0, and sets the budgets above
+from the block's mean clock arrival. Source the arrival file of the corner (``nnt_slice_slow_arrival.tcl`` or
+``nnt_slice_fast_arrival.tcl``) before it, because it reads the arrival from there and stops with an error
+without it.
+
+Keep every exception below in your constraints. The timing models leave out exceptions that end at a port, so
+the bounds on ``bist_done``, ``bist_fail`` and ``scan_out`` exist only in these constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Exception
+     - Reason
+   * - Resets bounded to one core period, no hold check
+     - Both resets assert asynchronously and reach only the clear pins of the reset synchronizers. The bound
+       lets every synchronizer see an assertion within one clock, and a release can fall anywhere in the
+       cycle.
+   * - ``bist_start`` bounded to one core period, no hold check
+     - The tester raises it at any time, and it enters a two-flop synchronizer.
+   * - ``bist_done`` and ``bist_fail`` bounded to one core period, no hold check
+     - They are levels that hold until the next start, and the reader samples them through a synchronizer of
+       its own.
+   * - ``scan_in`` bounded to one core period, no hold check
+     - Outside the scan modes ``scan_en`` holds every flop on its functional input, so nothing captures a scan
+       input.
+   * - ``scan_out`` bounded to one core period, no hold check
+     - Outside the scan modes the last flop of each chain drives functional data that nothing reads.
+   * - Paths between ``clk_core`` and ``clk_ahb`` bounded to one core period, no hold check
+     - The bridge passes Gray-coded FIFO pointers through two-flop synchronizers, and the words behind them are
+       read only after their pointer has crossed. These paths lie inside the block, so only a flat timing run
+       of the netlist sees them.
+
+Starting the slice
+==================
+
+After power-up the SRAM contents are undefined. Release both resets (section Resets), then load the weights of
+the expert sets in use and the three tables through the AHB slave. Write THRESH and SHIFTS where their reset
+values do not suit, and set the enable in CTRL. The slice then accepts tracks. To change weights, tables or
+settings later, clear the enable and wait until STATUS shows the slice idle, because the slave refuses those
+writes with ERROR while the slice is busy.
+
+The slave decodes a 64 KB window and takes 32-bit transfers only. Its address map, register fields and
+responses are specified in the *nnt_slice interface*, sections AHB transfers, Address map and Registers.
+
+Resets
+======
+
+Both resets are active low, asserted asynchronously and released through a two-flop synchronizer in their own
+domain. The logic of a domain acts from the third edge of its clock after the reset pin rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 40 45
+
+   * - Reset
+     - Clears
+     - While the reset acts
+   * - ``rst_core_n``
+     - The input stage, the engine and the tracks in it, the slot counter, the registers, the counters, the
+       result outputs, ``bist_done`` and ``bist_fail``
+     - Tracks are ignored and not counted, and the result outputs are 0. The AHB side answers every transfer
+       with ERROR.
+   * - ``rst_ahb_n``
+     - The AHB slave. A transfer in progress is abandoned.
+     - ``ahb_hreadyout`` is high and address phases are ignored, so the master sees them complete with OKAY
+       and nothing is done.
+
+Either reset also empties both bridge FIFOs. Otherwise a reset leaves the other domain's state as it is, and
+the SRAM contents survive both. Observe these rules:
+
+- Hold each reset low for at least 60 ns, three ``clk_ahb`` periods, so that the AHB side always sees a core
+  reset (*nnt_slice specification*, section Clocks and resets).
+- Keep both clocks running while a reset is released.
+- The specification sets no order between the two resets. Each can be pulsed alone in mid-traffic, and the
+  testbench does so at the minimum length (``test=disable+resets``).
+- After ``rst_ahb_n`` rises, transfers are taken from the third ``clk_ahb`` edge. After ``rst_core_n`` rises,
+  they are served by the core from the fourth ``clk_ahb`` edge (*nnt_slice interface*, section Resets).
+- After a core reset the enable is 0, so tracks are dropped and counted until CTRL is written.
+
+What a transfer sees when either reset meets it in each of its phases is specified in the *nnt_slice
+interface*, section Resets during a transfer.
+
+Scan
+====
+
+The block is full scan. The mode is set by two static pins and the clock ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - Functional
+     - 0
+     - 0
+     - ``clk_core`` and ``clk_ahb``
+   * - Scan shift
+     - 1
+     - 1
+     - One scan clock on both clock ports
+   * - Scan capture
+     - 1
+     - 0
+     - Both clock ports pulsed one after the other
+
+With ``scan_mode`` high the reset synchronizers are bypassed, so each reset acts straight from its pin, and
+``scan_en`` holds every clock gate open. There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
+to 10 hold 996 flops and chains 11 to 15 hold 995 (shift simulation on the final netlist, ``make
+checks-final``, run route-4). Two chains hold flops of both clock trees. Each of them starts and ends on
+``clk_core`` flops and carries its ``clk_ahb`` stretch between two lock-up latches, four latches in all
+(floorplan check, run route-4, and sign-off's structure check, run signoff-4). ``scan_in`` and ``scan_out`` therefore meet only the
+``clk_core`` tree. Each chain ends on a flop with a reset, so ``scan_out`` is known after a reset in the
+functional mode.
+
+Apply the scan protocol as follows:
+
+- Shift at 25 MHz (a 40 ns period), with one clock on both ``clk_core`` and ``clk_ahb``. Change the inputs 5
+  to 10 ns after the rising edge and strobe ``scan_out`` and the other outputs 10 ns before the next rising
+  edge.
+- In capture, pulse ``clk_core`` and ``clk_ahb`` one after the other and never together, so that no path
+  between the two domains captures in the pulse that launches it.
+- Change ``rst_core_n`` and ``rst_ahb_n`` only while the scan clocks stand still.
+
+The constraints of the scan modes give each clock port its own scan clock and bound the paths between them
+like a crossing (*nnt_slice specification*, section Scan).
+
+SRAM BIST
+=========
+
+With ``bist_en`` high, the BIST controller takes the BIST ports of all eleven SRAMs. A rising edge of
+``bist_start`` starts a March C- test on all of them in parallel at ``clk_core``. ``bist_start`` is
+asynchronous and enters a two-flop synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Pin
+     - Behavior
+   * - ``bist_en``
+     - Static. Change it only while the core is in reset or STATUS shows the slice idle, because the SRAM ports
+       pass to the BIST at once. While it is high, tracks are dropped and counted and memory accesses get
+       ERROR.
+   * - ``bist_start``
+     - A rising edge starts a run. A start during a run or with ``bist_en`` low is ignored.
+   * - ``bist_done``
+     - Low while a run is in progress, high when it ends, and held until the next start
+   * - ``bist_fail``
+     - High at the end of a run in which any read did not match, and held until the next start
+
+A core reset clears both flags, which STATUS also shows. A run takes 5,628 ``clk_core`` cycles as measured by
+the testbench (``test=bist``, run signoff-4), within the specification's bound of 6,000 clocks after the
+synchronized start. It leaves every SRAM all zero, so load the weights and tables again afterwards. Sample
+``bist_done`` and ``bist_fail`` through a synchronizer in the reader's clock domain.
+
+Views
+=====
+
+``make views`` builds the hand-off views from the final stage of the layout into the folder ``views`` of the
+layout build (``build/layout/views``). The header of each generated view names the layout run that it came
+from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 38 30
+
+   * - View
+     - File
+     - Kept in ``views/``
+   * - Abstract
+     - ``nnt_slice.lef``
+     - Yes
+   * - Timing model, slow corner (1.08 V, 125 C)
+     - ``nnt_slice_slow.lib``
+     - Yes
+   * - Timing model, fast corner (1.32 V, -40 C)
+     - ``nnt_slice_fast.lib``
+     - Yes
+   * - Mean clock arrival of each model
+     - ``nnt_slice_slow_arrival.tcl``, ``nnt_slice_fast_arrival.tcl``
+     - Yes
+   * - Final netlist
+     - ``nnt_slice.v``
+     - No
+   * - Parasitics of each corner
+     - ``nnt_slice_slow.spef``, ``nnt_slice_fast.spef``
+     - No
+   * - Integration constraints
+     - ``nnt_slice.sdc``
+     - No
+   * - Layout, merged with the standard cells and SRAMs
+     - ``nnt_slice.gds``
+     - No
+
+The timing models have no driving cell on their pins, because the top drives the pins itself. The parasitics
+are extracted from the routed wires with the capacitance scaled to 1.12 times nominal at the slow corner and
+0.88 times at the fast corner, as sign-off scales it, so apply no further scaling.
+
+The files kept in ``views/`` are generated and must not be edited. ``make views-commit`` copies a fresh build
+into ``views/``, and sign-off checks that the kept files equal a fresh build. Two checks of the project test
+the views against the layout:
+
+- ``make check-views`` compares the abstract with the final layout: its size, the position, edge and layer of
+  every pin, the supply pins on TopMetal1, the obstructions, the antenna data of the pins, and nothing on
+  TopMetal2.
+- ``make check-views-timing`` times the models in a small top and compares each port group (west inputs, east
+  outputs, AHB inputs and outputs) with the final netlist timed with its parasitics.
+
+Known limits
+============
+
+- The latest register sees ``clk_core`` at 2.761 ns at the slow corner, 0.061 ns later than the aim of
+  2.7 ns and within the limit of 3.0 ns (``make checks-final``, run route-4).
+- At the typical corner only sign-off's mean clock arrival is measured. The latest arrival, skew and SRAM pin
+  arrivals are not.
+- No clock-path slew limit is set in the constraints. The clock check of ``make checks-final`` reports the
+  worst clock-path slew without judging it (0.251 ns at the slow corner, run route-4), and sign-off judges
+  clock-pin slew at the typical corner only (65.7 ps, run signoff-4).
+- The timing models cover the functional mode alone. Time the scan and BIST modes on the netlist with its
+  parasitics. The models cannot hold the bounds on the reset, BIST and scan ports, which count from the pin
+  without clock latency, so the integration constraints state them.
+- The power ratios take wire capacitance estimated from the placement, not the extracted wires (``make
+  check-power``, run route-4). Sign-off's power takes its activity from a simulation without cell delays, so
+  glitch power is left out (run signoff-4).
+- Sign-off simulates the SRAMs with the project's own functional model, which behaves as the kit's and can
+  hold one read-data bit for the failing BIST run. It has no timing view (testbench notes, section Stuck SRAM
+  bits).

@@ -9,46 +9,53 @@ the tanh and reciprocal tables. A 32-bit AHB-Lite slave on its own 50 MHz clock 
 
 ![Routed nnt_slice: banks in a north row, a south row and an east pair, table SRAMs in the middle band](doc/images/nnt_slice_routed.png)
 
-The picture is the final layout of run route-3 with its wires hidden, drawn by `flow/picture.tcl`
+The picture is the final layout of run route-4 with its wires hidden, drawn by `flow/picture.tcl`
 (`make doc-picture`).
-
-## Status
-
-The RTL is frozen from commit 8a971c9, and the outline is fixed at the figures that it gives (specification,
-Outline at RTL freeze). The flow takes the design from RTL to GDS in about ten minutes of layout, and CI runs
-it at full size through detailed routing and the ECO stage. A whole sign-off run in every mode and corner on
-the final layout ended with SIGNOFF PASS (run signoff-3), and its figures are recorded in `runs/signoff.csv`,
-which the sign-off command writes with `--record`.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Interval between results, sustained | 32 clocks | 32 | bench `test=workload`, commit 8a971c9 |
-| Latency, sampling edge to result | at most 120 clocks | 85 to 116 over all 32 phases | bench runs, commit 8a971c9 |
-| Results against the reference model | bit-exact | 11 of 11 bench runs pass, RTL and netlists | run signoff-3 |
-| Line and branch coverage | 90% | 99.70% lines, 98.91% branches | run signoff-3 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | run signoff-3 |
-| Cells (planned size) | 210,000 x 1.5 | 180,365 synthesized, 210,955 routed | run route-3 |
-| Die area | at most 7 mm2 | 6.11 mm2 (3108.48 x 1965.60 um) | run route-3 |
-| Outline aspect, west-east | 1.6:1 | 1.598 | run route-3 |
-| Utilization at the floorplan | 62% | 61.9% | run route-3 |
-| Setup slack, slow corner, routed | not negative | +0.007 ns by sign-off (+0.151 ns by the flow) | runs signoff-3, route-3 |
-| Hold slack, routed | not negative | +0.121 ns by sign-off (+0.119 ns fast corner by the flow) | runs signoff-3, route-3 |
-| Router violations, overflow | none | 0, 0 | run route-3 |
-| Clock insertion delay, slow corner | at most 3.0 ns | 2.678 ns (SRAM clock pins 2.313 to 2.535 ns) | run route-3, `make checks-final` |
-| Clock skew, slow corner | at most 0.6 ns | 0.365 ns (sign-off: 0.329 ns, latency 2.485 ns) | runs route-3, signoff-3 |
-| Result registers' clock, slow corner | 2.7 ns or earlier | 2.484 ns | run route-3, `make checks-final` |
-| Flops behind clock gates | at least 90% | 99.59% of the final netlist | `make checks-final` |
-| Idle power against full load | at most 15% | 3.13% (4.40 of 140.5 mW) | `make check-power`, run route-3 |
-| Partial-load power against full load | at most 40% | 32.59% (45.8 of 140.5 mW) | `make check-power`, run route-3 |
-| Scan chains | 16, balanced | 16 of 995 or 996 flops, shift simulation on the final netlist passes | `make checks-final` |
-| LVS, DRC | clean | clean, 11 of 11 and 3 of 3 items (862 rules) | run signoff-3 |
-| Static IR drop | 3% a rail | 0.128% at 149.9 mW (workload) | run signoff-3 |
-| Routed netlist equal to the RTL | proved | proved, through the synthesized netlist | `make equivalence-final` |
+| Interval between results, sustained | 32 clocks | 32 | bench `test=workload`, run signoff-4 |
+| Latency, sampling edge to result | at most 120 clocks | 85 to 116 over all 32 phases | bench `test=phases+drops`, run signoff-4 |
+| Results against the reference model | bit-exact | 12 of 12 bench runs pass on the RTL and both netlists | run signoff-4 |
+| Line and branch coverage | 90% | 99.70% lines, 98.91% branches | run signoff-4 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | run signoff-4 |
+| Cells | planned 180,000; sign-off limit 315,000 synthesized, buffers and ties aside | 180,365 synthesized (177,249 without buffers and ties), 214,721 routed | runs signoff-4, route-4 |
+| Die | 6.04 to 6.13 mm2, 1.595 to 1.605 wide over high | 6.087 mm2, 3,120.96 x 1,950.48 um, 1.600 | run route-4 |
+| Utilization at the floorplan | 62% | 61.9% of the core less macros, halos and blocked channels | run route-4, `make check-floorplan` |
+| Setup slack, slow corner, routed | not negative | +0.237 ns by sign-off (+0.237 ns by the flow) | runs signoff-4, route-4 |
+| Hold slack, routed | not negative | +0.124 ns by sign-off (+0.124 ns fast corner by the flow) | runs signoff-4, route-4 |
+| Router violations, overflow, antennas | none | 0, 0, 0 | run route-4 |
+| Clock insertion delay, slow corner | at most 3.0 ns (aim 2.7 ns) | 2.761 ns latest, 2.568 ns mean (SRAM clock pins 2.352 to 2.554 ns) | run route-4, `make checks-final` |
+| Clock skew, slow corner | at most 0.6 ns | 0.408 ns (port registers within 0.099 ns of the mean by sign-off) | runs route-4, signoff-4 |
+| Result registers' clock, slow corner | 2.7 ns or earlier | 2.524 ns | run route-4, `make checks-final` |
+| Flops behind clock gates | at least 90% | 99.59% of the final netlist | run route-4, `make checks-final` |
+| Idle power against full load | at most 15% | 3.68% of 144.3 mW (standard cells, typical corner) | run route-4, `make check-power` |
+| Partial-load power against full load | at most 40% | 33.14% of 144.3 mW | run route-4, `make check-power` |
+| Scan chains | 16, balanced | 16 of 995 or 996 flops, shift simulation on the final netlist passes | run route-4, `make checks-final` |
+| LVS, DRC | clean | clean (LVS of 380,557 instances, 215,518 nets and 346 ports; DRC deck of 590 rules) | run signoff-4 |
+| Static IR drop | 3% a rail (aim 2%) | 0.145% VDD, 0.096% VSS at 155.0 mW (workload) | run signoff-4 |
+| Routed netlist equal to the RTL | proved | proved, through the synthesized netlist | run route-4, `make equivalence-final` |
+| Timing models against the netlist | within 1% of the period | every port group within 15 ps at both corners | run route-4, `make check-views-timing` |
 
-The run records in `runs/` give the paths and figures behind each layout figure, and `runs/signoff.csv` holds
-the figures that the sign-off command recorded. The flow times the slow corner at 1.12 times the nominal wire
-capacitance and the fast corner at 0.88 times, as sign-off does, and still reads setup about 0.14 ns kinder than
-sign-off on the worst store-to-lane paths (run route-3), so its ECO stage repairs with a 0.15 ns margin.
+## Status
+
+The release run of sign-off, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit 815ef75
+(run signoff-4), passed every check on the final layout of run route-4 but one: the comparison with the
+record failed because `runs/signoff.csv` lacked the die's ratio, a figure of the new outline goal (1.6001,
+within 1.595 to 1.605). That figure is recorded since, so release 1.0 is not yet signed off, and a repeat of
+the release run is the one open step. The RTL is frozen from commit 8a971c9, and the outline, a 1.6:1 die,
+is fixed at the figures that it gives (specification, Outline at RTL freeze). `signoff/pending` is empty.
+
+The hand-off holds the views that `make views` builds from the final database: the LEF abstract and the
+Liberty timing models at the slow and fast corners (committed in `views/`, where sign-off checks that they
+equal a fresh build), the final netlist, the parasitics of both corners, the merged GDS and the integration
+constraints (`constraints/integration.sdc`). The integration notes (`doc/integration.rst`) tell how to place,
+power, clock and test the block.
+
+The run records in `runs/` give the paths and figures behind each layout figure. The flow's timing agrees
+with sign-off's to the picosecond on the worst setup and hold paths, and within 20 ps on 98 of the 100
+worst setup endpoints (`make timer-compare`, run timer-compare-4), and the ECO stage keeps a
+setup margin of 0.10 ns for the endpoints that still differ.
 
 ## Layout of the repository
 
@@ -58,12 +65,13 @@ sign-off on the worst store-to-lane paths (run route-3), so its ECO stage repair
 | `tb/` | Self-checking testbench and its runs |
 | `model/` | Bit-exact reference model, the schedule check and the vector generator |
 | `tests/cases/` | Test vectors written by `model/gen_vectors.py` |
-| `constraints/` | One SDC for each mode: `func`, `scan_shift`, `scan_capture`, `bist` |
+| `constraints/` | One SDC for each mode: `func`, `scan_shift`, `scan_capture`, `bist`, and the integration constraints |
 | `flow/` | Floorplan, macro and pin placement, power grid, scan, placement and later stages |
 | `tools/` | Synthesis script, the make include for the tools and the tool notes with their versions |
-| `scripts/` | Own checks (floorplan and scan targets) and the CI step runner |
+| `scripts/` | Own checks (floorplan, scan, layout, views, timer correlation) and the CI step runner |
+| `views/` | Committed LEF abstract and Liberty timing models of the final layout, generated by `make views` |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items (`signoff/pending`) |
-| `doc/` | Specification, interface, design review |
+| `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Table of runs and a record of each run that decided something |
 
 ## Tools
@@ -75,31 +83,41 @@ installed.
 
 ## Building and testing
 
-`make synth`, `make place`, `make eco`, `make bench`, `make mutants`, `make equivalence`, `make checks` and
-`make check-power` run one step each. A step is redone when the content of its inputs changes. `NUM_CORES`
-sets the thread count (8 by default); layout runs keep four threads, so that they repeat exactly.
-`make signoff` builds the level from the RTL to GDS, proves the final netlist equal to the RTL, runs the own
-checks on the final netlist and database (`make checks-final`, `make check-power`), and then runs the sign-off
-command. It stops at the first check that fails.
+`make synth`, `make place`, `make eco`, `make views`, `make bench`, `make mutants`, `make equivalence`,
+`make checks` and `make check-power` run one step each. A step is redone when the content of its inputs
+changes. `NUM_CORES` sets the thread count (8 by default); layout runs keep four threads, so that they repeat
+exactly. `make signoff` builds the level from the RTL to GDS and the views, proves the final netlist equal to
+the RTL, runs the own checks on the final netlist, database and views (`make checks-final`, `make
+check-power`, `make check-views`, `make check-views-timing`), and then runs the sign-off command, with
+`SIGNOFF_ARGS` passed on (for example `--record` or `--release`). It stops at the first check that fails.
+`make timer-compare` sets the flow's timing of the final layout beside a sign-off run's, endpoint by endpoint,
+and `make path-picture` draws the worst setup paths of a stage.
 
 The test command is `make ci`. It runs the model tests, the testbench, mutants and coverage, synthesis and
 its equivalence with the RTL, the layout through placement with the floorplan check, the early sign-off on
 the placed layout, clock tree, routing and the ECO stage with the layout check, the equivalence of the routed
-netlist, and the own checks of gating, reset, scan shift and clock insertion. `.ci/run` installs what it needs
-and calls it.
+netlist, the own checks of gating, reset, scan shift and clock insertion, and the views with their checks.
+`.ci/run` installs what it needs and calls it.
 
 The sign-off command itself is not wrapped: `signoff run signoff/nnt_slice.toml` judges the build in
 `build/`. The figures of a whole run on the final database go into `runs/signoff.csv` with `--record`.
 
 ## Open items
 
-- The setup slack at the slow corner is 7 ps by sign-off. The flow reads these store-to-lane paths about
-  0.14 ns kinder than sign-off, and its ECO margin of 0.15 ns covers that with little to spare (run route-3).
+- The release run must be repeated now that the die's ratio is recorded (run signoff-4 failed only on that
+  comparison). Until it passes, release 1.0 is not signed off.
+- The latest register sees `clk_core` at 2.761 ns at the slow corner, 0.061 ns past the aim of 2.7 ns and
+  within the limit of 3.0 ns (run route-4).
 - The proof of the routed netlist goes through the synthesized netlist. It holds `scan_en` low and replaces
   the lock-up latches by free inputs, so scan shift is checked only by the shift simulation (tool notes,
   section Equivalence).
-- Four mutants survive, two of each draw. No legal test separates them from the design (run signoff-3, and
-  the testbench notes, section Not covered).
-- No bench run makes the March test fail, because the SRAM model has no fault input (`signoff/pending`).
+- Four mutants survive: the first stages of two synchronizers (17, 18) and two sequencer selects that no clock reads (94, 103). No legal test separates them from the design (run signoff-4, and the testbench notes, section Not covered).
+- Sign-off simulates the SRAMs with the project's own functional model, which behaves as the kit's and can
+  hold one read-data bit for the failing March test (`test=bist_fault`). It has no timing view, and the
+  project's own simulations keep the kit's models (testbench notes, section Stuck SRAM bits).
+- The flow's extraction still reads single endpoints up to 74 ps away from sign-off's, so the ECO stage keeps
+  a setup margin of 0.10 ns (run record Timer correlation with sign-off on route-3, section On the layout of
+  run route-4).
 - No clock-path slew limit is set in the constraints, so the own clock check reports the worst clock-path
-  slew without judging it. Sign-off judges clock-pin slew at the typical corner (74.7 ps, run signoff-3).
+  slew (0.251 ns at the slow corner, run route-4) without judging it. Sign-off judges clock-pin slew at the
+  typical corner (65.7 ps, run signoff-4).
