@@ -22,8 +22,8 @@ about 80 minutes. Every check passed but ``record``::
 The record had been written by a run of the checks with recorded figures
 (run signoff-record-4), which left out ``goals``, where the new figure
 ``die_aspect`` is computed. A run of ``placement,goals --record`` (run
-signoff-record-5) added it (1.6001). The release run was not repeated in
-this session.
+signoff-record-5) added it (1.6001). The release run was then repeated as
+run signoff-5, which passed (run record Release 1.0).
 
 =================================  ==================  ==================
 Figure                             signoff-3 (route-3) signoff-4 (route-4)

@@ -22,3 +22,4 @@ signoff-record-4,2026-12-24,e9da4e7,sign-off (bench size placement power slack c
 timer-compare-4,2026-12-24,e9da4e7,timing of route-4 eco,214721,,6087370,0.237,,0.124,,,flow against signoff-record-4: worst setup and hold +0 ps; 98 and 99 of 100 within 20 ps; PASS
 signoff-4,2026-12-24,815ef75,sign-off (whole; --release; clean checkout),214721,2974900,6087370,0.237,0.000,0.124,0,0,SIGNOFF FAIL on record alone: die_aspect not yet recorded
 signoff-record-5,2026-12-24,815ef75,sign-off (placement goals; --record),,2974900,6087370,,,,,,die_aspect 1.6001 recorded
+signoff-5,2026-12-24,754fb6e,sign-off (whole; --release; clean checkout),214721,2974900,6087370,0.237,0.000,0.124,0,0,SIGNOFF PASS; release 1.0; layout route-4; mutants 28/30 and 19/20

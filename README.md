@@ -14,37 +14,39 @@ The picture is the final layout of run route-4 with its wires hidden, drawn by `
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Interval between results, sustained | 32 clocks | 32 | bench `test=workload`, run signoff-4 |
-| Latency, sampling edge to result | at most 120 clocks | 85 to 116 over all 32 phases | bench `test=phases+drops`, run signoff-4 |
-| Results against the reference model | bit-exact | 12 of 12 bench runs pass on the RTL and both netlists | run signoff-4 |
-| Line and branch coverage | 90% | 99.70% lines, 98.91% branches | run signoff-4 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | run signoff-4 |
-| Cells | planned 180,000; sign-off limit 315,000 synthesized, buffers and ties aside | 180,365 synthesized (177,249 without buffers and ties), 214,721 routed | runs signoff-4, route-4 |
+| Interval between results, sustained | 32 clocks | 32 | bench `test=workload`, run signoff-5 |
+| Latency, sampling edge to result | at most 120 clocks | 85 to 116 over all 32 phases | bench `test=phases+drops`, run signoff-5 |
+| Results against the reference model | bit-exact | 12 of 12 bench runs pass on the RTL and both netlists | run signoff-5 |
+| Line and branch coverage | 90% | 99.70% lines, 98.91% branches | run signoff-5 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | run signoff-5 |
+| Cells | planned 180,000; sign-off limit 315,000 synthesized, buffers and ties aside | 180,365 synthesized (177,249 without buffers and ties), 214,721 routed | runs signoff-5, route-4 |
 | Die | 6.04 to 6.13 mm2, 1.595 to 1.605 wide over high | 6.087 mm2, 3,120.96 x 1,950.48 um, 1.600 | run route-4 |
 | Utilization at the floorplan | 62% | 61.9% of the core less macros, halos and blocked channels | run route-4, `make check-floorplan` |
-| Setup slack, slow corner, routed | not negative | +0.237 ns by sign-off (+0.237 ns by the flow) | runs signoff-4, route-4 |
-| Hold slack, routed | not negative | +0.124 ns by sign-off (+0.124 ns fast corner by the flow) | runs signoff-4, route-4 |
+| Setup slack, slow corner, routed | not negative | +0.237 ns by sign-off (+0.237 ns by the flow) | runs signoff-5, route-4 |
+| Hold slack, routed | not negative | +0.124 ns by sign-off (+0.124 ns fast corner by the flow) | runs signoff-5, route-4 |
 | Router violations, overflow, antennas | none | 0, 0, 0 | run route-4 |
 | Clock insertion delay, slow corner | at most 3.0 ns (aim 2.7 ns) | 2.761 ns latest, 2.568 ns mean (SRAM clock pins 2.352 to 2.554 ns) | run route-4, `make checks-final` |
-| Clock skew, slow corner | at most 0.6 ns | 0.408 ns (port registers within 0.099 ns of the mean by sign-off) | runs route-4, signoff-4 |
+| Clock skew, slow corner | at most 0.6 ns | 0.408 ns (port registers within 0.099 ns of the mean by sign-off) | runs route-4, signoff-5 |
 | Result registers' clock, slow corner | 2.7 ns or earlier | 2.524 ns | run route-4, `make checks-final` |
 | Flops behind clock gates | at least 90% | 99.59% of the final netlist | run route-4, `make checks-final` |
 | Idle power against full load | at most 15% | 3.68% of 144.3 mW (standard cells, typical corner) | run route-4, `make check-power` |
 | Partial-load power against full load | at most 40% | 33.14% of 144.3 mW | run route-4, `make check-power` |
 | Scan chains | 16, balanced | 16 of 995 or 996 flops, shift simulation on the final netlist passes | run route-4, `make checks-final` |
-| LVS, DRC | clean | clean (LVS of 380,557 instances, 215,518 nets and 346 ports; DRC deck of 590 rules) | run signoff-4 |
-| Static IR drop | 3% a rail (aim 2%) | 0.145% VDD, 0.096% VSS at 155.0 mW (workload) | run signoff-4 |
+| LVS, DRC | clean | clean (LVS of 380,557 instances, 215,518 nets and 346 ports; DRC deck of 590 rules) | run signoff-5 |
+| Static IR drop | 3% a rail (aim 2%) | 0.145% VDD, 0.096% VSS at 155.0 mW (workload) | run signoff-5 |
 | Routed netlist equal to the RTL | proved | proved, through the synthesized netlist | run route-4, `make equivalence-final` |
 | Timing models against the netlist | within 1% of the period | every port group within 15 ps at both corners | run route-4, `make check-views-timing` |
 
 ## Status
 
-The release run of sign-off, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit 815ef75
-(run signoff-4), passed every check on the final layout of run route-4 but one: the comparison with the
-record failed because `runs/signoff.csv` lacked the die's ratio, a figure of the new outline goal (1.6001,
-within 1.595 to 1.605). That figure is recorded since, so release 1.0 is not yet signed off, and a repeat of
-the release run is the one open step. The RTL is frozen from commit 8a971c9, and the outline, a 1.6:1 die,
-is fixed at the figures that it gives (specification, Outline at RTL freeze). `signoff/pending` is empty.
+Release 1.0 is signed off. The release run of sign-off, `make signoff SIGNOFF_ARGS=--release` from a clean
+checkout of commit 754fb6e (run signoff-5), ended with SIGNOFF PASS: 31 checks passed, none failed, and the
+figures agree with the record in `runs/signoff.csv` (run record Release 1.0). The own checks of the same
+`make signoff` passed on the same database: floorplan and scan, the routed layout, equivalence of the final
+netlist, gated share, four-state reset, scan shift through every chain, clocks in every mode and corner, both
+power ratios, and both checks of the views. The layout is that of run route-4. The RTL is frozen from commit
+8a971c9, and the outline, a 1.6:1 die, is fixed at the figures that it gives (specification, Outline at RTL
+freeze). `signoff/pending` is empty.
 
 The hand-off holds the views that `make views` builds from the final database: the LEF abstract and the
 Liberty timing models at the slow and fast corners (committed in `views/`, where sign-off checks that they
@@ -104,14 +106,23 @@ The sign-off command itself is not wrapped: `signoff run signoff/nnt_slice.toml`
 
 ## Open items
 
-- The release run must be repeated now that the die's ratio is recorded (run signoff-4 failed only on that
-  comparison). Until it passes, release 1.0 is not signed off.
 - The latest register sees `clk_core` at 2.761 ns at the slow corner, 0.061 ns past the aim of 2.7 ns and
   within the limit of 3.0 ns (run route-4).
 - The proof of the routed netlist goes through the synthesized netlist. It holds `scan_en` low and replaces
   the lock-up latches by free inputs, so scan shift is checked only by the shift simulation (tool notes,
   section Equivalence).
-- Four mutants survive: the first stages of two synchronizers (17, 18) and two sequencer selects that no clock reads (94, 103). No legal test separates them from the design (run signoff-4, and the testbench notes, section Not covered).
+- Three mutants survive in run signoff-5: the first stages of two synchronizers (17, 18) and a sequencer
+  select that no clock reads (94). A fourth, 103, survived run signoff-4 and was set aside by sign-off's rule
+  in run signoff-5. No legal test separates them from the design (testbench notes, section Not covered).
+- Sign-off's comparison of the final netlist with the RTL (its check `rtl`) proves the outputs, clocks,
+  resets and 12,450 of 15,931 registers' next states; 3,489 of 50,414 compare points, among them the address
+  pins of the reciprocal table SRAM, rest on 64 random runs of 20,000 cycles without a difference (run
+  signoff-5). The project's own proof of the synthesized netlist against the RTL (`make equivalence`) and
+  sign-off's proof of the final netlist against the synthesized one (check `equiv`, every compare point)
+  together prove the final netlist equal to the RTL with `scan_en` low, outside the SRAMs (tool notes,
+  section Equivalence).
+- Sign-off's DRC ran the kit's main deck of 590 rules; the kit's extra rules and the density rules were not
+  run, and the block holds no metal or Activ fill, which the top's fill must supply (run signoff-5).
 - Sign-off simulates the SRAMs with the project's own functional model, which behaves as the kit's and can
   hold one read-data bit for the failing March test (`test=bist_fault`). It has no timing view, and the
   project's own simulations keep the kit's models (testbench notes, section Stuck SRAM bits).
@@ -120,4 +131,4 @@ The sign-off command itself is not wrapped: `signoff run signoff/nnt_slice.toml`
   run route-4).
 - No clock-path slew limit is set in the constraints, so the own clock check reports the worst clock-path
   slew (0.251 ns at the slow corner, run route-4) without judging it. Sign-off judges clock-pin slew at the
-  typical corner (65.7 ps, run signoff-4).
+  typical corner (65.7 ps, run signoff-5).
