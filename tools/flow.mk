@@ -55,8 +55,9 @@ EQ_SCAN_OUT_TO_WIRE = sed -E -e 's/\bscan_out, *//; s/, *scan_out\b//' \
 EQ_GOLDEN ?= $(if $(filter $(SYNTH_NETLIST),$(EQ_NETLIST)),rtl,synth)
 RTL_EQ_NETLIST = $(if $(filter rtl,$(EQ_GOLDEN)),$(EQ_NETLIST),$(SYNTH_NETLIST))
 RTL_EQ_SCAN = $(if $(filter rtl,$(EQ_GOLDEN)),$(EQ_SCAN),0)
-RTL_EQ_DIR = build/eqcheck/$(basename $(notdir $(RTL_EQ_NETLIST))).against_rtl
-GATE_EQ_DIR = build/eqcheck/$(basename $(notdir $(EQ_NETLIST))).against_synth
+EQ_ROOT ?= build/eqcheck
+RTL_EQ_DIR = $(EQ_ROOT)/$(basename $(notdir $(RTL_EQ_NETLIST))).against_rtl
+GATE_EQ_DIR = $(EQ_ROOT)/$(basename $(notdir $(EQ_NETLIST))).against_synth
 EQ_DIR = $(if $(filter rtl,$(EQ_GOLDEN)),$(RTL_EQ_DIR),$(GATE_EQ_DIR))
 EQ_REFERENCE = $(if $(filter 1,$(RTL_EQ_SCAN)),nnt_slice.ref_scan.v,nnt_slice.ref.v)
 

@@ -1,7 +1,7 @@
 # Standard-cell power at idle and partial load against full load
 
 LAYOUT_DIR ?= build/layout
-POWER_STAGE ?= 13_eco
+POWER_STAGE ?= $(FINAL_STAGE)
 POWER_DIR ?= build/power/$(POWER_STAGE)
 POWER_THREADS ?= 3
 POWER_NETLIST ?= $(LAYOUT_DIR)/$(POWER_STAGE).v
