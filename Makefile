@@ -10,6 +10,9 @@ LANES ?= 144
 LAYOUT_DIR ?= build/layout
 LAYOUT_THREADS ?= 4
 
+# Stage of the hand-off: the functional ECO of release 1.1 on the final database of release 1.0
+FINAL_STAGE := 14_bist_eco
+
 # Take the RTL file list from the design description, else every file in rtl/
 RTL_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
 
@@ -41,12 +44,48 @@ equivalence: $(EQ_DIR)/passed
 equivalence-place: $(LAYOUT_DIR)/7_place.v
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(LAYOUT_DIR)/7_place.v EQ_SCAN=1
 
-# Prove the final netlist, with its scan chains, equal to the RTL
-equivalence-final: $(LAYOUT_DIR)/13_eco.v
+# Prove the netlist of release 1.0, with its scan chains, equal to the RTL
+equivalence-1.0: $(LAYOUT_DIR)/13_eco.v
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(LAYOUT_DIR)/13_eco.v EQ_SCAN=1
 
-# The ECO stage writes its netlist beside the database
+# The ECO stages write their netlists beside the databases
 $(LAYOUT_DIR)/13_eco.v: $(LAYOUT_DIR)/13_eco.odb ;
+$(LAYOUT_DIR)/14_bist_eco.v: $(LAYOUT_DIR)/14_bist_eco.odb ;
+
+# Release 1.1
+# The RTL and testbench changes of release 1.1 stand as patches in eco/, which are applied to a copy
+# of rtl/ and tb/. The patched RTL is synthesized again only as the reference of the ECO's
+# equivalence, and the ECO stage changes the final database of release 1.0 by script. The layout of
+# release 1.0 always comes from the release 1.0 netlist and RTL, also in the ECO's own make calls.
+ECO_DIR := build/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES := $(addprefix $(ECO_DIR)/src/,$(RTL_FILES))
+ECO_MAKE = $(MAKE) --no-print-directory RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_DIR)/synth \
+  EQ_ROOT=$(ECO_DIR)/eqcheck LAYOUT_NETLIST=$(SYNTH_NETLIST) LAYOUT_RTL="$(RTL_FILES)"
+
+$(ECO_DIR)/src.sha256: STAMP_FILES = $(RTL_FILES) $(sort $(wildcard tb/*)) $(ECO_PATCHES)
+$(ECO_DIR)/src/applied: $(ECO_DIR)/src.sha256
+	@echo "eco: applying $(words $(ECO_PATCHES)) patches to a copy of rtl/ and tb/"
+	rm -rf $(ECO_DIR)/src
+	mkdir -p $(ECO_DIR)/src
+	cp -r rtl tb $(ECO_DIR)/src/
+	for patch in $(ECO_PATCHES); do echo "eco: $$patch"; patch -p1 -s -d $(ECO_DIR)/src < $$patch; done
+	touch $@
+$(ECO_RTL_FILES) $(ECO_DIR)/src/tb/nnt_slice_tb.sv: $(ECO_DIR)/src/applied ;
+
+.PHONY: eco-source eco-synth equivalence-eco-synth bist-eco equivalence-final
+eco-source: $(ECO_DIR)/src/applied
+
+# Synthesize the patched RTL and prove it equal to that RTL
+eco-synth: $(ECO_DIR)/src/applied
+	$(ECO_MAKE) synth equivalence
+
+# Change the final database of release 1.0
+bist-eco: $(LAYOUT_DIR)/14_bist_eco.odb $(LAYOUT_DIR)/14_bist_eco.gds
+
+# Prove the ECO's netlist, with its scan chains, equal to the patched RTL
+equivalence-final: $(LAYOUT_DIR)/14_bist_eco.v $(ECO_DIR)/src/applied
+	$(ECO_MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/14_bist_eco.v EQ_SCAN=1
 
 # Layout stages under short names
 .PHONY: place cts route final
@@ -55,7 +94,7 @@ cts: layout-cts
 route: layout-route
 final: layout-final
 
-# Check the constraints on the placed design, or on the synthesized netlist
+# Check the constraints on the placed design of release 1.0, or on its synthesized netlist
 .PHONY: early synth-early
 early: $(LAYOUT_DIR)/7_place.odb
 	signoff run signoff/nnt_slice.toml --early $(LAYOUT_DIR)/7_place.def -j $(NUM_CORES) --out build/signoff-early
@@ -63,10 +102,10 @@ early: $(LAYOUT_DIR)/7_place.odb
 synth-early: $(SYNTH_NETLIST)
 	signoff run signoff/nnt_slice.toml --early $(SYNTH_NETLIST) -j $(NUM_CORES) --out build/signoff-early-synth
 
-# Run the testbench on the RTL
+# Run the testbench on the RTL of release 1.1
 .PHONY: bench
-bench:
-	signoff run signoff/nnt_slice.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff-bench
+bench: eco-source
+	signoff run signoff/nnt_slice_eco.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff-bench
 
 # Check the schedule and write the test vectors
 .PHONY: model model-test
@@ -81,19 +120,18 @@ model-test:
 
 # Run the mutants and the coverage of the testbench
 .PHONY: mutants
-mutants:
-	signoff run signoff/nnt_slice.toml --only mutants,coverage -j $(NUM_CORES) --out build/signoff-mutants
+mutants: eco-source
+	signoff run signoff/nnt_slice_eco.toml --only mutants,coverage -j $(NUM_CORES) --out build/signoff-mutants
 
 # Checks of every landing
 CI_STEPS ?= model-test bench mutants synth equivalence place check-floorplan check-floorplan-selftest \
-  early eco check-layout check-layout-selftest equivalence-final checks \
+  early eco equivalence-1.0 eco-synth bist-eco check-layout check-layout-selftest equivalence-final checks \
   views check-views check-views-selftest check-views-timing check-views-timing-selftest
 .PHONY: ci
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
 
 # Run the own checks on the final netlist and database
-FINAL_STAGE := 13_eco
 .PHONY: checks-final
 checks-final: $(LAYOUT_DIR)/$(FINAL_STAGE).odb
 	$(MAKE) --no-print-directory checks GATED_NETLIST=$(LAYOUT_DIR)/$(FINAL_STAGE).v \
@@ -103,9 +141,9 @@ checks-final: $(LAYOUT_DIR)/$(FINAL_STAGE).odb
 # SIGNOFF_ARGS passes options such as --record or --release to the sign-off command.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: synth equivalence check-floorplan final eco views check-layout checks-final check-power equivalence-final \
-  check-views check-views-timing
-	signoff run signoff/nnt_slice.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
+signoff: synth equivalence check-floorplan final eco equivalence-1.0 eco-synth bist-eco views check-layout \
+  checks-final check-power equivalence-final check-views check-views-timing
+	signoff run signoff/nnt_slice_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 .PHONY: clean
 clean::

@@ -158,7 +158,7 @@ Ports
      - in
      - 1
      - asynchronous
-     - A rising edge starts a BIST run
+     - A rising edge starts a BIST run, if ``bist_start`` was seen low after the core reset ended
    * - ``bist_done``
      - out
      - 1
@@ -538,6 +538,12 @@ BIST
      - Ignored
    * - ``bist_start`` rises while ``bist_en`` is 0
      - Ignored
+   * - ``bist_start`` is high at the third ``clk_core`` edge after ``rst_core_n`` rises, the first at which
+       the core domain acts
+     - No run starts until ``bist_start`` has been sampled low and then high (specification, section SRAM
+       BIST). A core reset reads as a high level.
+   * - ``bist_start`` is low at that third edge and high from the fourth
+     - A run starts
    * - ``bist_en`` falls during a run
      - The run is abandoned. ``bist_done`` stays low until a later run ends.
    * - Core reset during a run

@@ -1066,6 +1066,19 @@ high at the end if any read did not match. Both hold until the next start, and a
 start while ``bist_en`` = 0 or while a run is in progress is ignored. Both bits also appear in STATUS. A run
 leaves every SRAM all zero, so reload the weights and tables after it.
 
+An edge counts only if the synchronizer has sampled ``bist_start`` low at an edge at which the core domain
+acts, that is at the third ``clk_core`` edge after ``rst_core_n`` rises or later, and then samples it high.
+The synchronizer and the edge detector reset high, so a core reset reads as a high level on ``bist_start``.
+Two cases show the rule (release 1.1; in release 1.0 the detector reset low, and the first case started a
+run):
+
+- ``bist_en`` = 1 and ``bist_start`` held high while ``rst_core_n`` is pulsed low for its minimum length: no
+  run starts. ``bist_start`` must fall and rise again.
+- ``bist_start`` low at the third ``clk_core`` edge after ``rst_core_n`` rises and high from the fourth, a
+  rising edge in the first cycle after the core reset ends: a run starts.
+
+The run begins at the second ``clk_core`` edge after the edge that samples ``bist_start`` high.
+
 Reference model and vectors
 ===========================
 

@@ -66,6 +66,9 @@ $(eval $(call layout_step,12_final,final,$(LAYOUT_SDC_FILES) $(LAYOUT_DIR)/11_fi
 # ECO on the final database
 $(eval $(call layout_step,13_eco,eco,$(LAYOUT_SDC_FILES) $(LAYOUT_DIR)/12_final.odb))
 
+# Functional ECO of release 1.1 on the final database of release 1.0
+$(eval $(call layout_step,14_bist_eco,eco_bist_start,$(LAYOUT_SDC_FILES) $(LAYOUT_DIR)/13_eco.odb))
+
 # GDS merge of a written DEF with the kit's cell and memory layouts
 LAYOUT_GDS_SCRIPT := flow/gds_merge.py
 
@@ -81,6 +84,7 @@ $(LAYOUT_DIR)/$(1).gds: $(LAYOUT_STAMPS)/$(1)_gds.sha256
 endef
 $(eval $(call layout_gds,12_final))
 $(eval $(call layout_gds,13_eco))
+$(eval $(call layout_gds,14_bist_eco))
 
 # Pictures of a stage, drawn by OpenROAD from the DEF
 define layout_picture
@@ -96,11 +100,12 @@ endef
 $(eval $(call layout_picture,7_place))
 $(eval $(call layout_picture,12_final))
 $(eval $(call layout_picture,13_eco))
+$(eval $(call layout_picture,14_bist_eco))
 
 # Picture of the final layout for the documents
 .PHONY: doc-picture
-doc-picture: $(LAYOUT_DIR)/13_eco.odb
-	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_PICTURE_STAGE=13_eco LAYOUT_PICTURE=$(CURDIR)/doc/images/nnt_slice_routed.png \
+doc-picture: $(LAYOUT_DIR)/$(FINAL_STAGE).odb
+	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_PICTURE_STAGE=$(FINAL_STAGE) LAYOUT_PICTURE=$(CURDIR)/doc/images/nnt_slice_routed.png \
 	  LAYOUT_PICTURE_WIDTH=1000 LAYOUT_PICTURE_WIRES=0 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
 	  > $(LAYOUT_DIR)/logs/doc_picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/doc_picture.log; exit 1; }
 	@echo "layout: picture in doc/images/nnt_slice_routed.png"
@@ -112,7 +117,7 @@ doc-picture: $(LAYOUT_DIR)/13_eco.odb
 # stage's own (PATH_SPEF_DIR names another folder of them).
 # To set two pictures one above the other, such as before and after a change:
 #   $(PYTHON_EXE) scripts/stack_pictures.py BEFORE.png AFTER.png STACK.png
-PATH_STAGE ?= 13_eco
+PATH_STAGE ?= $(FINAL_STAGE)
 PATH_COUNT ?= 8
 PATH_DIR ?= $(LAYOUT_DIR)/paths
 PATH_LIST ?= $(PATH_DIR)/$(PATH_STAGE)_paths.tsv
@@ -160,7 +165,7 @@ check-floorplan-selftest: $(LAYOUT_DIR)/7_place.odb
 # Checks of the routed design against its own reports
 # The ECO stage is read by default, as it repairs what detailed routing left; give
 # LAYOUT_CHECK_STAGE=10_drt to hold detailed routing alone to the same checks.
-LAYOUT_CHECK_STAGE ?= 13_eco
+LAYOUT_CHECK_STAGE ?= $(FINAL_STAGE)
 
 .PHONY: check-layout check-layout-selftest
 check-layout: $(LAYOUT_DIR)/$(LAYOUT_CHECK_STAGE).odb
@@ -174,7 +179,7 @@ check-layout-selftest: $(LAYOUT_DIR)/$(LAYOUT_CHECK_STAGE).odb
 # TIMER_COMPARE_SPEF_DIR a folder with extracted_slow.spef and extracted_fast.spef to time those in
 # place of a new extraction. The stage is read as it stands and never built from here. The worst
 # slack must agree within the tolerance, and every listed endpoint within the ECO's setup margin.
-TIMER_COMPARE_STAGE ?= 13_eco
+TIMER_COMPARE_STAGE ?= $(FINAL_STAGE)
 TIMER_COMPARE_SIGNOFF ?= build/signoff/nnt_slice
 TIMER_COMPARE_DIR ?= $(LAYOUT_DIR)/timer_compare
 TIMER_COMPARE_TOLERANCE ?= 0.020
@@ -202,7 +207,7 @@ clean-layout:
 # Hand-off views
 # The views come from the final stage, each timing model from a session with its corner alone. The LEF
 # and the timing models are also committed under views/, and sign-off compares the two.
-VIEWS_STAGE := 13_eco
+VIEWS_STAGE := $(FINAL_STAGE)
 VIEWS_CORNERS := slow fast
 VIEWS_DIR = $(LAYOUT_DIR)/views
 VIEWS_COMMITTED := views
