@@ -155,7 +155,13 @@ foreach inverter $inverters {
 check_placement
 
 # Route the changed nets again
+proc wire_length {net} {
+  set wire [$net getWire]
+  return [expr {$wire eq "NULL" ? 0.0 : [microns [$wire getLength]]}]
+}
+set length_before 0.0
 foreach net [lsort -unique $touched_nets] {
+  set length_before [expr {$length_before + [wire_length $net]}]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -166,6 +172,11 @@ detailed_route -output_drc $report_dir/bist_eco_drc.rpt -bottom_routing_layer $b
   -top_routing_layer $top_layer -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1
 set violations [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $report_dir/antennas_bist_eco.txt]
+set length_after 0.0
+foreach net [lsort -unique $touched_nets] {
+  puts [format "eco: net %s routed over %.1f um" [$net getName] [wire_length $net]]
+  set length_after [expr {$length_after + [wire_length $net]}]
+}
 
 # Fill again and join the inverters to the supplies
 filler_placement $filler_cells
@@ -189,7 +200,9 @@ report_checks -path_delay min -through [get_pins -of_objects [get_cells eco_bist
 # Write the netlist, the figures and the database
 write_verilog -remove_cells $filler_cells $layout_dir/14_bist_eco.v
 report_figures 14_bist_eco [concat [corner_slacks] [cell_figures] [list inverters_added [llength $inverters] \
-  nets_touched [llength [lsort -unique $touched_nets]] router_violations $violations \
+  nets_touched [llength [lsort -unique $touched_nets]] \
+  touched_wire_before_um [format %.1f $length_before] touched_wire_after_um [format %.1f $length_after] \
+  router_violations $violations \
   electrical_violations [electrical_violations] antenna_violations $antennas unrouted_nets [unrouted_nets] \
   unconnected_supply_pins [unconnected_supply_pins]] [clock_figures clk_core]]
 save_stage 14_bist_eco
