@@ -33,6 +33,7 @@ include tools/flow.mk
 -include flow/layout.mk
 include tools/checks.mk
 include tools/power.mk
+include tools/sram_models.mk
 
 # Synthesis and its equivalence with the RTL
 .PHONY: synth equivalence equivalence-place equivalence-final
@@ -124,7 +125,7 @@ mutants: eco-source
 	signoff run signoff/nnt_slice_eco.toml --only mutants,coverage -j $(NUM_CORES) --out build/signoff-mutants
 
 # Checks of every landing
-CI_STEPS ?= model-test bench mutants synth equivalence place check-floorplan check-floorplan-selftest \
+CI_STEPS ?= model-test bench check-sram-models check-sram-models-selftest mutants synth equivalence place check-floorplan check-floorplan-selftest \
   early eco equivalence-1.0 eco-synth bist-eco check-layout check-layout-selftest equivalence-final checks \
   views check-views check-views-selftest check-views-timing check-views-timing-selftest
 .PHONY: ci
@@ -142,7 +143,7 @@ checks-final: $(LAYOUT_DIR)/$(FINAL_STAGE).odb
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: synth equivalence check-floorplan final eco equivalence-1.0 eco-synth bist-eco views check-layout \
-  checks-final check-power equivalence-final check-views check-views-timing
+  checks-final check-power equivalence-final check-views check-views-timing check-sram-models
 	signoff run signoff/nnt_slice_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 .PHONY: clean
