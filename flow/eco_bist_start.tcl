@@ -192,10 +192,24 @@ report_checks -path_delay max -group_path_count $report_paths -sort_by_slack \
   -fields {capacitance slew fanout} -digits 3 > $timing_report
 report_checks -path_delay min -group_path_count $report_paths -sort_by_slack \
   -fields {capacitance slew fanout} -digits 3 >> $timing_report
-report_checks -path_delay max -through [get_pins -of_objects [get_cells eco_bist_start_*]] \
-  -format full_clock_expanded -fields {capacitance slew} -digits 3 > $report_dir/bist_eco_paths.txt
-report_checks -path_delay min -through [get_pins -of_objects [get_cells eco_bist_start_*]] \
-  -format full_clock_expanded -fields {capacitance slew} -digits 3 >> $report_dir/bist_eco_paths.txt
+# Report the worst path through each inverter
+# The flow's constraints hold bist_en low and take no hold path from bist_start, so only the input
+# path is timed here; sign-off times the start logic in the BIST mode.
+set channel [open $report_dir/bist_eco_paths.txt w]
+close $channel
+foreach inverter $inverters {
+  set pin [get_pins [$inverter getName]/Y]
+  foreach {check delay} {setup max hold min} {
+    set path [lindex [find_timing_paths -through $pin -path_delay $delay -sort_by_slack] 0]
+    if {$path eq ""} {
+      puts "eco: [$inverter getName] $check: no timed path under the flow's constraints"
+      continue
+    }
+    puts [format "eco: %s %s slack %.3f ns" [$inverter getName] $check [get_property $path slack]]
+    report_checks -path_delay $delay -through $pin -format full_clock_expanded -fields {capacitance slew} \
+      -digits 3 >> $report_dir/bist_eco_paths.txt
+  }
+}
 
 # Write the netlist, the figures and the database
 write_verilog -remove_cells $filler_cells $layout_dir/14_bist_eco.v
