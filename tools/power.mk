@@ -27,9 +27,25 @@ $(POWER_DIR)/inputs.sha256: STAMP_SETTINGS = $(abspath $(POWER_NETLIST))
 $(POWER_DIR)/%.saif: $(POWER_DIR)/inputs.sha256
 	CHECK_THREADS=$(POWER_THREADS) CHECK_WORK_DIR=$(POWER_DIR) bash tools/power_sim.sh $* $(POWER_NETLIST)
 
+# Leakage of the layout at the corners of the timing models, without activity
+# check-views compares each model's leakage with these figures, so it needs no simulation.
+POWER_LEAKAGE = $(POWER_DIR)/leakage/leakage.txt
+$(POWER_DIR)/leakage/inputs.sha256: $(POWER_NETLIST)
+$(POWER_DIR)/leakage/inputs.sha256: STAMP_FILES = $(POWER_NETLIST) $(POWER_DEF) $(POWER_SPEF) \
+  scripts/checks/power_ratio.py scripts/checks/power_report.tcl
+$(POWER_DIR)/leakage/inputs.sha256: STAMP_SETTINGS = $(abspath $(POWER_DEF))
+
+$(POWER_LEAKAGE): $(POWER_DIR)/leakage/inputs.sha256
+	python3 scripts/checks/power_ratio.py $(POWER_ARGUMENTS) --work $(@D) --leakage $@
+
+.PHONY: power-leakage
+power-leakage: $(POWER_LEAKAGE)
+check-views check-views-selftest: $(POWER_LEAKAGE)
+
 .PHONY: check-power check-power-selftest
-check-power: $(POWER_ACTIVITY) $(POWER_DEF)
+check-power: $(POWER_ACTIVITY) $(POWER_DEF) $(POWER_LEAKAGE)
 	python3 scripts/checks/power_ratio.py $(POWER_ARGUMENTS) --work $(POWER_DIR)/analysis
+	@sed -n 's/^leakage_/power: leakage_/p' $(POWER_LEAKAGE)
 
 check-power-selftest: $(POWER_ACTIVITY) $(POWER_DEF)
 	python3 scripts/checks/power_ratio.py $(POWER_ARGUMENTS) --work $(POWER_DIR)/selftest --selftest
