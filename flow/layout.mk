@@ -206,21 +206,28 @@ clean-layout:
 
 # Hand-off views
 # The views come from the final stage, each timing model from a session with its corner alone. The LEF
-# and the timing models are also committed under views/, and sign-off compares the two.
+# and the timing models are also committed under views/, and sign-off compares the two. VIEWS_RUN names
+# the layout run in their headers. The views only read the layout folder, so VIEWS_DIR, VIEWS_STAMPS,
+# VIEWS_LOGS and VIEWS_CHECK_DIR can move all that they write out of it.
 VIEWS_STAGE := $(FINAL_STAGE)
+VIEWS_RUN ?= bist-eco-1
 VIEWS_CORNERS := slow fast
 VIEWS_DIR = $(LAYOUT_DIR)/views
+VIEWS_STAMPS = $(LAYOUT_STAMPS)
+VIEWS_LOGS = $(LAYOUT_DIR)/logs
+VIEWS_CHECK_DIR = $(LAYOUT_DIR)/views_check
 VIEWS_COMMITTED := views
-VIEWS_ENV = LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_STAGE=$(VIEWS_STAGE) LAYOUT_SDC=$(LAYOUT_SDC)
+VIEWS_ENV = LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_STAGE=$(VIEWS_STAGE) LAYOUT_SDC=$(LAYOUT_SDC) \
+  VIEWS_RUN=$(VIEWS_RUN)
 VIEWS_SDC := constraints/integration.sdc
 
 # Run one views script in the layout tool: script, log name, settings
 define views_run
-	@mkdir -p $(VIEWS_DIR) $(LAYOUT_DIR)/logs
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
 	@start=$$(date +%s); \
-	$(VIEWS_ENV) $(3) $(LAYOUT_PNR) $(LAYOUT_PNR_LOG) $(LAYOUT_DIR)/logs/$(2).log flow/$(1).tcl > /dev/null \
-	  || { tail -n 30 $(LAYOUT_DIR)/logs/$(2).log; exit 1; }; \
-	grep "^views:" $(LAYOUT_DIR)/logs/$(2).log; \
+	$(VIEWS_ENV) $(3) $(LAYOUT_PNR) $(LAYOUT_PNR_LOG) $(VIEWS_LOGS)/$(2).log flow/$(1).tcl > /dev/null \
+	  || { tail -n 30 $(VIEWS_LOGS)/$(2).log; exit 1; }; \
+	grep "^views:" $(VIEWS_LOGS)/$(2).log; \
 	echo "views: $(2) took $$(( $$(date +%s) - start )) s"
 endef
 
@@ -228,20 +235,20 @@ endef
 $(LAYOUT_DIR)/extracted_slow.spef $(LAYOUT_DIR)/extracted_fast.spef: $(LAYOUT_DIR)/$(VIEWS_STAGE).odb ;
 
 # Abstract
-$(LAYOUT_STAMPS)/views_lef.sha256: $(LAYOUT_DIR)/$(VIEWS_STAGE).odb
-$(LAYOUT_STAMPS)/views_lef.sha256: STAMP_FILES = flow/views_lef.tcl flow/views_header.tcl flow/settings.tcl \
+$(VIEWS_STAMPS)/views_lef.sha256: $(LAYOUT_DIR)/$(VIEWS_STAGE).odb
+$(VIEWS_STAMPS)/views_lef.sha256: STAMP_FILES = flow/views_lef.tcl flow/views_header.tcl flow/settings.tcl \
   $(LAYOUT_DIR)/$(VIEWS_STAGE).odb
-$(LAYOUT_STAMPS)/views_lef.sha256: STAMP_SETTINGS = $(LAYOUT_PNR_VERSION)
-$(VIEWS_DIR)/nnt_slice.lef: $(LAYOUT_STAMPS)/views_lef.sha256
+$(VIEWS_STAMPS)/views_lef.sha256: STAMP_SETTINGS = $(LAYOUT_PNR_VERSION) run=$(VIEWS_RUN)
+$(VIEWS_DIR)/nnt_slice.lef: $(VIEWS_STAMPS)/views_lef.sha256
 	$(call views_run,views_lef,views_lef)
 
 # Timing model of one corner, with its mean clock arrival beside it
 define views_model
-$(LAYOUT_STAMPS)/views_$(1).sha256: $(LAYOUT_DIR)/$(VIEWS_STAGE).odb $(LAYOUT_DIR)/extracted_$(1).spef
-$(LAYOUT_STAMPS)/views_$(1).sha256: STAMP_FILES = flow/views_timing.tcl flow/views_header.tcl flow/settings.tcl \
+$(VIEWS_STAMPS)/views_$(1).sha256: $(LAYOUT_DIR)/$(VIEWS_STAGE).odb $(LAYOUT_DIR)/extracted_$(1).spef
+$(VIEWS_STAMPS)/views_$(1).sha256: STAMP_FILES = flow/views_timing.tcl flow/views_header.tcl flow/settings.tcl \
   $(LAYOUT_SDC_FILES) $(LAYOUT_DIR)/$(VIEWS_STAGE).odb $(LAYOUT_DIR)/extracted_$(1).spef
-$(LAYOUT_STAMPS)/views_$(1).sha256: STAMP_SETTINGS = $$(LAYOUT_PNR_VERSION) sdc=$$(LAYOUT_SDC)
-$(VIEWS_DIR)/nnt_slice_$(1).lib: $(LAYOUT_STAMPS)/views_$(1).sha256
+$(VIEWS_STAMPS)/views_$(1).sha256: STAMP_SETTINGS = $$(LAYOUT_PNR_VERSION) sdc=$$(LAYOUT_SDC) run=$$(VIEWS_RUN)
+$(VIEWS_DIR)/nnt_slice_$(1).lib: $(VIEWS_STAMPS)/views_$(1).sha256
 	$$(call views_run,views_timing,views_timing_$(1),VIEWS_CORNER=$(1))
 $(VIEWS_DIR)/nnt_slice_$(1)_arrival.tcl: $(VIEWS_DIR)/nnt_slice_$(1).lib ;
 endef
@@ -280,15 +287,21 @@ views-commit: $(addprefix $(VIEWS_DIR)/,$(VIEWS_KEPT))
 	@echo "views: copied $(VIEWS_KEPT) to $(VIEWS_COMMITTED)/"
 
 # Checks of the abstract against the final layout, and of the timing models against the final netlist
+# check-views also holds each model's area to the die and its leakage to the power run's figures
+# (POWER_LEAKAGE, from tools/power.mk).
 .PHONY: check-views check-views-selftest check-views-timing check-views-timing-selftest
-check-views: $(VIEWS_DIR)/nnt_slice.lef $(LAYOUT_DIR)/$(VIEWS_STAGE).odb
-	python3 scripts/check_views.py --lef $(VIEWS_DIR)/nnt_slice.lef --def $(LAYOUT_DIR)/$(VIEWS_STAGE).def
+VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/nnt_slice_$(corner).lib)
+VIEWS_CHECK_ARGS = --lef $(VIEWS_DIR)/nnt_slice.lef --def $(LAYOUT_DIR)/$(VIEWS_STAGE).def \
+  --liberty $(VIEWS_LIBERTY) --leakage $(POWER_LEAKAGE)
 
-check-views-selftest: $(VIEWS_DIR)/nnt_slice.lef $(LAYOUT_DIR)/$(VIEWS_STAGE).odb
-	python3 scripts/check_views.py --lef $(VIEWS_DIR)/nnt_slice.lef --def $(LAYOUT_DIR)/$(VIEWS_STAGE).def --selftest
+check-views: $(VIEWS_DIR)/nnt_slice.lef $(VIEWS_LIBERTY) $(LAYOUT_DIR)/$(VIEWS_STAGE).odb
+	python3 scripts/check_views.py $(VIEWS_CHECK_ARGS)
+
+check-views-selftest: $(VIEWS_DIR)/nnt_slice.lef $(VIEWS_LIBERTY) $(LAYOUT_DIR)/$(VIEWS_STAGE).odb
+	python3 scripts/check_views.py $(VIEWS_CHECK_ARGS) --selftest
 
 VIEWS_TIMING_ARGS = --layout-dir $(LAYOUT_DIR) --views-dir $(VIEWS_DIR) --stage $(VIEWS_STAGE) \
-  --corners "$(VIEWS_CORNERS)" --sdc $(VIEWS_SDC) --timer "$(LAYOUT_PNR)"
+  --corners "$(VIEWS_CORNERS)" --sdc $(VIEWS_SDC) --timer "$(LAYOUT_PNR)" --work-dir $(VIEWS_CHECK_DIR)
 
 VIEWS_TIMING_INPUTS = $(VIEWS_DIR)/nnt_slice.lef $(LAYOUT_DIR)/$(VIEWS_STAGE).v $(VIEWS_SDC) \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/nnt_slice_$(corner).lib $(VIEWS_DIR)/nnt_slice_$(corner)_arrival.tcl \
@@ -303,4 +316,4 @@ check-views-timing-selftest: $(VIEWS_TIMING_INPUTS)
 .PHONY: clean-views
 clean-layout: clean-views
 clean-views:
-	rm -rf $(VIEWS_DIR) $(LAYOUT_DIR)/views_check
+	rm -rf $(VIEWS_DIR) $(VIEWS_CHECK_DIR)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Abstract check against the final layout
+# Abstract and timing model check against the final layout
 
 import argparse
 import re
@@ -12,6 +12,12 @@ TOP_OWNED = "TopMetal2"
 SUPPLY_LAYER = "TopMetal1"
 SIDES = [("trk_*", "west"), ("res_*", "east"), ("*", "south")]
 TOLERANCE = 0.0005
+
+# Timing models: the block's cell, and the share by which its leakage may differ from the power run's
+DESIGN = "nnt_slice"
+LEAKAGE_TOLERANCE = 0.01
+PREFIXES = {"f": 1e-15, "p": 1e-12, "n": 1e-9, "u": 1e-6, "m": 1e-3, "": 1.0}
+NUMBER = r"[-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?"
 
 
 class Report:
@@ -99,8 +105,10 @@ def read_lef(text):
 def read_def(path):
     text = Path(path).read_text()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [int(v) / units for v in re.findall(r"-?\d+", re.search(r"DIEAREA([^;]*);", text).group(1))]
-    layout = {"size": (max(die[0::2]) - min(die[0::2]), max(die[1::2]) - min(die[1::2])), "pins": {}}
+    points = [int(v) for v in re.findall(r"-?\d+", re.search(r"DIEAREA([^;]*);", text).group(1))]
+    die = [v / units for v in points]
+    layout = {"size": (max(die[0::2]) - min(die[0::2]), max(die[1::2]) - min(die[1::2])), "pins": {},
+              "area": (max(points[0::2]) - min(points[0::2])) * (max(points[1::2]) - min(points[1::2])) / units ** 2}
 
     # Pins with their shapes placed on the die
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
@@ -171,6 +179,37 @@ def read_def(path):
     return layout
 
 
+# Library name, leakage unit in W, and the area and leakage of the block's cell in a timing model
+def read_model(text):
+    library = re.search(r"^\s*library\s*\(\s*\"?(\w+)\"?\s*\)", text, re.M)
+    unit = re.search(rf"^\s*leakage_power_unit\s*:\s*\"?({NUMBER})\s*([fpnum]?)W\"?\s*;", text, re.M)
+    cell = re.search(rf"^\s*cell\s*\(\s*\"?{DESIGN}\"?\s*\)\s*\{{", text, re.M)
+    if not library or not cell:
+        raise ValueError(f"no library group or no cell {DESIGN} in a timing model")
+    head = text[cell.end():]
+    group = re.search(r"\w+\s*\([^)]*\)\s*\{", head)
+    head = head[:group.start()] if group else head
+    area = re.search(rf"^\s*area\s*:\s*({NUMBER})\s*;", head, re.M)
+    leakage = re.search(rf"^\s*cell_leakage_power\s*:\s*({NUMBER})\s*;", head, re.M)
+    return {"library": library.group(1),
+            "unit": float(unit.group(1)) * PREFIXES[unit.group(2)] if unit else None,
+            "area": float(area.group(1)) if area else None,
+            "leakage": float(leakage.group(1)) if leakage else None}
+
+
+# Figures of the power run, one name and value a line
+def read_figures(path):
+    figures = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 2 or not re.fullmatch(NUMBER, words[1]):
+            raise ValueError(f"{path}: unreadable line '{line}'")
+        figures[words[0]] = float(words[1])
+    return figures
+
+
 # Area of a box that a set of rectangles leaves uncovered
 def uncovered_area(box, rects):
     bx0, by0, bx1, by1 = box
@@ -187,7 +226,7 @@ def uncovered_area(box, rects):
     return missing
 
 
-def run(lef_text, layout):
+def run(lef_text, layout, models, figures):
     report = Report()
     lef = read_lef(lef_text)
     size = layout["size"]
@@ -290,11 +329,41 @@ def run(lef_text, layout):
     unconnected = [name for name in signals if layout["pins"][name]["loads"] == 0]
     report.check("antenna", not lacking, "; ".join(lacking[:3]) or
                  f"figures on every connected pin; unconnected: {', '.join(unconnected) or 'none'}")
+    check_models(report, layout, models, figures)
     return report
 
 
-# Spoil a copy of the abstract in each way that the check must catch
-def selftest(lef_text, layout):
+# Area of each timing model against the die, to the model's three places, and leakage against the power run
+def check_models(report, layout, models, figures):
+    die_area = f"{layout['area']:.3f}"
+    for text in models:
+        model = read_model(text)
+        corner = model["library"].removeprefix(f"{DESIGN}_")
+        area = None if model["area"] is None else f"{model['area']:.3f}"
+        report.check(f"area {corner}", area == die_area,
+                     f"cell area {area or 'missing'} um2, die {layout['size'][0]:.3f} x {layout['size'][1]:.3f} um "
+                     f"= {die_area} um2")
+
+        figure = figures.get(f"leakage_{corner}_w")
+        if model["unit"] is None or model["leakage"] is None or figure is None or figure <= 0.0:
+            report.check(f"leakage {corner}", False,
+                         f"leakage unit {'declared' if model['unit'] else 'missing'}, cell leakage "
+                         f"{'given' if model['leakage'] is not None else 'missing'}, power run's figure "
+                         f"{'missing' if figure is None else figure}")
+            continue
+        leakage = model["leakage"] * model["unit"]
+        difference = leakage / figure - 1.0
+        sram = figures.get(f"leakage_{corner}_sram_w")
+        report.check(f"leakage {corner}", abs(difference) <= LEAKAGE_TOLERANCE,
+                     f"{leakage * 1e6:.3f} uW in the model ({model['leakage']:.1f} x {model['unit']:.0e} W), "
+                     f"{figure * 1e6:.3f} uW by the power run"
+                     + (f" (SRAMs {sram * 1e6:.3f} uW)" if sram is not None else "")
+                     + f", {difference * 100:+.2f}% (limit {LEAKAGE_TOLERANCE * 100:.0f}%)")
+
+
+# Spoil a copy of the abstract, of the first timing model or of the power run's figures in each way that the
+# check must catch
+def selftest(lef_text, layout, models, figures):
     def first_pin(text, prefix):
         return re.search(rf"  PIN ({prefix}\S*)\n(.*?)  END \1\n", text, re.S)
 
@@ -321,33 +390,76 @@ def selftest(lef_text, layout):
     for name, spoil in spoils.items():
         spoiled = spoil(lef_text)
         print(f"selftest: spoiled {name}", flush=True)
-        report = run(spoiled, layout)
+        report = run(spoiled, layout, models, figures)
         ok = spoiled != lef_text and name in report.failures
         caught += ok
         print(f"{'PASS' if ok else 'FAIL'}  selftest, spoiled {name}: "
               f"{'caught' if ok else 'not caught'} (failed: {', '.join(report.failures) or 'nothing'})", flush=True)
-    print(f"{caught} passed, {len(spoils) - caught} failed")
-    return 0 if caught == len(spoils) else 1
+
+    # Spoil the first timing model, or the power run's figures of its corner
+    corner = read_model(models[0])["library"].removeprefix(f"{DESIGN}_")
+    sram = figures.get(f"leakage_{corner}_sram_w", 0.0)
+
+    def scale_leakage(text, factor, offset=0.0):
+        unit = read_model(text)["unit"] or 1.0
+        return re.sub(rf"(cell_leakage_power\s*:\s*)({NUMBER})",
+                      lambda m: f"{m[1]}{float(m[2]) * factor + offset / unit:.1f}", text, count=1)
+
+    model_spoils = {
+        "area of the cells": (f"area {corner}", lambda t: re.sub(
+            rf"(\n\s*cell\s*\([^)]*\)\s*\{{\s*area\s*:\s*){NUMBER}", r"\g<1>5655514.377", t, count=1), None),
+        "area 0.001 um2 over": (f"area {corner}", lambda t: re.sub(
+            rf"(\n\s*cell\s*\([^)]*\)\s*\{{\s*area\s*:\s*)({NUMBER})",
+            lambda m: f"{m[1]}{float(m[2]) + 0.001:.3f}", t, count=1), None),
+        "leakage 2% high": (f"leakage {corner}", lambda t: scale_leakage(t, 1.02), None),
+        "SRAM leakage left out": (f"leakage {corner}", lambda t: scale_leakage(t, 1.0, -sram), None),
+        "leakage unit nW": (f"leakage {corner}", lambda t: re.sub(
+            r"(leakage_power_unit\s*:\s*\"?\d+)[fpnum]?W", r"\1nW", t, count=1), None),
+        "cell leakage left out": (f"leakage {corner}", lambda t: re.sub(
+            r"\n\s*cell_leakage_power\s*:[^;]*;", "", t, count=1), None),
+        "power run's figure missing": (f"leakage {corner}", None,
+                                       lambda f: {k: v for k, v in f.items() if k != f"leakage_{corner}_w"}),
+    }
+    for name, (failing, spoil_model, spoil_figures) in model_spoils.items():
+        spoiled = [spoil_model(models[0])] + models[1:] if spoil_model else models
+        spoiled_figures = spoil_figures(figures) if spoil_figures else figures
+        print(f"selftest: spoiled {name}", flush=True)
+        report = run(lef_text, layout, spoiled, spoiled_figures)
+        changed = spoiled[0] != models[0] or spoiled_figures != figures
+        ok = changed and failing in report.failures
+        caught += ok
+        print(f"{'PASS' if ok else 'FAIL'}  selftest, spoiled {name}: {failing} "
+              f"{'failed as it must' if ok else 'passed'} (failed: {', '.join(report.failures) or 'nothing'})",
+              flush=True)
+    total = len(spoils) + len(model_spoils)
+    print(f"{caught} passed, {total - caught} failed")
+    return 0 if caught == total else 1
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold the LEF abstract to the final layout's DEF.")
+    parser = argparse.ArgumentParser(description="Hold the LEF abstract and the timing models' area and leakage "
+                                                 "to the final layout and the power run.")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--selftest", action="store_true", help="check that spoiled abstracts are caught")
+    parser.add_argument("--liberty", nargs="+", required=True, help="timing models, one for each corner")
+    parser.add_argument("--leakage", required=True, help="the power run's leakage figures")
+    parser.add_argument("--selftest", action="store_true", help="check that spoiled views and figures are caught")
     args = parser.parse_args()
     try:
         print(f"reading {args.def_path}", flush=True)
         layout = read_def(args.def_path)
         lef_text = Path(args.lef).read_text()
+        models = [Path(path).read_text() for path in args.liberty]
+        print(f"reading {args.leakage}", flush=True)
+        figures = read_figures(args.leakage)
         if args.selftest:
-            return selftest(lef_text, layout)
-        print(f"checking {args.lef}", flush=True)
-        report = run(lef_text, layout)
+            return selftest(lef_text, layout, models, figures)
+        print(f"checking {args.lef} and {', '.join(args.liberty)}", flush=True)
+        report = run(lef_text, layout, models, figures)
     except Exception as error:
         print(f"FAIL  check could not run: {error!r}")
         return 1
-    print(f"{'FAIL' if report.failures else 'PASS'}  abstract: {len(report.failures)} checks failed")
+    print(f"{'FAIL' if report.failures else 'PASS'}  abstract and models: {len(report.failures)} checks failed")
     return 1 if report.failures else 0
 
 

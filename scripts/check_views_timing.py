@@ -281,7 +281,7 @@ def check_corner(report, args, work, corner, flat, block, liberty=None, arrival=
 
 
 def prepare(args):
-    work = Path(args.layout_dir) / "views_check"
+    work = Path(args.work_dir or Path(args.layout_dir) / "views_check")
     work.mkdir(parents=True, exist_ok=True)
     write_top(Path(args.layout_dir) / f"{args.stage}.v", work / "top.v")
     netlists = {}
@@ -426,6 +426,7 @@ def main():
     parser.add_argument("--corners", default="slow fast")
     parser.add_argument("--sdc", default=str(REPO / "constraints" / "integration.sdc"))
     parser.add_argument("--timer", required=True, help="command that runs an OpenROAD Tcl script")
+    parser.add_argument("--work-dir", help="folder of the sessions; views_check in the layout folder by default")
     parser.add_argument("--selftest", action="store_true", help="check that spoiled models are caught")
     args = parser.parse_args()
     try:

@@ -7,6 +7,7 @@ import re
 import subprocess
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor
 from dataclasses import dataclass
 from pathlib import Path
 
@@ -15,17 +16,34 @@ from netlist import LibertyError, NetlistError, read_liberty, read_netlist  # no
 from power_saif import ActivityError, read_activity, write_pin_activity  # noqa: E402
 
 KIT = "ihp-sg13g2/libs.ref"
-TYPICAL_LIBS = (
-    "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib",
-    "sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib",
-    "sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib",
-)
+PLATFORM = "platforms/ihp-sg13g2"
+
+# Libraries of each corner, below the kit or the platform
+# The slow and fast corners take those that the timing models are written from, the platform's standard
+# cells among them.
+CORNER_LIBS = {
+    "typical": (
+        ("kit", "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"),
+        ("kit", "sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib"),
+        ("kit", "sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib"),
+    ),
+    "slow": (
+        ("platform", "lib/sg13g2_stdcell_slow_1p08V_125C.lib"),
+        ("kit", "sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"),
+        ("kit", "sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib"),
+    ),
+    "fast": (
+        ("platform", "lib/sg13g2_stdcell_fast_1p32V_m40C.lib"),
+        ("kit", "sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib"),
+        ("kit", "sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C.lib"),
+    ),
+}
+LEAKAGE_CORNERS = ("slow", "fast")
 KIT_LEFS = (
     "sg13g2_stdcell/lef/sg13g2_stdcell.lef",
     "sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef",
     "sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef",
 )
-PLATFORM = "platforms/ihp-sg13g2"
 RUNS = ("workload", "partial", "idle")
 SCOPE = ["nnt_slice_tb", "dut"]
 CLOCK_PORT = "clk_core"
@@ -52,10 +70,10 @@ class Run:
         return [total - macro for total, macro in zip(self.groups["Total"], self.groups["Macro"])]
 
 
-def kit_files():
+def kit_files(corner="typical"):
     kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / KIT
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / PLATFORM
-    libs = [kit / path for path in TYPICAL_LIBS]
+    libs = [(kit if root == "kit" else platform) / path for root, path in CORNER_LIBS[corner]]
     lefs = [platform / "lef/sg13g2_tech.lef"] + [kit / path for path in KIT_LEFS]
     missing = [str(path) for path in libs + lefs if not path.is_file()]
     if missing:
@@ -103,11 +121,13 @@ def prepare_activities(runs, netlist, work):
     return activities
 
 
-# Run the power analysis and echo its progress
-def analyse(runs, module, design_def, spef, sdc, work, threads, limit):
-    libs, lefs, rc_script = kit_files()
-    log_path = Path(work) / "power_report.log"
-    unannotated = Path(work) / "unannotated_parasitics.txt"
+# Run the power analysis at one corner and echo its progress
+# Each corner has a session of its own, because the timer took the leakage of the first corner's cells
+# at every corner when all three were defined in one session.
+def analyse(runs, module, design_def, spef, sdc, work, threads, limit, corner="typical"):
+    libs, lefs, rc_script = kit_files(corner)
+    log_path = Path(work) / f"power_report_{corner}.log"
+    unannotated = Path(work) / f"unannotated_parasitics_{corner}.txt"
     unannotated.unlink(missing_ok=True)
     environment = dict(os.environ,
                        POWER_DEF=str(design_def), POWER_SPEF=str(spef or ""), POWER_SDC=str(sdc),
@@ -117,7 +137,7 @@ def analyse(runs, module, design_def, spef, sdc, work, threads, limit):
                        POWER_RUNS=" ".join(f"{run.name} {run.activity_path}" for run in runs))
     script = Path(__file__).resolve().parent / "power_report.tcl"
     command = ["timeout", str(limit), "openroad", "-threads", str(threads), "-no_splash", "-exit", str(script)]
-    print(f"power: analysis of {design_def}, log in {log_path}", flush=True)
+    print(f"power: analysis of {design_def} at the {corner} corner, log in {log_path}", flush=True)
     start = time.time()
     with open(log_path, "w") as log:
         process = subprocess.Popen(command, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
@@ -137,14 +157,14 @@ def analyse(runs, module, design_def, spef, sdc, work, threads, limit):
 
 def read_report(text, runs):
     for run in runs:
-        match = re.search(rf"^power: run {run.name} from .*?^power: end of run {run.name}$", text, re.S | re.M)
+        match = re.search(rf"^power: run {run.name}( from .*)?$.*?^power: end of run {run.name}$", text, re.S | re.M)
         if not match:
             raise MeasureError(f"no power report of {run.name}")
         section = match.group(0)
         annotated = re.search(r"^saif\s+(\d+)$", section, re.M)
-        if not annotated:
+        if run.activity_path is not None and not annotated:
             raise MeasureError(f"{run.name}: no activity annotation count")
-        run.annotated = int(annotated.group(1))
+        run.annotated = int(annotated.group(1)) if annotated else 0
         run.groups = {}
         for group in GROUPS:
             row = re.search(rf"^{group}\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", section, re.M)
@@ -247,6 +267,36 @@ def measure(arguments, activity_paths):
     return passed, runs
 
 
+# Leakage of the layout at the corners of the timing models, at the timer's default signal probabilities
+# The corners run side by side, with the threads shared out between them.
+def measure_leakage(arguments):
+    for path in (arguments.netlist, arguments.layout, arguments.sdc):
+        if not Path(path).is_file():
+            raise MeasureError(f"no file {path}")
+    if arguments.spef and not Path(arguments.spef).is_file():
+        raise MeasureError(f"no parasitics {arguments.spef}")
+    work = Path(arguments.work)
+    work.mkdir(parents=True, exist_ok=True)
+    threads = max(1, arguments.threads // len(LEAKAGE_CORNERS))
+    with ThreadPoolExecutor(max_workers=len(LEAKAGE_CORNERS)) as pool:
+        sessions = {corner: pool.submit(analyse, [], "", arguments.layout, arguments.spef, arguments.sdc, work,
+                                        threads, arguments.timeout, corner) for corner in LEAKAGE_CORNERS}
+        reports = {corner: session.result()[0] for corner, session in sessions.items()}
+
+    lines = [f"# Leakage in W of {arguments.layout} without activity"]
+    for corner in LEAKAGE_CORNERS:
+        run = Run("default", None)
+        read_report(reports[corner], [run])
+        total, macro = run.groups["Total"][2], run.groups["Macro"][2]
+        if total <= 0.0 or macro <= 0.0:
+            raise MeasureError(f"{corner}: no leakage of the standard cells or of the SRAMs")
+        print(f"power: leakage at the {corner} corner {total * 1e6:.3f} uW: standard cells "
+              f"{(total - macro) * 1e6:.3f} uW, SRAMs {macro * 1e6:.3f} uW", flush=True)
+        lines += [f"leakage_{corner}_w {total:.6e}", f"leakage_{corner}_sram_w {macro:.6e}"]
+    Path(arguments.leakage).write_text("\n".join(lines) + "\n")
+    print(f"power: wrote {arguments.leakage}", flush=True)
+
+
 def run_check(arguments, activity_paths):
     try:
         passed, runs = measure(arguments, activity_paths)
@@ -284,14 +334,24 @@ def main():
     parser.add_argument("--layout", required=True, help="DEF of the same stage")
     parser.add_argument("--spef", default="", help="parasitics of the same stage; estimated when left out")
     parser.add_argument("--sdc", default="constraints/func.sdc")
-    parser.add_argument("--activity-dir", required=True, help="folder with NAME.saif and NAME.window of each run")
+    parser.add_argument("--activity-dir", default="", help="folder with NAME.saif and NAME.window of each run")
     parser.add_argument("--work", required=True, help="folder for the pin activities and the analysis log")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds the analysis may take")
     parser.add_argument("--idle-limit", type=float, default=15.0, help="percent of full load")
     parser.add_argument("--partial-limit", type=float, default=40.0, help="percent of full load")
     parser.add_argument("--selftest", action="store_true", help="show failures on bad activity inputs")
+    parser.add_argument("--leakage", help="write the leakage at the slow and fast corners to this file instead")
     arguments = parser.parse_args()
+    if arguments.leakage:
+        try:
+            measure_leakage(arguments)
+        except (MeasureError, OSError) as error:
+            print(f"FAIL  leakage not measured: {error}", flush=True)
+            return 1
+        return 0
+    if not arguments.activity_dir:
+        parser.error("the power ratios need --activity-dir")
     activity_paths = {name: str(Path(arguments.activity_dir) / f"{name}.saif") for name in RUNS}
     if arguments.selftest:
         return 0 if selftest(arguments, activity_paths) else 1

@@ -6,7 +6,7 @@ set spef_file $::env(POWER_SPEF)
 set rc_script $::env(POWER_RC_SCRIPT)
 set unannotated_file $::env(POWER_UNANNOTATED)
 
-# Read the libraries at the typical corner and the layout
+# Read the libraries of one corner and the layout
 foreach lef $::env(POWER_LEFS) {
   read_lef $lef
 }
@@ -30,6 +30,13 @@ if {$spef_file ne ""} {
   source $rc_script
   estimate_parasitics -placement
   puts "power: parasitics estimated from the placement"
+}
+
+# Without activity, report the power at the timer's default signal probabilities
+if {[llength $::env(POWER_RUNS)] == 0} {
+  puts "power: run default"
+  report_power -digits 6
+  puts "power: end of run default"
 }
 
 # Report the power of each run under its own activity
