@@ -31,6 +31,7 @@ FORCE:
 
 include tools/flow.mk
 -include flow/layout.mk
+-include flow/fill.mk
 include tools/checks.mk
 include tools/power.mk
 include tools/sram_models.mk
@@ -74,7 +75,7 @@ $(ECO_DIR)/src/applied: $(ECO_DIR)/src.sha256
 	touch $@
 $(ECO_RTL_FILES) $(ECO_DIR)/src/tb/nnt_slice_tb.sv: $(ECO_DIR)/src/applied ;
 
-.PHONY: eco-source eco-synth equivalence-eco-synth bist-eco equivalence-final
+.PHONY: eco-source eco-synth bist-eco equivalence-1.0 equivalence-final
 eco-source: $(ECO_DIR)/src/applied
 
 # Synthesize the patched RTL and prove it equal to that RTL

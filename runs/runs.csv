@@ -23,3 +23,4 @@ timer-compare-4,2026-12-24,e9da4e7,timing of route-4 eco,214721,,6087370,0.237,,
 signoff-4,2026-12-24,815ef75,sign-off (whole; --release; clean checkout),214721,2974900,6087370,0.237,0.000,0.124,0,0,SIGNOFF FAIL on record alone: die_aspect not yet recorded
 signoff-record-5,2026-12-24,815ef75,sign-off (placement goals; --record),,2974900,6087370,,,,,,die_aspect 1.6001 recorded
 signoff-5,2026-12-24,754fb6e,sign-off (whole; --release; clean checkout),214721,2974900,6087370,0.237,0.000,0.124,0,0,SIGNOFF PASS; release 1.0; layout route-4; mutants 28/30 and 19/20
+fill-timing-1,2026-12-24,8e000b4,timing of 14_bist_eco with fill (both corners),214724,2974878,6087370,0.176,0.000,0.123,,,layout bist-eco-1; setup/hold without fill +0.237/+0.124; kit fill +0.206/+0.123; densest fill +0.176/+0.124; signal C +1.39%/+3.47%
