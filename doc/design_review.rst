@@ -152,3 +152,55 @@ L1 to L4 come from that reading. The last column names the run or test that show
      - A run with a stuck SRAM read bit on each of the eleven SRAMs, and a run with a core reset in the
        middle of a BIST run followed by a start in the first cycle after it.
      - ``test=bist_fault``, ``test=bist+bist_reset``
+
+Findings on release 1.0
+=======================
+
+Release 1.0 (run signoff-5) was rebuilt from a clean checkout and its hand-off was read as chip integration
+reads it. Findings E1 to E4 come from that reading. E1 is fixed by the functional ECO of release 1.1, and
+E2 to E4 by the checks and views of the same release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - With ``bist_en`` high and ``bist_start`` held high, a core reset at its minimum length started a BIST
+       run when it ended, with no edge at the pin, and the run left every SRAM at zero. The start
+       detector's last value reset low, so the synchronized level read as an edge.
+     - Serious
+     - A start needs ``bist_start`` sampled low once the core domain acts and then high. The synchronizer
+       and the last value reset high (specification, section SRAM BIST). The change is an ECO on the
+       release 1.0 database: three inverters, no cell moved.
+     - ``test=bist+bist_reset+bist_level`` (fails on the release 1.0 RTL), run record Release 1.1 ECO
+   * - E2
+     - Every sign-off simulation uses the project's SRAM model, and no run showed that it behaves as the
+       kit's. A difference in read-during-write, read-data hold or the BIST port takeover would have passed
+       unseen.
+     - Moderate
+     - ``make check-sram-models`` runs the sign-off list, the stuck-bit run aside, with both models and
+       fails on any difference. The design never reads and writes in one access and takes read data at the
+       next edge, so the first two behaviours cannot show in any run; a changed takeover does.
+     - ``make check-sram-models`` and its self-test, in CI and ``make signoff``
+   * - E3
+     - The block has no fill, and its abstract obstructs Metal1 to TopMetal1 over the whole die. A fill
+       tool that reads the abstract fills nothing over it, and the kit's filler on the merged GDS adds
+       coupling that no run had timed.
+     - Minor
+     - The integration notes say which fill the top runs over the block. The final layout, timed with the
+       kit's fill and with the densest fill that its rules allow drawn in, keeps +0.176 ns of setup and
+       +0.123 ns of hold. Even the densest fill leaves some 800 um windows of Metal2 to Metal4 under the
+       25% minimum density, which stays open.
+     - ``make fill-timing``, run record Timing with metal fill
+   * - E4
+     - The Liberty models gave the block's area as its cells' area (5,655,514 um2), not the footprint that
+       the top's area report needs (6,087,370 um2), and carried no leakage.
+     - Minor
+     - Each corner's model gives the die footprint and the leakage of the standard cells and SRAMs at that
+       corner, and the view checks compare both with the layout and the power run.
+     - ``make check-views``, ``make check-views-timing``

@@ -182,6 +182,196 @@ valid track. All figures are at the typical corner (1.2 V, 25 C).
 
 At full load the block draws about 129 mA from the supply (run signoff-5).
 
+Fill
+====
+
+The block is delivered without fill on any layer, and its abstract obstructs Metal1 to TopMetal1 over the
+whole die. A fill step that reads the abstract therefore leaves the block's area empty. Run your fill on the
+merged GDS, in which the block's own layout is in place, over the block's area as over the rest of the chip.
+The kit's fill script (``filler.py`` of the kit's KLayout scripts) works that way, and fills only inside the
+seal ring. Fill is no routing, so the layers that section Layers keeps closed to your routes are open to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Layer
+     - Inside the block
+     - Fill over the block
+   * - Activ, GatPoly
+     - Cells and SRAMs, 35.1% Activ and 19.6% GatPoly of the block's area
+     - Not needed for the block's area. You may fill with the kit's keep-outs.
+   * - Metal1
+     - Rails and pins of the cells, SRAM metal, 30.9% in all
+     - Needed
+   * - Metal2 to Metal4
+     - Signal routing (7.4%, 13.8% and 10.8% of the area) and SRAM metal, 16.7%, 23.2% and 21.8% in all
+     - Needed, as dense as the rules allow (below)
+   * - Metal5
+     - Signal routing (14.3%), supply straps and SRAM metal, 21.3% in all
+     - Needed
+   * - TopMetal1
+     - Supply straps, 5.6%
+     - Allowed. Fill shapes are the one exception to the rule that you draw no TopMetal1 inside the outline.
+   * - TopMetal2
+     - Nothing
+     - Yours, with your straps and routes
+
+Every fill shape must keep the kit's filler rules (*SG13G2 Layout Rules*, sections 5.18 and 5.23). On Metal1
+to Metal5 a fill shape is 1 to 5 um wide and keeps 0.42 um from other fill and from drawn metal of its layer.
+On TopMetal1 it is 5 to 10 um wide and keeps 3 um from the straps. The fill then touches no wire or pin of
+the block, so it leaves the block's connectivity as it is.
+
+Density
+-------
+
+The figures below are taken over the block's area (6.087 mm2) and over the 28 windows of 800 x 800 um that
+the kit's density deck places on it, with the kit's fill and with the densest fill of the kit's shapes (run
+record Timing with metal fill, run fill-timing-1). The kit's fill places 3.5 um squares 1.5 um apart on Metal1
+and Metal2, 4 um squares 2 um apart on Metal3 to Metal5, 1 um squares in what is left, and 5 x 10 um
+rectangles 3.05 um apart on TopMetal1, each on a grid from the die's origin. The densest fill places 2.42 um
+and 1 um squares 0.42 um apart, with the grid fitted to each free area. No window exceeds a maximum rule in
+any case (highest 47.7%, on Metal5 with the densest fill).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 16 20 20
+
+   * - Rule
+     - Limit
+     - Without fill
+     - Kit's fill
+     - Densest fill
+   * - M1.j, Metal1 over the area
+     - at least 35%
+     - 30.9%
+     - 34.97%
+     - 44.6%
+   * - M1Fil.h, Metal1 in the sparsest window
+     - at least 25%
+     - 26.0%
+     - 30.9%
+     - 42.7%
+   * - M2.j, Metal2 over the area
+     - at least 35%
+     - 16.7%
+     - 20.9%
+     - 27.1%
+   * - M2Fil.h, Metal2 in the sparsest window
+     - at least 25%
+     - 11.3%
+     - 14.0%
+     - 19.1%
+   * - M3.j, Metal3 over the area
+     - at least 35%
+     - 23.2%
+     - 26.5%
+     - 31.6%
+   * - M3Fil.h, Metal3 in the sparsest window
+     - at least 25%
+     - 17.5%
+     - 19.8%
+     - 24.6%
+   * - M4.j, Metal4 over the area
+     - at least 35%
+     - 21.8%
+     - 25.9%
+     - 33.5%
+   * - M4Fil.h, Metal4 in the sparsest window
+     - at least 25%
+     - 13.2%
+     - 17.3%
+     - 24.1%
+   * - M5.j, Metal5 over the area
+     - at least 35%
+     - 21.3%
+     - 29.2%
+     - 40.6%
+   * - M5Fil.h, Metal5 in the sparsest window
+     - at least 25%
+     - 15.1%
+     - 25.4%
+     - 29.7%
+   * - TM1.c, TopMetal1 over the area
+     - at least 25%
+     - 5.6%
+     - 37.2%
+     - 43.3%
+   * - AFil.g and AFil.g2, Activ over the area and in the sparsest window
+     - at least 35% and 25%
+     - 35.1% and 32.9%
+     - not filled
+     - not filled
+   * - GFil.g, GatPoly over the area
+     - at least 15%
+     - 19.6%
+     - not filled
+     - not filled
+
+The rules over the area (M1.j to M5.j, TM1.c, AFil.g and GFil.g) are taken over the whole chip, so the rest of
+the chip can make up what the block's area lacks. The window rules hold in every window. With the kit's fill,
+Metal2 stays under 25% in 26 of the 28 windows, Metal3 in 11 and Metal4 in 12. The densest fill still leaves
+Metal2 under 25% in 11 windows over the western two thirds of the block (x from 0 to 2,400 um), and Metal3
+and Metal4 in one and two windows over the west end of the logic band (x from 0 to 1,200 um, y from 400 to
+1,600 um). Expect your density check to report M2Fil.h, M3Fil.h and M4Fil.h there. Fill these layers as
+densely as the filler rules allow in any case, because that brings the shortfall to its least.
+
+Timing with fill
+----------------
+
+Fill adds capacitance to the block's wires, clock wires included, because the fill keeps no more distance
+from them than from other wires. Run fill-timing-1 drew each fill into a copy of the final database as
+grounded shapes, extracted the routed wires again and timed both corners in the same session as the layout
+without fill (``make fill-timing``). Grounded fill gives each wire the most capacitance that the fill can add,
+so the figures bound the effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Without fill
+     - Kit's fill
+     - Densest fill
+   * - Setup slack, slow corner
+     - +0.237 ns
+     - +0.206 ns
+     - +0.176 ns
+   * - Hold slack, fast corner
+     - +0.124 ns
+     - +0.123 ns
+     - +0.124 ns
+   * - Setup slack, fast corner
+     - +2.863 ns
+     - +2.841 ns
+     - +2.822 ns
+   * - Hold slack, slow corner
+     - +0.327 ns
+     - +0.328 ns
+     - +0.330 ns
+   * - Signal-wire capacitance
+     - 2,637.9 pF
+     - +1.39%
+     - +3.47%
+   * - Clock-wire capacitance
+     - 91.2 pF
+     - +2.35%
+     - +5.53%
+   * - ``clk_core`` latest arrival at a register, slow corner
+     - 2.761 ns
+     - 2.797 ns
+     - 2.847 ns
+   * - ``clk_core`` skew, slow corner
+     - 0.408 ns
+     - 0.414 ns
+     - 0.417 ns
+
+Setup and hold hold their limit of 0 ns with either fill, with at least 0.176 ns of setup and 0.123 ns of
+hold left. The clock stays within its limits of 3.0 ns of insertion and 0.6 ns of skew. TopMetal1 fill gives
+the largest single share (0.90% of the signal-wire capacitance with the kit's fill) because it covers the
+Metal5 wires from above. These are the flow's figures, whose worst slack agreed with sign-off's on the
+layout without fill (run timer-compare-4).
+
 Clocks
 ======
 
@@ -489,7 +679,10 @@ asynchronous and enters a two-flop synchronizer.
        pass to the BIST at once. While it is high, tracks are dropped and counted and memory accesses get
        ERROR.
    * - ``bist_start``
-     - A rising edge starts a run. A start during a run or with ``bist_en`` low is ignored.
+     - A rising edge starts a run. A start during a run or with ``bist_en`` low is ignored. From release
+       1.1 the edge counts only if ``bist_start`` was low at the third ``clk_core`` edge after
+       ``rst_core_n`` rose or later, so a level held high through a core reset starts nothing: drive it low
+       before you raise it.
    * - ``bist_done``
      - Low while a run is in progress, high when it ends, and held until the next start
    * - ``bist_fail``
@@ -543,13 +736,22 @@ The timing models have no driving cell on their pins, because the top drives the
 are extracted from the routed wires with the capacitance scaled to 1.12 times nominal at the slow corner and
 0.88 times at the fast corner, as sign-off scales it, so apply no further scaling.
 
+Each timing model gives the block's footprint as its area, which is the die of 3,120.96 x 1,950.48 um
+(6,087,370.061 um2), so that the top's area report counts the whole slot. It also gives the block's leakage at
+its corner (``cell_leakage_power``, in units of 1 pW). The leakage covers the standard cells and the eleven
+SRAMs, and is taken without activity, so each cell's state-dependent leakage is weighed at the timer's default
+signal probabilities. On the views of layout run bist-eco-1 it is 204.9 uW at the slow corner (21.9 uW of it in
+the SRAMs) and 97.8 uW at the fast corner (7.9 uW in the SRAMs).
+
 The files kept in ``views/`` are generated and must not be edited. ``make views-commit`` copies a fresh build
 into ``views/``, and sign-off checks that the kept files equal a fresh build. Two checks of the project test
 the views against the layout:
 
 - ``make check-views`` compares the abstract with the final layout: its size, the position, edge and layer of
   every pin, the supply pins on TopMetal1, the obstructions, the antenna data of the pins, and nothing on
-  TopMetal2.
+  TopMetal2. It also holds each timing model's area to the die area of the layout, to the model's three
+  decimal places, and its leakage to within 1% of the leakage that the power analysis gives the final layout
+  at the same corner (``make power-leakage``).
 - ``make check-views-timing`` times the models in a small top and compares each port group (west inputs, east
   outputs, AHB inputs and outputs) with the final netlist timed with its parasitics.
 
@@ -571,7 +773,9 @@ Known limits
   glitch power is left out (run signoff-5).
 - Sign-off's DRC ran the kit's main deck of 590 rules on the merged GDS, with the SRAMs as black boxes. It did
   not run the kit's extra rules or the density rules, and the block holds no metal or Activ fill, so the top's
-  fill and density check must cover the block's area (run signoff-5).
+  fill and density check must cover the block's area (run signoff-5). Even the densest fill of the kit's shapes
+  leaves Metal2 to Metal4 under the 25% window minimum in some windows over the block (section Fill, run
+  fill-timing-1).
 - Sign-off simulates the SRAMs with the project's own functional model, which behaves as the kit's and can
   hold one read-data bit for the failing BIST run. It has no timing view (testbench notes, section Stuck SRAM
   bits).
