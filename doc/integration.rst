@@ -11,8 +11,11 @@ track every 32 clocks of ``clk_core`` and loads each result at most 116 clocks a
 
 You place one slice in each quadrant between the two neighbors, and the top balances the clocks of all four
 slices and of both neighbors to the block's clock insertion delay. The measured figures below come from the
-routed layout of run route-4 and from the whole release run of sign-off on that layout, run signoff-5, which
-signed off release 1.0 with every check passed.
+layout of release 1.1, run bist-eco-1, which is the routed layout of run route-4 with the functional ECO of
+release 1.1 (three inverters in the BIST start detector), and from the whole release run of sign-off on that
+layout, run signoff-7, which signed off release 1.1 with every check passed. Release 1.0, the layout of run
+route-4 alone, was signed off by run signoff-5; a block of release 1.0 differs only in how ``bist_start`` is
+taken after a core reset (section SRAM BIST).
 
 Placement
 =========
@@ -103,7 +106,7 @@ Layers
      - Yes
 
 Sign-off found no signal net above Metal5 and no wire on TopMetal1 or TopMetal2 other than the supply grid
-(run signoff-5). The abstract blocks Metal1 to TopMetal1 over the whole die except at the pins, so your routes
+(run signoff-7). The abstract blocks Metal1 to TopMetal1 over the whole die except at the pins, so your routes
 can cross the block on TopMetal2 alone, which runs west to east in the kit's technology LEF.
 
 Power
@@ -114,8 +117,8 @@ Supply pins
 
 The block has one supply, VDD with VSS. The SRAMs' supply pins, the array supply included, are tied to it
 inside the block. VDD and VSS are pins on the TopMetal1 straps of the block's grid, which run north to south
-over the core. Each strap is 2.2 um wide, and each net repeats every 75.6 um. The final layout of run route-4
-has 40 VDD and 41 VSS strap shapes (sign-off IR check, run signoff-5). Below them the grid has Metal5 straps
+over the core. Each strap is 2.2 um wide, and each net repeats every 75.6 um. The final layout of run bist-eco-1
+has 40 VDD and 41 VSS strap shapes (sign-off IR check, run signoff-7). Below them the grid has Metal5 straps
 every 20 rows, denser Metal5 straps over the SRAMs that cross their Metal4 supply pins, and Metal1 rails along
 the rows.
 
@@ -139,10 +142,10 @@ top's share is therefore the chip's budget less the block's limit.
      - Source
    * - VDD
      - 0.145% (1.73 mV)
-     - Sign-off IR check, run signoff-5
+     - Sign-off IR check, run signoff-7
    * - VSS
      - 0.096% (1.16 mV)
-     - Sign-off IR check, run signoff-5
+     - Sign-off IR check, run signoff-7
 
 Consumption
 -----------
@@ -162,25 +165,25 @@ valid track. All figures are at the typical corner (1.2 V, 25 C).
    * - Block at full load, SRAMs included
      - 155.0 mW
      -
-     - Sign-off power check, run signoff-5
+     - Sign-off power check, run signoff-7
    * - Standard cells at full load
      - 144.3 mW
      -
-     - ``make check-power``, run route-4
+     - ``make check-power``, run bist-eco-1
    * - Standard cells at idle against full load
      - 3.68% (5.31 mW)
      - at most 15%
-     - ``make check-power``, run route-4
+     - ``make check-power``, run bist-eco-1
    * - Standard cells at partial load against full load
      - 33.14% (47.8 mW)
      - at most 40%
-     - ``make check-power``, run route-4
+     - ``make check-power``, run bist-eco-1
    * - Flops behind clock gates
      - 99.59%
      - at least 90%
-     - ``make checks-final``, final netlist of run route-4
+     - ``make checks-final``, final netlist of run bist-eco-1
 
-At full load the block draws about 129 mA from the supply (run signoff-5).
+At full load the block draws about 129 mA from the supply (run signoff-7).
 
 Fill
 ====
@@ -419,52 +422,52 @@ clocks check. The latest arrival, skew, SRAM pins and result registers come from
      - 2.482
      - 1.620
      - 1.120
-     - Sign-off, run signoff-5
+     - Sign-off, run signoff-7
    * - ``clk_core`` port registers (213), largest distance from the mean
      - 0.099
      - 0.083
      - 0.073
-     - Sign-off, run signoff-5
+     - Sign-off, run signoff-7
    * - ``clk_core`` latest arrival at a register
      - 2.761
      - not measured
      - 1.270
-     - ``make checks-final``, run route-4
+     - ``make checks-final``, run bist-eco-1
    * - ``clk_core`` skew
      - 0.408
      - not measured
      - 0.189
-     - ``make checks-final``, run route-4
+     - ``make checks-final``, run bist-eco-1
    * - ``clk_core`` at the SRAM clock pins
      - 2.352 to 2.554
      - not measured
      - 1.081 to 1.164
-     - ``make checks-final``, run route-4
+     - ``make checks-final``, run bist-eco-1
    * - ``clk_core`` at the result registers, latest
      - 2.524
      - not measured
      - 1.169
-     - ``make checks-final``, run route-4
+     - ``make checks-final``, run bist-eco-1
    * - ``clk_ahb`` mean arrival at the registers
      - 1.138
      - 0.745
      - 0.517
-     - Sign-off, run signoff-5
+     - Sign-off, run signoff-7
    * - ``clk_ahb`` port registers (119), largest distance from the mean
      - 0.011
      - 0.009
      - 0.012
-     - Sign-off, run signoff-5
+     - Sign-off, run signoff-7
    * - ``clk_ahb`` latest arrival at a register
      - 1.226
      - not measured
      - 0.558
-     - ``make checks-final``, run route-4
+     - ``make checks-final``, run bist-eco-1
    * - ``clk_ahb`` skew
      - 0.037
      - not measured
      - 0.023
-     - ``make checks-final``, run route-4
+     - ``make checks-final``, run bist-eco-1
 
 Balancing the top
 -----------------
@@ -523,7 +526,7 @@ Both clocks carry a setup uncertainty of 0.24 ns and a hold uncertainty of 0.05 
 delay is derated by 5% for on-chip variation. The block was timed with each input, the clock pins included,
 driven by an ``sg13g2_buf_4`` and with each output loaded with 10 fF. Setup and hold are signed off at the
 slow, typical and fast corners. The east outputs have 2.578 ns of setup slack at the slow corner and 0.202 ns
-of hold slack at the fast corner (sign-off, run signoff-5). The scan modes have the tester's timing instead
+of hold slack at the fast corner (sign-off, run signoff-7). The scan modes have the tester's timing instead
 (section Scan).
 
 Integration constraints
@@ -643,9 +646,9 @@ The block is full scan. The mode is set by two static pins and the clock ports.
 With ``scan_mode`` high the reset synchronizers are bypassed, so each reset acts straight from its pin, and
 ``scan_en`` holds every clock gate open. There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
 to 10 hold 996 flops and chains 11 to 15 hold 995 (shift simulation on the final netlist, ``make
-checks-final``, run route-4). Two chains hold flops of both clock trees. Each of them starts and ends on
+checks-final``, run bist-eco-1). Two chains hold flops of both clock trees. Each of them starts and ends on
 ``clk_core`` flops and carries its ``clk_ahb`` stretch between two lock-up latches, four latches in all
-(floorplan check, run route-4, and sign-off's structure check, run signoff-5). ``scan_in`` and ``scan_out`` therefore meet only the
+(floorplan check, run route-4, and sign-off's structure check, run signoff-7). ``scan_in`` and ``scan_out`` therefore meet only the
 ``clk_core`` tree. Each chain ends on a flop with a reset, so ``scan_out`` is known after a reset in the
 functional mode.
 
@@ -689,7 +692,7 @@ asynchronous and enters a two-flop synchronizer.
      - High at the end of a run in which any read did not match, and held until the next start
 
 A core reset clears both flags, which STATUS also shows. A run takes 5,628 ``clk_core`` cycles as measured by
-the testbench (``test=bist``, run signoff-5), within the specification's bound of 6,000 clocks after the
+the testbench (``test=bist``, run signoff-7), within the specification's bound of 6,000 clocks after the
 synchronized start. It leaves every SRAM all zero, so load the weights and tables again afterwards. Sample
 ``bist_done`` and ``bist_fail`` through a synchronizer in the reader's clock domain.
 
@@ -759,23 +762,25 @@ Known limits
 ============
 
 - The latest register sees ``clk_core`` at 2.761 ns at the slow corner, 0.061 ns later than the aim of
-  2.7 ns and within the limit of 3.0 ns (``make checks-final``, run route-4).
+  2.7 ns and within the limit of 3.0 ns (``make checks-final``, run bist-eco-1).
 - At the typical corner only sign-off's mean clock arrival is measured. The latest arrival, skew and SRAM pin
   arrivals are not.
 - No clock-path slew limit is set in the constraints. The clock check of ``make checks-final`` reports the
-  worst clock-path slew without judging it (0.251 ns at the slow corner, run route-4), and sign-off judges
-  clock-pin slew at the typical corner only (65.7 ps, run signoff-5).
+  worst clock-path slew without judging it (0.251 ns at the slow corner, run bist-eco-1), and sign-off judges
+  clock-pin slew at the typical corner only (65.7 ps, run signoff-7).
 - The timing models cover the functional mode alone. Time the scan and BIST modes on the netlist with its
   parasitics. The models cannot hold the bounds on the reset, BIST and scan ports, which count from the pin
   without clock latency, so the integration constraints state them.
 - The power ratios take wire capacitance estimated from the placement, not the extracted wires (``make
-  check-power``, run route-4). Sign-off's power takes its activity from a simulation without cell delays, so
-  glitch power is left out (run signoff-5).
+  check-power``, run bist-eco-1). Sign-off's power takes its activity from a simulation without cell delays, so
+  glitch power is left out (run signoff-7).
 - Sign-off's DRC ran the kit's main deck of 590 rules on the merged GDS, with the SRAMs as black boxes. It did
   not run the kit's extra rules or the density rules, and the block holds no metal or Activ fill, so the top's
-  fill and density check must cover the block's area (run signoff-5). Even the densest fill of the kit's shapes
+  fill and density check must cover the block's area (run signoff-7). Even the densest fill of the kit's shapes
   leaves Metal2 to Metal4 under the 25% window minimum in some windows over the block (section Fill, run
   fill-timing-1).
-- Sign-off simulates the SRAMs with the project's own functional model, which behaves as the kit's and can
-  hold one read-data bit for the failing BIST run. It has no timing view (testbench notes, section Stuck SRAM
-  bits).
+- Sign-off simulates the SRAMs with the project's own functional model, which can hold one read-data bit for
+  the failing BIST run. The other runs give the same logs with the kit's models (``make check-sram-models``),
+  but no run reads and writes one SRAM in the same access or reads data later than the next edge, so those
+  behaviours are not compared. The model has no timing view (testbench notes, section Stuck SRAM bits).
+- No whole sign-off run of release 1.1 ran the kit's extra DRC rules (run record Release 1.1).

@@ -63,7 +63,7 @@ BIST mode. The three placements lie between their pins, so the route from the in
 stage grew by 297 um of wire and the second stage's load moved behind an inverter 178 um away.
 
 Targets of the ECO, planned before the run and measured by sign-off's frozen check against the release
-1.0 DEF (run signoff-6):
+1.0 DEF (run signoff-record-6):
 
 ================  =======  ========
 Figure            Planned  Measured

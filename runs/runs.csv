@@ -26,3 +26,5 @@ signoff-5,2026-12-24,754fb6e,sign-off (whole; --release; clean checkout),214721,
 fill-timing-1,2026-12-24,8e000b4,timing of 14_bist_eco with fill (both corners),214724,2974878,6087370,0.176,0.000,0.123,,,layout bist-eco-1; setup/hold without fill +0.237/+0.124; kit fill +0.206/+0.123; densest fill +0.176/+0.124; signal C +1.39%/+3.47%
 bist-eco-1,2026-12-24,a3c53e6,functional ECO 14_bist_eco on route-4 13_eco,214724,2974878,6087370,0.237,0.000,0.124,,0,release 1.1 BIST start rule; 3 inverters added; 6 nets touched; hold slow +0.327; proved equal to the patched RTL
 signoff-6,2026-12-24,efa9318,sign-off (whole; --record; extra DRC rules),,,,,,,,,stopped by the out-of-memory killer after 25 min with 20 checks passed; nothing recorded
+signoff-record-6,2026-12-24,4e0a531,sign-off (bench size placement routing power slack constrained exceptions frozen goals; --record),214724,2974900,6087370,0.237,0.000,0.124,,,layout bist-eco-1; 19 figures of nnt_slice-eco recorded; 155.0 mW; frozen 3 added 0 removed 8 nets rerouted
+signoff-7,2026-12-24,303eda8,sign-off (whole; --release; clean checkout; empty build folder),214724,2974900,6087370,0.237,0.000,0.124,0,0,SIGNOFF PASS nnt_slice-eco 32 passed; release 1.1; layout bist-eco-1; mutants 28/30 and 18/20; record 21/21
