@@ -62,7 +62,7 @@ ECO). Beside it, release 1.1 adds the comparison of the project's SRAM models wi
 timing models. The design review lists these findings as E1 to E4.
 
 Release 1.0 stays buildable from commit 0f271c6, and its release run is run signoff-5 on commit 754fb6e
-(run record Release 1.0). Its RTL, testbench, layout scripts and sign-off configuration
+(run record Release 1.0). Its RTL, testbench, layout stage scripts and sign-off configuration
 (`signoff/nnt_slice.toml`) are unchanged in release 1.1; `make equivalence-1.0` still proves its final
 netlist.
 
