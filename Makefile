@@ -126,8 +126,9 @@ mutants: eco-source
 	signoff run signoff/nnt_slice_eco.toml --only mutants,coverage -j $(NUM_CORES) --out build/signoff-mutants
 
 # Checks of every landing
-CI_STEPS ?= model-test bench check-sram-models check-sram-models-selftest mutants synth equivalence place check-floorplan check-floorplan-selftest \
-  early eco equivalence-1.0 eco-synth bist-eco check-layout check-layout-selftest equivalence-final checks \
+# The mutants run beside the layout's routing and ECO stages, which use LAYOUT_THREADS of the cores.
+CI_STEPS ?= model-test bench check-sram-models check-sram-models-selftest synth equivalence place check-floorplan check-floorplan-selftest \
+  early eco+mutants equivalence-1.0 eco-synth bist-eco check-layout check-layout-selftest equivalence-final checks \
   views check-views check-views-selftest check-views-timing check-views-timing-selftest
 .PHONY: ci
 ci:

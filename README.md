@@ -122,6 +122,8 @@ The test command is `make ci`. It runs the model tests, the testbench, mutants a
 its equivalence with the RTL, the layout through placement with the floorplan check, the early sign-off on
 the placed layout, clock tree, routing and the ECO stages of both releases with the layout check, the
 equivalence of both final netlists, the SRAM model comparison, the own checks of gating, reset, scan shift and clock insertion, and the views with their checks.
+The mutants run beside the clock tree, routing and ECO stages of release 1.0, so that CI stays near 30 minutes
+on 15 cores. A step written `a+b` in `CI_STEPS` runs both targets side by side and prints each log whole.
 `.ci/run` installs what it needs and calls it.
 
 The sign-off command itself is not wrapped: `signoff run signoff/nnt_slice_eco.toml` judges the release 1.1
