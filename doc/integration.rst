@@ -774,13 +774,12 @@ Known limits
 - The power ratios take wire capacitance estimated from the placement, not the extracted wires (``make
   check-power``, run bist-eco-1). Sign-off's power takes its activity from a simulation without cell delays, so
   glitch power is left out (run signoff-7).
-- Sign-off's DRC ran the kit's main deck of 590 rules on the merged GDS, with the SRAMs as black boxes. It did
-  not run the kit's extra rules or the density rules, and the block holds no metal or Activ fill, so the top's
-  fill and density check must cover the block's area (run signoff-7). Even the densest fill of the kit's shapes
+- Sign-off's DRC ran 862 rules of the kit's deck on the merged GDS, the extra rules included, with the SRAMs as
+  black boxes and no marker (run signoff-8). It did not run the density rules, and the block holds no metal or
+  Activ fill, so the top's fill and density check must cover the block's area. Even the densest fill of the kit's shapes
   leaves Metal2 to Metal4 under the 25% window minimum in some windows over the block (section Fill, run
   fill-timing-1).
 - Sign-off simulates the SRAMs with the project's own functional model, which can hold one read-data bit for
   the failing BIST run. The other runs give the same logs with the kit's models (``make check-sram-models``),
   but no run reads and writes one SRAM in the same access or reads data later than the next edge, so those
   behaviours are not compared. The model has no timing view (testbench notes, section Stuck SRAM bits).
-- No whole sign-off run of release 1.1 ran the kit's extra DRC rules (run record Release 1.1).

@@ -80,7 +80,8 @@ What was not run
 ----------------
 
 No whole run without ``--release`` was completed on the ECO database, so the kit's extra DRC rules, which a
-release of this size leaves out, were not run on release 1.1. The density rules were not run either.
+release of this size leaves out, were not run on release 1.1. The density rules were not run either. The
+later whole run signoff-8 ran the extra rules with no marker (run record Whole sign-off of release 1.1).
 
 Mutants: 28 of 30 and 18 of 20 caught. The survivors are 17 and 18 (first stages of two synchronizers), 94
 (a sequencer select that no clock reads) and 103 (a shift select set in slots where no layer boundary reads

@@ -28,3 +28,4 @@ bist-eco-1,2026-12-24,a3c53e6,functional ECO 14_bist_eco on route-4 13_eco,21472
 signoff-6,2026-12-24,efa9318,sign-off (whole; --record; extra DRC rules),,,,,,,,,stopped by the out-of-memory killer after 25 min with 20 checks passed; nothing recorded
 signoff-record-6,2026-12-24,4e0a531,sign-off (bench size placement routing power slack constrained exceptions frozen goals; --record),214724,2974900,6087370,0.237,0.000,0.124,,,layout bist-eco-1; 19 figures of nnt_slice-eco recorded; 155.0 mW; frozen 3 added 0 removed 8 nets rerouted
 signoff-7,2026-12-24,303eda8,sign-off (whole; --release; clean checkout; empty build folder),214724,2974900,6087370,0.237,0.000,0.124,0,0,SIGNOFF PASS nnt_slice-eco 32 passed; release 1.1; layout bist-eco-1; mutants 28/30 and 18/20; record 21/21
+signoff-8,2026-12-25,f50dd43,sign-off (whole; --record; extra DRC rules),214724,2974900,6087370,0.237,0.000,0.124,0,0,SIGNOFF PASS nnt_slice-eco 31 passed; 862 DRC rules with no marker; layout bist-eco-1; record rewritten unchanged; 100 min at 8 jobs

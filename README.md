@@ -32,7 +32,7 @@ The picture is the final layout of release 1.1 (run bist-eco-1) with its wires h
 | Idle power against full load | at most 15% | 3.68% of 144.3 mW (standard cells, typical corner) | run bist-eco-1, `make check-power` |
 | Partial-load power against full load | at most 40% | 33.14% of 144.3 mW | run bist-eco-1, `make check-power` |
 | Scan chains | 16, balanced | 16 of 995 or 996 flops, shift simulation on the final netlist passes | run bist-eco-1, `make checks-final` |
-| LVS, DRC | clean | clean (LVS with 0 opens, shorts and port faults; main DRC deck of 590 rules, the extra rules not run) | run signoff-7 |
+| LVS, DRC | clean | clean (LVS with 0 opens, shorts and port faults; 862 DRC rules, the extra rules included, with no marker) | runs signoff-7, signoff-8 |
 | Static IR drop | 3% a rail (aim 2%) | 0.145% VDD, 0.096% VSS at 155.0 mW (workload) | run signoff-7 |
 | Routed netlist equal to the RTL | proved | proved, through the synthesized netlist of the patched RTL | run bist-eco-1, `make equivalence-final` |
 | Timing models against the netlist | within 1% of the period | every port group within 15 ps at both corners | run bist-eco-1, `make check-views-timing` |
@@ -49,6 +49,8 @@ checks of the same `make signoff` passed on the ECO database: floorplan and scan
 equivalence of the final netlist with the patched RTL, gated share, four-state reset, scan shift through
 every chain, clocks in every mode and corner, both power ratios, the views with their area and leakage, and
 the SRAM model comparison (run record Release 1.1). `signoff/pending` is empty.
+A whole sign-off run without `--release` on the same database (run signoff-8) also passed, with the kit's
+extra DRC rules, 862 rules in all, and no marker (run record Whole sign-off of release 1.1).
 
 Release 1.1 changes one thing in the design. In release 1.0, with `bist_en` high and `bist_start` held high,
 a core reset started a BIST run when it ended, without an edge at the pin, and the run cleared every SRAM. In
@@ -144,10 +146,8 @@ build in `build/`, and `signoff/nnt_slice.toml` the release 1.0 layout. The figu
   sign-off's proof of the final netlist against the synthesized one (check `equiv`, every compare point)
   together prove the final netlist equal to the RTL with `scan_en` low, outside the SRAMs (tool notes,
   section Equivalence).
-- No whole sign-off run with the kit's extra DRC rules was made on the ECO database. The one that was started
-  (run signoff-6) was stopped by the machine's out-of-memory killer after 25 minutes, with 20 checks passed,
-  and no time was left for another before the release run. The release run's DRC ran the kit's main deck of
-  590 rules, as a release of this size does, and the density rules were not run.
+- The density rules of the kit's DRC deck were not run by any sign-off run. The whole run on the ECO database
+  (run signoff-8) ran the other 862 rules, the extra rules included, with no marker.
 - The block holds no fill. Even the densest fill that the kit's filler rules allow leaves 800 um windows of
   Metal2 (11), Metal3 (1) and Metal4 (2) under the 25% minimum density over the block, and the kit's own
   pattern leaves 26, 11 and 12 (run fill-timing-1, integration notes, section Fill). The top's density check
