@@ -5,7 +5,8 @@ include tools/layout_tool.mk
 endif
 
 LAYOUT_DIR ?= build/layout
-FILL_STAGE ?= $(FINAL_STAGE)
+# The unfilled layout of release 1.1, since the final stage carries fill of its own
+FILL_STAGE ?= 14_bist_eco
 FILL_DIR ?= build/fill
 FILL_PROCESSES ?= $(LAYOUT_THREADS)
 FILL_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef

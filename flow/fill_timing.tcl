@@ -7,6 +7,8 @@ source $flow_dir/helpers.tcl
 set stage [setting_from_env FILL_STAGE 14_bist_eco]
 set fill_dir [file normalize [setting_from_env FILL_DIR $repo_dir/build/fill]]
 set fill_sets [setting_from_env FILL_SETS "kit $fill_dir/fill_shapes_kit.txt"]
+set layer_shares [setting_from_env FILL_LAYER_SHARES 1]
+set core_clock [setting_from_env FILL_CLOCK clk_core]
 set fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 load_stage $stage {slow fast} 1
 
@@ -93,13 +95,13 @@ proc spef_capacitance {spef} {
 # Setup and hold slack and the core clock's insertion and skew, both corners
 proc timing_figures {} {
   set figures [corner_slacks]
-  foreach {name value} [clock_figures clk_core] {
-    if {[regexp {_(insertion_max|skew)_} $name]} {
+  foreach {name value} [clock_figures $::core_clock] {
+    if {[regexp {_(insertion_max|skew|memory_pins|result_registers_max)_} $name]} {
       lappend figures $name $value
     }
   }
   foreach {name value} $figures {
-    if {![string is double -strict $value]} {
+    if {![regexp {^-?[0-9]+\.[0-9]+(-[0-9]+\.[0-9]+)?$} $value]} {
       error "fill: figure $name reads $value"
     }
   }
@@ -156,7 +158,7 @@ report_case none [list signal_capacitance_pf [format %.4f [dict get $base_capaci
 # Add each set of fill, one layer at a time and then all layers together
 dict for {case shapes} $fill_shapes {
   file mkdir $fill_dir/$case
-  foreach layer $fill_layers {
+  foreach layer [expr {$layer_shares ? $fill_layers : {}}] {
     set net [add_fill ${case}_$layer $shapes [list $layer]]
     extract_nominal $fill_dir/$case/layer.spef
     set capacitance [spef_capacitance $fill_dir/$case/layer.spef]
@@ -166,7 +168,7 @@ dict for {case shapes} $fill_shapes {
       report_case $case [list ${kind}_share_${layer}_pct [format %.2f $share]]
     }
   }
-  file delete $fill_dir/$case/layer.spef
+  file delete -force $fill_dir/$case/layer.spef
 
   set net [add_fill $case $shapes $fill_layers]
   extract_corners $fill_dir/$case
