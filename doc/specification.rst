@@ -1282,6 +1282,48 @@ window.
      - About 0.6 ns of hold padding at the slow corner on about 1,300 pins, placed on the shared nets ahead of
        their fan-out
 
+Transition limits
+-----------------
+
+Every pin of the block must meet the transition limits below, in every mode at both corners. The slew is read
+as the timer reports it at the pin. The Liberty models' own limits stay in force where they are tighter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Pins
+     - Limit
+     - Reason
+   * - Data: every pin outside the clock network, ports included
+     - 0.50 ns
+     - The SRAM input tables end at 0.5952 ns at the slow corner, and the 0.095 ns between the two leaves room
+       for the capacitance that fill and later changes add. The limit also stays under 0.516 ns, the second
+       point of the standard cells' setup, hold, recovery and removal tables, so these checks are interpolated
+       in the first step of their tables. It is 6.4% of the 7.86 ns period.
+   * - Clock: every pin of the clock network, from the port to the register and SRAM clock pins
+     - 0.22 ns
+     - Sign-off holds clock-pin slew to 150 ps at the typical corner, which the flow does not time. For
+       transitions of 0.1 to 0.4 ns at the slow corner, the clock buffers (``sg13g2_buf_2`` to
+       ``sg13g2_buf_16``) and the clock gates are 1.50 to 1.65 times slower there than at the typical corner,
+       so 150 ps corresponds to 0.225 ns. The limit is rounded down because the wires' share of a slew grows
+       by only about 12% from the typical to the slow corner.
+
+The standard-cell models are characterised for input transitions from 0.0186 to 2.5074 ns, and their
+``max_transition`` of 2.5074 ns is the end of that range. That is a third of the period and is no design
+target. The SRAM models end at 0.5952 ns at the slow corner and at 0.38 ns at the fast corner on every input
+but the static ``A_DLY`` and ``A_BIST_EN`` (1 ns), again equal to their ``max_transition``. The 0.38 ns
+therefore stays the limit of those inputs at the fast corner. Note that the SRAM models measure a transition
+between 30% and 70% of the supply with a slew derate of 0.5, and the standard-cell models between 20% and 80%.
+The timer therefore shows a standard-cell edge 4/3 as long at an SRAM pin, and both limits hold at the SRAM
+pins in the SRAM's measure.
+
+The constraints take these limits as ``set_max_transition`` (0.50 ns on the design and 0.22 ns with
+``-clock_path`` on every clock) at the next release that lays the block out again, so that placement, the
+clock tree and repair build to them. Until then, ``make slew-report`` holds the layout to them. It times the
+stage with its extracted parasitics in each mode at both corners, lists the worst data and clock transition
+with their pins, and fails on any pin over a limit.
+
 Sizes and margins
 =================
 
