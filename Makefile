@@ -10,8 +10,8 @@ LANES ?= 144
 LAYOUT_DIR ?= build/layout
 LAYOUT_THREADS ?= 4
 
-# Stage of the hand-off: the functional ECO of release 1.1 on the final database of release 1.0
-FINAL_STAGE := 14_bist_eco
+# Stage of the hand-off: the metal fill of release 1.2 on the final database of release 1.1
+FINAL_STAGE := 15_metal_fill
 
 # Take the RTL file list from the design description, else every file in rtl/
 RTL_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
@@ -32,6 +32,10 @@ FORCE:
 include tools/flow.mk
 -include flow/layout.mk
 -include flow/fill.mk
+-include flow/metal_fill.mk
+-include flow/density.mk
+-include flow/slew.mk
+-include flow/cause.mk
 include tools/checks.mk
 include tools/power.mk
 include tools/sram_models.mk
@@ -53,6 +57,7 @@ equivalence-1.0: $(LAYOUT_DIR)/13_eco.v
 # The ECO stages write their netlists beside the databases
 $(LAYOUT_DIR)/13_eco.v: $(LAYOUT_DIR)/13_eco.odb ;
 $(LAYOUT_DIR)/14_bist_eco.v: $(LAYOUT_DIR)/14_bist_eco.odb ;
+$(LAYOUT_DIR)/15_metal_fill.v: $(LAYOUT_DIR)/15_metal_fill.odb ;
 
 # Release 1.1
 # The RTL and testbench changes of release 1.1 stand as patches in eco/, which are applied to a copy
@@ -85,9 +90,9 @@ eco-synth: $(ECO_DIR)/src/applied
 # Change the final database of release 1.0
 bist-eco: $(LAYOUT_DIR)/14_bist_eco.odb $(LAYOUT_DIR)/14_bist_eco.gds
 
-# Prove the ECO's netlist, with its scan chains, equal to the patched RTL
-equivalence-final: $(LAYOUT_DIR)/14_bist_eco.v $(ECO_DIR)/src/applied
-	$(ECO_MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/14_bist_eco.v EQ_SCAN=1
+# Prove the final netlist, with its scan chains, equal to the patched RTL
+equivalence-final: $(LAYOUT_DIR)/$(FINAL_STAGE).v $(ECO_DIR)/src/applied
+	$(ECO_MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/$(FINAL_STAGE).v EQ_SCAN=1
 
 # Layout stages under short names
 .PHONY: place cts route final
@@ -126,9 +131,10 @@ mutants: eco-source
 	signoff run signoff/nnt_slice_eco.toml --only mutants,coverage -j $(NUM_CORES) --out build/signoff-mutants
 
 # Checks of every landing
-# The mutants run beside the layout's routing and ECO stages, which use LAYOUT_THREADS of the cores.
+# The early sign-off and the mutants run beside the layout's routing and ECO stages, which use
+# LAYOUT_THREADS of the cores, and the synthesis of the patched RTL beside the metal fill.
 CI_STEPS ?= model-test bench check-sram-models check-sram-models-selftest synth equivalence place check-floorplan check-floorplan-selftest \
-  early eco+mutants equivalence-1.0 eco-synth bist-eco check-layout check-layout-selftest equivalence-final checks \
+  early+eco+mutants equivalence-1.0 bist-eco metal-fill+eco-synth check-layout check-layout-selftest equivalence-final checks \
   views check-views check-views-selftest check-views-timing check-views-timing-selftest
 .PHONY: ci
 ci:
@@ -144,9 +150,9 @@ checks-final: $(LAYOUT_DIR)/$(FINAL_STAGE).odb
 # SIGNOFF_ARGS passes options such as --record or --release to the sign-off command.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: synth equivalence check-floorplan final eco equivalence-1.0 eco-synth bist-eco views check-layout \
-  checks-final check-power equivalence-final check-views check-views-timing check-sram-models
-	signoff run signoff/nnt_slice_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
+signoff: synth equivalence check-floorplan final eco equivalence-1.0 eco-synth bist-eco metal-fill views check-layout \
+  checks-final check-power equivalence-final check-views check-views-timing check-sram-models check-density
+	signoff run signoff/nnt_slice_fill.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 .PHONY: clean
 clean::
