@@ -163,7 +163,7 @@ def fill_tile(name, tile, die):
     left_over = usable
     for number in range(PASSES):
         grown_area = left_over.sized(half_space, half_space, 2) & db.Region(tile)
-        offset = number * pitch // PASSES
+        offset = number * pitch // PASSES // dbu(GRID) * dbu(GRID)
         placed = []
         start = (tile.bottom if vertical else tile.left) - pitch + offset
         end = tile.top if vertical else tile.right
@@ -188,6 +188,9 @@ def fill_tile(name, tile, die):
                             placed.append(db.Box(x0, y0, x1, y1))
         if not placed:
             continue
+        off_grid = [box for box in placed if any(value % dbu(GRID) for value in (box.left, box.bottom, box.right, box.top))]
+        if off_grid:
+            raise RuntimeError("a fill shape of %s at %s is off the %.3f um grid" % (name, off_grid[0], GRID))
         boxes += [(box.left, box.bottom, box.right, box.top) for box in placed]
         taken = db.Region(placed).sized(2 * half_space, 2 * half_space, 2)
         left_over = (left_over - taken).sized(-least // 2, -least // 2, 2).sized(least // 2, least // 2, 2)
