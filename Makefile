@@ -131,10 +131,11 @@ mutants: eco-source
 	signoff run signoff/nnt_slice_eco.toml --only mutants,coverage -j $(NUM_CORES) --out build/signoff-mutants
 
 # Checks of every landing
-# The early sign-off and the mutants run beside the layout's routing and ECO stages, which use
-# LAYOUT_THREADS of the cores, and the synthesis of the patched RTL beside the metal fill.
+# The mutants run beside the layout's routing and ECO stages, which use LAYOUT_THREADS of the cores, and
+# the synthesis of the patched RTL beside the metal fill. The early sign-off stays alone, since it and the
+# layout stages would both refresh the stamp of the synthesis inputs.
 CI_STEPS ?= model-test bench check-sram-models check-sram-models-selftest synth equivalence place check-floorplan check-floorplan-selftest \
-  early+eco+mutants equivalence-1.0 bist-eco metal-fill+eco-synth check-layout check-layout-selftest equivalence-final checks \
+  early eco+mutants equivalence-1.0 bist-eco metal-fill+eco-synth check-layout check-layout-selftest equivalence-final checks \
   views check-views check-views-selftest check-views-timing check-views-timing-selftest
 .PHONY: ci
 ci:
