@@ -204,3 +204,85 @@ E2 to E4 by the checks and views of the same release.
      - Each corner's model gives the die footprint and the leakage of the standard cells and SRAMs at that
        corner, and the view checks compare both with the layout and the power run.
      - ``make check-views``, ``make check-views-timing``
+
+Findings on release 1.1
+=======================
+
+Release 1.1 (runs signoff-7 and signoff-8) was read again as the chip's fill and density check will read
+it, and the fill of release 1.2 was timed before it was delivered. Findings F1 to F7 come from that reading
+and from the runs of release 1.2. F1 and F2 are fixed by the metal fill of release 1.2, F3 is stood in for
+by the flow's own timing, F4 is met in the specification and open in the layout, F5 and F6 concern
+earlier runs and scripts, and F7 was found and fixed in the fill itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - Once filled, the block's area failed the window density rules. With the kit's fill pattern Metal2
+       stayed under 25% in 26 of the 28 windows of 800 um, and even the densest grid fill left 11. The chip
+       carries four slices, so its density check would fail over each, and the top cannot mend it, since
+       the free space and the wires are the block's.
+     - Serious
+     - The block carries its own fill on Metal1 to Metal5 and TopMetal1 (stage ``15_metal_fill``), drawn
+       from the free area within the filler rules rather than from a fixed grid. Every window of Metal1 to
+       Metal5 lies at 28.6% or more, every layer at 38.8% or more of the block's area, and no cell, wire or
+       via changed.
+     - ``make check-density`` (the kit's density deck), run records Why fill misses the window density
+       and Metal fill of release 1.2
+   * - F2
+     - Fill drawn at the rules' least distance from every wire cut the worst setup slack from +0.237 to
+       +0.015 ns with the fill grounded, on a chain of weak rebuffers into ``A_DIN[11]`` of a weight SRAM,
+       and added 12.7% to the clock wires' capacitance.
+     - Serious
+     - The fill keeps 1.0 um from the wires of the clock nets and of every path under 0.40 ns of setup
+       slack with that fill, and 0.5 um from their outline on the layers above and below. Grounded, the
+       delivered fill leaves +0.217 ns, within the ECO stage's margin of 0.10 ns.
+     - ``make fill-timing-modes``, run record Metal fill of release 1.2
+   * - F3
+     - Sign-off's extraction leaves fill out. The filled database gives the same parasitics as release
+       1.1, so sign-off's timing says nothing about the fill's capacitance.
+     - Moderate
+     - None in sign-off, which the project does not change. The flow times the layout with the delivered
+       fill drawn in as grounded wires, in every mode at both corners, and the views come from the flow's
+       extraction of the filled database (tool notes, section Metal fill in the extraction).
+     - ``make fill-timing-modes``, integration notes, section Timing with fill
+   * - F4
+     - The constraints set no transition limit, so only the Liberty models' 2.5 ns bounded any slew, a third
+       of the period, and the worst clock-path slew (0.251 ns at the slow corner) stood without a limit.
+     - Minor
+     - The specification sets 0.50 ns for data and 0.22 ns for clock pins (section Transition limits).
+       The layout of release 1.1, unchanged in 1.2, misses both at the slow corner, and the constraints take
+       the limits at the next release that lays the block out again.
+     - ``make slew-report``, README, open items
+   * - F5
+     - Run fill-timing-1's set called the kit's fill was not what the kit's script places. It filled small
+       squares only into free parts that took no large square, and it needed only the small square free,
+       where the kit's script needs the whole step cell. Its densest set had the first limit too.
+     - Minor
+     - None to the run, whose conclusion stands, since every grid fill stays far below the fill needed. Run
+       fill-cause-1 gives the kit's script's own figure beside it.
+     - Run record Why fill misses the window density
+   * - F6
+     - ``flow/gds_merge.py`` stops with a message through ``sys.exit``, which ends a ``klayout -zz`` run with
+       status 0. A merge of stages ``12_final`` to ``14_bist_eco`` that found a cell without layout would
+       have left an incomplete GDS without stopping make.
+     - Minor
+     - The script of releases 1.0 and 1.1 is left as it is. Sign-off's drc check holds every GDS to its
+       database, which such a GDS fails. The fill stage's merge rule fails unless the merge wrote its GDS,
+       and ``flow/gds_fill.py`` stops with status 1.
+     - ``make metal-fill``, seen failing on a GDS without fill
+   * - F7
+     - The first build of the fill placed the bands of its later passes off the 5 nm grid, and 52,435 of
+       789,317 shapes had an edge off it. The whole sign-off run on it (run signoff-10) reported 71,224
+       filler off-grid markers.
+     - Serious
+     - The band offsets are snapped to the grid, and the fill script stops on any shape off it, as it did
+       on the old offsets. The extra rules that judge fill width, space and distance to TRANS found no
+       marker on that build.
+     - ``make metal-fill``, run record Metal fill of release 1.2, section Off-grid fill

@@ -29,3 +29,11 @@ signoff-6,2026-12-24,efa9318,sign-off (whole; --record; extra DRC rules),,,,,,,,
 signoff-record-6,2026-12-24,4e0a531,sign-off (bench size placement routing power slack constrained exceptions frozen goals; --record),214724,2974900,6087370,0.237,0.000,0.124,,,layout bist-eco-1; 19 figures of nnt_slice-eco recorded; 155.0 mW; frozen 3 added 0 removed 8 nets rerouted
 signoff-7,2026-12-24,303eda8,sign-off (whole; --release; clean checkout; empty build folder),214724,2974900,6087370,0.237,0.000,0.124,0,0,SIGNOFF PASS nnt_slice-eco 32 passed; release 1.1; layout bist-eco-1; mutants 28/30 and 18/20; record 21/21
 signoff-8,2026-12-25,f50dd43,sign-off (whole; --record; extra DRC rules),214724,2974900,6087370,0.237,0.000,0.124,0,0,SIGNOFF PASS nnt_slice-eco 31 passed; 862 DRC rules with no marker; layout bist-eco-1; record rewritten unchanged; 100 min at 8 jobs
+fill-cause-1,2026-12-25,before 5cac7b2,cause map of the fill density miss on 14_bist_eco (no layout change),214724,2974878,6087370,,,,,,sparsest windows under the kit's pattern: Metal2 usable 29.74% needs 12.64%; most area lost to wire spacing; miss due to the pattern's grid
+metal-fill-1,2026-12-25,before 5cac7b2,metal fill 15_metal_fill on bist-eco-1 14_bist_eco,214724,2974878,6087370,0.226,0.000,0.124,,0,release 1.2 fill; 789395 shapes on the 5 nm grid (first build 789317 with 52435 off the grid); sparsest windows M1-M5 45.5/31.8/28.6/32.6/31.0%; grounded fill setup +0.217 hold +0.124; attempt 1 without guard +0.015
+signoff-fill-q1,2026-12-25,before 5cac7b2,sign-off (placement grid frozen macros parasitics slack routing goals),214724,2974900,6087370,0.237,0.000,0.124,,,layout metal-fill-1; routing 0 violations 0 shorts with the fill; parasitics without fill (same SPEF sum as signoff-8); goals: nets_rerouted 1 (the fill)
+slew-report-1,2026-12-25,before 5cac7b2,transition report of 15_metal_fill (4 modes x 2 corners),214724,2974878,6087370,,,,,,limits 0.50 data 0.22 clock; worst data 1.857 slow 0.958 fast; worst clock 0.252 slow 0.158 fast; 36103 and 21 pins over at slow; missed
+signoff-9,2026-12-25,before 5cac7b2,sign-off (whole; --record; extra DRC rules; 8 jobs),,,,,,,,,stopped by the out-of-memory killer after 22 min (main process 21.6 GB; the density check ran beside it) with 20 checks passed; nothing recorded
+signoff-10,2026-12-25,5cac7b2,sign-off (whole; --record; extra DRC rules; 6 jobs),214724,2974900,6087370,0.237,0.000,0.124,0,71224,first build of metal-fill-1; 29 checks passed; drc: 71224 filler Offgrid markers of the main deck; extra1 to extra5 no marker; stopped in extra0 (Activ and GatPoly fill rules); nothing recorded
+signoff-record-11,2026-12-25,3157b66,sign-off (bench size placement routing power slack constrained exceptions frozen goals; --record),214724,2974900,6087370,0.237,0.000,0.124,,,layout metal-fill-1 (fill on the grid); 19 figures of nnt_slice-fill recorded; 154.99 mW; frozen 0 added 0 removed 0 resized 0 moved 1 net rerouted (the fill)
+signoff-11,2026-12-25,bd57dee,sign-off (whole; --release; clean checkout; empty build folder),214724,2974900,6087370,0.237,0.000,0.124,0,0,SIGNOFF PASS nnt_slice-fill 32 passed; release 1.2; layout metal-fill-1; built from 3157b66 and moved to bd57dee; 590 main DRC rules no marker; record 21/21; make signoff 69 min at 12 threads
