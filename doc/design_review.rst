@@ -285,4 +285,5 @@ earlier runs and scripts, and F7 was found and fixed in the fill itself.
      - The band offsets are snapped to the grid, and the fill script stops on any shape off it, as it did
        on the old offsets. The extra rules that judge fill width, space and distance to TRANS found no
        marker on that build.
-     - ``make metal-fill``, run record Metal fill of release 1.2, section Off-grid fill
+     - ``make metal-fill``, run record Metal fill of release 1.2, section Off-grid fill; the whole run
+       signoff-12 on the delivered fill found no marker in any of the 862 rules

@@ -745,9 +745,9 @@ Known limits
 - The power ratios take wire capacitance estimated from the placement, not the extracted wires (``make
   check-power``, run metal-fill-1). Sign-off's power takes its activity from a simulation without cell delays, so
   glitch power is left out (run signoff-7).
-- Sign-off's DRC ran the kit's deck on the merged GDS, with the SRAMs as black boxes: the main deck with no marker on the delivered fill (run signoff-11), and the extra rules
-  with no marker on release 1.1 (run signoff-8) and in every extra run that finished on the first build of the
-  fill (run signoff-10). Its density rules were not run, because the kit's global
+- Sign-off's DRC ran the kit's deck on the merged GDS, with the SRAMs as black boxes: the main deck and the
+  extra rules, 862 rules in all, with no marker on the delivered fill (runs signoff-11 and signoff-12) and on
+  release 1.1 (run signoff-8). Its density rules were not run, because the kit's global
   TopMetal2 rule can only be met with your TopMetal2. The project's density check ran the kit's density deck
   on the block's GDS and found every window rule met (section Fill, ``make check-density``).
 - Sign-off simulates the SRAMs with the project's own functional model, which can hold one read-data bit for

@@ -37,3 +37,5 @@ signoff-9,2026-12-25,before 5cac7b2,sign-off (whole; --record; extra DRC rules; 
 signoff-10,2026-12-25,5cac7b2,sign-off (whole; --record; extra DRC rules; 6 jobs),214724,2974900,6087370,0.237,0.000,0.124,0,71224,first build of metal-fill-1; 29 checks passed; drc: 71224 filler Offgrid markers of the main deck; extra1 to extra5 no marker; stopped in extra0 (Activ and GatPoly fill rules); nothing recorded
 signoff-record-11,2026-12-25,3157b66,sign-off (bench size placement routing power slack constrained exceptions frozen goals; --record),214724,2974900,6087370,0.237,0.000,0.124,,,layout metal-fill-1 (fill on the grid); 19 figures of nnt_slice-fill recorded; 154.99 mW; frozen 0 added 0 removed 0 resized 0 moved 1 net rerouted (the fill)
 signoff-11,2026-12-25,bd57dee,sign-off (whole; --release; clean checkout; empty build folder),214724,2974900,6087370,0.237,0.000,0.124,0,0,SIGNOFF PASS nnt_slice-fill 32 passed; release 1.2; layout metal-fill-1; built from 3157b66 and moved to bd57dee; 590 main DRC rules no marker; record 21/21; make signoff 69 min at 12 threads
+signoff-12-oom,2026-12-25,05c6607,sign-off (whole; extra DRC rules; 6 jobs),,,,,,,,,stopped by the out-of-memory killer after 32 min in the DRC and LVS phase (sign-off process 21.3 GB; four KLayout runs 17.2 GB; no swap); the last check that reported before it was slack (78 of 78 passed); nothing recorded
+signoff-12,2026-12-25,05c6607,sign-off (whole; extra DRC rules; 6 jobs; 24 GB swap),214724,2974900,6087370,0.237,0.000,0.124,0,0,SIGNOFF PASS nnt_slice-fill 32 passed; layout metal-fill-1 (delivered on-grid fill); 862 DRC rules in 9 runs no marker; record 21/21 compared; frozen 14/14; 102 min

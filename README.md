@@ -36,7 +36,7 @@ The picture is the final layout of release 1.2 (run metal-fill-1) with its wires
 | Idle power against full load | at most 15% | 3.68% of 144.3 mW (standard cells, typical corner) | run metal-fill-1, `make check-power` |
 | Partial-load power against full load | at most 40% | 33.14% of 144.3 mW | run metal-fill-1, `make check-power` |
 | Scan chains | 16, balanced | 16 of 995 or 996 flops, shift simulation on the final netlist passes | run metal-fill-1, `make checks-final` |
-| LVS, DRC | clean | clean on the filled GDS (LVS with 0 opens, shorts and port faults; the 590 rules of the main deck with no marker); the extra rules with no marker on release 1.1 and on the first build of the fill | runs signoff-11, signoff-8, signoff-10 |
+| LVS, DRC | clean | clean on the filled GDS: LVS with 0 opens, shorts and port faults; the 862 rules of the main deck and the extra rules with no marker | runs signoff-11, signoff-12 |
 | Static IR drop | 3% a rail (aim 2%) | 0.145% VDD, 0.096% VSS at 155.0 mW (workload) | runs signoff-7, signoff-11 (sign-off's extraction leaves the fill out) |
 | Routed netlist equal to the RTL | proved | proved, through the synthesized netlist of the patched RTL | run metal-fill-1, `make equivalence-final` |
 | Timing models against the netlist | within 1% of the period | every port group within 16 ps at both corners | run metal-fill-1, `make check-views-timing` |
@@ -68,10 +68,12 @@ PASS under the configuration of release 1.2 (`signoff/nnt_slice_fill.toml`): 32 
 levels and faults were not applicable, the frozen check found no cell added, removed, resized or moved, and
 the figures agree with the record in `runs/signoff.csv` (21 of 21). The own checks of the same `make signoff`
 passed on the filled database, the density check with the kit's deck among them (run record Release 1.2).
-`signoff/pending` is empty. The whole run of sign-off with the kit's extra DRC rules ran on the first build of
-the fill (run signoff-10), which had shapes off the manufacturing grid; it reported those, and its extra runs
-that finished, the fill rules among them, found no marker. The whole run on the delivered fill is still to be
-made (open items).
+`signoff/pending` is empty. The whole run of sign-off on the same build, without `--release` so that the
+kit's extra DRC rules ran as well (run signoff-12, moved forward to commit 05c6607, which adds only records
+and documents), also ended with SIGNOFF PASS: 32 checks passed, the 862 rules of the main deck and the extra
+rules found no marker on the delivered fill, and the 21 figures of the record agreed (run record Whole
+sign-off of release 1.2). A first attempt of it was stopped by the out-of-memory killer; the run held about
+49 GB at six jobs when it was killed, more than the machine's 47 GB, and the second ran with a swap file.
 
 Release 1.1 was signed off by its release run (run signoff-7, `make signoff SIGNOFF_ARGS=--release` from a
 clean checkout with an empty build folder, moved forward to commit 303eda8), which ended with SIGNOFF PASS
@@ -129,7 +131,9 @@ setup margin of 0.10 ns for the endpoints that still differ.
 The build needs the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), the `signoff` command (the project's sign-off), the
 synthesis, place-and-route, simulation and equivalence tools named in the tool notes in `tools/`, OpenROAD for
 pictures, KLayout for the GDS merge, the metal fill and the density deck, Verilator, Yosys and Python 3. `tools/check_tools.sh` checks that they are
-installed.
+installed. A whole run of sign-off on the filled database held about 49 GB at six jobs (run signoff-12), so
+it needs that much memory, swap included, and nothing else running beside it. The release run, which leaves
+the extra DRC rules out, ran in 47 GB at twelve jobs (run signoff-11).
 
 ## Building and testing
 
@@ -162,7 +166,9 @@ scan shift and clock insertion, and the views with their checks. The density che
 fill and the transition report are left to `make signoff` and to their own targets, to keep CI near 30
 minutes on 15 cores: the early sign-off and the mutants run beside the clock tree, routing and ECO stages of
 release 1.0, and the synthesis of the patched RTL beside the fill stage. A step written `a+b` in `CI_STEPS`
-runs the targets side by side and prints each log whole. `.ci/run` installs what it needs and calls it.
+runs the targets side by side and prints each log whole. `.ci/run` installs what it needs, stops at once
+when the disk holds less than 15 GB free under `build/` (`CI_MIN_FREE_GB`), since a run writes about 8 GB
+there, and calls it.
 
 The sign-off command itself is not wrapped: `signoff run signoff/nnt_slice_fill.toml` judges the release 1.2
 build in `build/`, `signoff/nnt_slice_eco.toml` the release 1.1 layout (stage `14_bist_eco`) and
@@ -215,9 +221,5 @@ timing with the fill (tool notes, section Metal fill in the extraction).
 - The fill set of run fill-timing-1 called the kit's fill placed fewer small squares than intended and needed
   less room than the kit's script does, so its figures are not the kit's script's; run fill-cause-1 gives both
   (design review, F5).
-- The whole run of sign-off with the kit's extra DRC rules has not been made on the delivered fill. On the
-  first build of the fill (run signoff-10) the extra runs that finished found no marker, the fill rules
-  MnFil.a1, MnFil.b and MnFil.d among them; the run was stopped during the Activ and GatPoly fill rules, which
-  the metal fill does not touch, after the main deck had reported the off-grid shapes.
 - The density check takes 14 minutes on the filled GDS and 22 on the unfilled one of its selftest, so `make
   signoff` runs it and CI does not.
