@@ -3,7 +3,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]/flow
 source $flow_dir/settings.tcl
 source $flow_dir/helpers.tcl
-load_stage 14_bist_eco slow 1
+load_stage 13_eco slow 1
 set block [ord::get_db_block]
 
 # Fill with the platform's rules and sum each layer's fill

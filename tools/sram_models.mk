@@ -1,12 +1,9 @@
 # Testbench runs with the kit's SRAM models against the project's
 
-SRAM_DESIGN ?= eco/design.json
+SRAM_DESIGN ?= design.json
 SRAM_DIR ?= build/sram_models
 SRAM_JOBS ?= 6
 SRAM_TIMEOUT ?= 120
-
-# The release 1.1 description reads its RTL and bench from the patched copy
-SRAM_SOURCE := $(if $(filter design.json,$(SRAM_DESIGN)),,eco-source)
 
 SRAM_KIT := $$PDK_ROOT/ihp-sg13g2/libs.ref
 SRAM_KIT_MODELS := $(addprefix $(SRAM_KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -25,7 +22,7 @@ SRAM_COMPARE = python3 scripts/checks/compare_sram_models.py --design $(SRAM_DES
   $(foreach file,$(SRAM_KIT_MODELS),--model 'kit=$(file)')
 
 .PHONY: check-sram-models check-sram-models-selftest
-check-sram-models: $(SRAM_SOURCE)
+check-sram-models:
 	$(SRAM_COMPARE) --model project=$(SRAM_PROJECT_MODELS) --work $(SRAM_DIR)/check
 
 # Leave the write mask to the functional port during BIST, in a copy of the project's model
@@ -35,7 +32,7 @@ $(SRAM_CHANGED_MODELS): $(SRAM_PROJECT_MODELS) tools/sram_models.mk
 	@! cmp -s $< $@ || \
 	  { echo "FAIL  self-test: the model change did not apply"; rm -f $@; exit 1; }
 
-check-sram-models-selftest: $(SRAM_SOURCE) $(SRAM_CHANGED_MODELS)
+check-sram-models-selftest: $(SRAM_CHANGED_MODELS)
 	$(SRAM_COMPARE) --model changed=$(SRAM_CHANGED_MODELS) --work $(SRAM_DIR)/selftest --expect-difference
 
 .PHONY: clean-sram-models
