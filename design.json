@@ -67,7 +67,7 @@
       "+test=disable+resets",
       "+test=edge",
       "+test=memory",
-      "+test=bist+bist_reset",
+      "+test=bist+bist_reset+bist_level",
       "+test=bist_fault +sram_fault=group[0],group[1],group[2],group[3],group[4],group[5],group[6],group[7],table[0],table[1],recip +sram_fault_bit=13 +sram_fault_value=1,0 +sram_fault_cycles=600:1500,1600:2500",
       "+test=random",
       "+test=shifts_a",
