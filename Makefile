@@ -10,8 +10,8 @@ LANES ?= 144
 LAYOUT_DIR ?= build/layout
 LAYOUT_THREADS ?= 4
 
-# Stage of the hand-off: the metal fill of release 1.2 on the final database of release 1.1
-FINAL_STAGE := 15_metal_fill
+# Stage of the hand-off: the metal fill on the final database
+FINAL_STAGE := 14_metal_fill
 
 # Take the RTL file list from the design description, else every file in rtl/
 RTL_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
@@ -35,6 +35,7 @@ include tools/flow.mk
 -include flow/metal_fill.mk
 -include flow/density.mk
 -include flow/slew.mk
+-include flow/slew_cause.mk
 -include flow/cause.mk
 include tools/checks.mk
 include tools/power.mk
@@ -50,49 +51,14 @@ equivalence: $(EQ_DIR)/passed
 equivalence-place: $(LAYOUT_DIR)/7_place.v
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(LAYOUT_DIR)/7_place.v EQ_SCAN=1
 
-# Prove the netlist of release 1.0, with its scan chains, equal to the RTL
-equivalence-1.0: $(LAYOUT_DIR)/13_eco.v
-	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(LAYOUT_DIR)/13_eco.v EQ_SCAN=1
-
-# The ECO stages write their netlists beside the databases
+# The routed stages write their netlists beside the databases
 $(LAYOUT_DIR)/13_eco.v: $(LAYOUT_DIR)/13_eco.odb ;
-$(LAYOUT_DIR)/14_bist_eco.v: $(LAYOUT_DIR)/14_bist_eco.odb ;
-$(LAYOUT_DIR)/15_metal_fill.v: $(LAYOUT_DIR)/15_metal_fill.odb ;
+$(LAYOUT_DIR)/14_metal_fill.v: $(LAYOUT_DIR)/14_metal_fill.odb ;
 
-# Release 1.1
-# The RTL and testbench changes of release 1.1 stand as patches in eco/, which are applied to a copy
-# of rtl/ and tb/. The patched RTL is synthesized again only as the reference of the ECO's
-# equivalence, and the ECO stage changes the final database of release 1.0 by script. The layout of
-# release 1.0 always comes from the release 1.0 netlist and RTL, also in the ECO's own make calls.
-ECO_DIR := build/eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL_FILES := $(addprefix $(ECO_DIR)/src/,$(RTL_FILES))
-ECO_MAKE = $(MAKE) --no-print-directory RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_DIR)/synth \
-  EQ_ROOT=$(ECO_DIR)/eqcheck LAYOUT_NETLIST=$(SYNTH_NETLIST) LAYOUT_RTL="$(RTL_FILES)"
-
-$(ECO_DIR)/src.sha256: STAMP_FILES = $(RTL_FILES) $(sort $(wildcard tb/*)) $(ECO_PATCHES)
-$(ECO_DIR)/src/applied: $(ECO_DIR)/src.sha256
-	@echo "eco: applying $(words $(ECO_PATCHES)) patches to a copy of rtl/ and tb/"
-	rm -rf $(ECO_DIR)/src
-	mkdir -p $(ECO_DIR)/src
-	cp -r rtl tb $(ECO_DIR)/src/
-	for patch in $(ECO_PATCHES); do echo "eco: $$patch"; patch -p1 -s -d $(ECO_DIR)/src < $$patch; done
-	touch $@
-$(ECO_RTL_FILES) $(ECO_DIR)/src/tb/nnt_slice_tb.sv: $(ECO_DIR)/src/applied ;
-
-.PHONY: eco-source eco-synth bist-eco equivalence-1.0 equivalence-final
-eco-source: $(ECO_DIR)/src/applied
-
-# Synthesize the patched RTL and prove it equal to that RTL
-eco-synth: $(ECO_DIR)/src/applied
-	$(ECO_MAKE) synth equivalence
-
-# Change the final database of release 1.0
-bist-eco: $(LAYOUT_DIR)/14_bist_eco.odb $(LAYOUT_DIR)/14_bist_eco.gds
-
-# Prove the final netlist, with its scan chains, equal to the patched RTL
-equivalence-final: $(LAYOUT_DIR)/$(FINAL_STAGE).v $(ECO_DIR)/src/applied
-	$(ECO_MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/$(FINAL_STAGE).v EQ_SCAN=1
+# Prove the final netlist, with its scan chains, equal to the RTL
+.PHONY: equivalence-final
+equivalence-final: $(LAYOUT_DIR)/$(FINAL_STAGE).v
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(LAYOUT_DIR)/$(FINAL_STAGE).v EQ_SCAN=1
 
 # Layout stages under short names
 .PHONY: place cts route final
@@ -109,10 +75,10 @@ early: $(LAYOUT_DIR)/7_place.odb
 synth-early: $(SYNTH_NETLIST)
 	signoff run signoff/nnt_slice.toml --early $(SYNTH_NETLIST) -j $(NUM_CORES) --out build/signoff-early-synth
 
-# Run the testbench on the RTL of release 1.1
+# Run the testbench on the RTL
 .PHONY: bench
-bench: eco-source
-	signoff run signoff/nnt_slice_eco.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff-bench
+bench:
+	signoff run signoff/nnt_slice.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff-bench
 
 # Check the schedule and write the test vectors
 .PHONY: model model-test
@@ -127,16 +93,16 @@ model-test:
 
 # Run the mutants and the coverage of the testbench
 .PHONY: mutants
-mutants: eco-source
-	signoff run signoff/nnt_slice_eco.toml --only mutants,coverage -j $(NUM_CORES) --out build/signoff-mutants
+mutants:
+	signoff run signoff/nnt_slice.toml --only mutants,coverage -j $(NUM_CORES) --out build/signoff-mutants
 
 # Checks of every landing
-# The mutants run beside the layout's routing and ECO stages, which use LAYOUT_THREADS of the cores, and
-# the synthesis of the patched RTL beside the metal fill. The early sign-off stays alone, since it and the
-# layout stages would both refresh the stamp of the synthesis inputs.
+# The mutants run beside the layout's routing and ECO stages, which use LAYOUT_THREADS of the cores. The
+# early sign-off stays alone, since it and the layout stages would both refresh the stamp of the
+# synthesis inputs.
 CI_STEPS ?= model-test bench check-sram-models check-sram-models-selftest synth equivalence place check-floorplan check-floorplan-selftest \
-  early eco+mutants equivalence-1.0 bist-eco metal-fill+eco-synth check-layout check-layout-selftest equivalence-final checks \
-  views check-views check-views-selftest check-views-timing check-views-timing-selftest
+  early eco+mutants metal-fill check-layout check-layout-selftest equivalence-final checks slew-report \
+  views check-views check-views-selftest check-views-timing check-views-timing-selftest gds-merge-selftest
 .PHONY: ci
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
@@ -148,12 +114,14 @@ checks-final: $(LAYOUT_DIR)/$(FINAL_STAGE).odb
 	  RESET_NETLIST=$(LAYOUT_DIR)/$(FINAL_STAGE).v SCAN_STAGE=$(FINAL_STAGE) CLOCK_STAGE=$(FINAL_STAGE)
 
 # Build everything from the RTL to GDS and run the sign-off
-# SIGNOFF_ARGS passes options such as --record or --release to the sign-off command.
+# SIGNOFF_ARGS passes options such as --record or --release to the sign-off command. SIGNOFF_JOBS is
+# its own job count, apart from NUM_CORES, because its memory grows with its jobs (README, Tools).
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 4
 .PHONY: signoff
-signoff: synth equivalence check-floorplan final eco equivalence-1.0 eco-synth bist-eco metal-fill views check-layout \
-  checks-final check-power equivalence-final check-views check-views-timing check-sram-models check-density
-	signoff run signoff/nnt_slice_fill.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
+signoff: synth equivalence check-floorplan final eco metal-fill views check-layout checks-final check-power \
+  equivalence-final check-views check-views-timing check-sram-models slew-report check-density
+	signoff run signoff/nnt_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 .PHONY: clean
 clean::

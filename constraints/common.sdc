@@ -5,6 +5,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Transition limits of the specification, section Transition limits
+# The Liberty limits still apply where they are tighter, as at the SRAM inputs at the fast corner.
+set_max_transition 0.50 [current_design]
+set_max_transition 0.22 -clock_path [all_clocks]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -12,6 +12,13 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_ahb]
 
 set_propagated_clock [all_clocks]
 
+# Transition limits
+# The block holds every pin to 0.50 ns, and its clock network to 0.22 ns, from its ports inwards. The
+# timing models and the block's own checks assume that the top drives each input pin within the same
+# limits, so hold the top's nets into the block to them too.
+set_max_transition 0.50 [current_design]
+set_max_transition 0.22 -clock_path [all_clocks]
+
 # Functional mode
 # Hold the scan and BIST controls low, as the timing models were written in this mode alone
 set_case_analysis 0 [get_ports {scan_mode scan_en bist_en}]

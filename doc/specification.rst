@@ -1318,11 +1318,12 @@ between 30% and 70% of the supply with a slew derate of 0.5, and the standard-ce
 The timer therefore shows a standard-cell edge 4/3 as long at an SRAM pin, and both limits hold at the SRAM
 pins in the SRAM's measure.
 
-The constraints take these limits as ``set_max_transition`` (0.50 ns on the design and 0.22 ns with
-``-clock_path`` on every clock) at the next release that lays the block out again, so that placement, the
-clock tree and repair build to them. Until then, ``make slew-report`` holds the layout to them. It times the
-stage with its extracted parasitics in each mode at both corners, lists the worst data and clock transition
-with their pins, and fails on any pin over a limit.
+From release 2.0 the constraints of every mode set these limits as ``set_max_transition`` (0.50 ns on the
+design and 0.22 ns with ``-clock_path`` on every clock), so that placement, the clock tree and repair build to
+them and sign-off's electrical check holds the layout to them. The flow repairs data slews to 80% of the
+limit, which leaves room for what routing, extraction and the metal fill add. ``make slew-report`` also
+times the final stage with its extracted parasitics in each mode at both corners, lists the worst data and
+clock transition with their pins, and fails on any pin over a limit.
 
 Sizes and margins
 =================

@@ -2,7 +2,7 @@
 
 # The unfilled layout of release 1.1, whatever the final stage of the flow is
 LAYOUT_DIR ?= build/layout
-CAUSE_STAGE ?= 14_bist_eco
+CAUSE_STAGE ?= 13_eco
 FILL_DIR ?= build/fill
 CAUSE_DIR ?= build/fill_cause
 CAUSE_PROCESSES ?= 3

@@ -51,12 +51,92 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Build the clock trees from the ports
 # The clock gates of the netlist are kept: one coarse gate per lane group at the root of its
-# subtree and fine gates per register group. Liberty's fanout limit of 8 binds the tree too.
+# subtree and fine gates per register group. Liberty's fanout limit of 8 binds the tree too. The
+# tree is balanced without regard to the data paths, which repair takes on after it; built for them,
+# it put the latest register 0.18 ns later with 0.07 ns more skew (run record Release 2.0 layouts).
 puts "cts: building the clock trees"
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -tree_buf $cts_tree_buffer
+  -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -tree_buf $cts_tree_buffer -no_timing \
+  -distance_between_buffers $cts_buffer_distance
 report_cts -out_file $report_dir/cts.txt
+
+# Put each clock gate's single root buffer beside the gate
+# The tree builder sets a gated subtree's root amid its sinks, up to 150 um from the gate, and the
+# size-1 gate then drove that wire and the buf_16's input at up to 0.30 ns, over the clock limit.
+set roots 0
+foreach inst [$block getInsts] {
+  if {![string match $clock_gate_cells [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  set root [lindex $loads 0]
+  if {[llength $loads] != 1 || [[$root getMaster] getName] ni $cts_buffers} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  $root setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+  incr roots
+}
+puts "cts: moved $roots root buffers beside their clock gates"
+
+# Put each clock gate that drives several tree buffers amid them
+# A size-1 gate driving two or three leaf buffers over 100 to 150 um reached 0.22 to 0.26 ns.
+set centred 0
+foreach inst [$block getInsts] {
+  if {![string match $clock_gate_cells [[$inst getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set buffers 1
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[[[$iterm getInst] getMaster] getName] ni $cts_buffers} {
+        set buffers 0
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {!$buffers || [llength $xs] < 2} {
+    continue
+  }
+  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  incr centred
+}
+puts "cts: moved $centred clock gates amid their tree buffers"
+
+# Put the root buffer of each clock port beside the port
+set port_roots 0
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] ni $clock_ports} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {$iterm getInst}]
+  if {[llength $loads] != 1 || [[[lindex $loads 0] getMaster] getName] ni $cts_buffers} {
+    continue
+  }
+  set core [$block getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 20000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 20000)}]
+  [lindex $loads 0] setLocation $x $y
+  incr port_roots
+}
+puts "cts: moved $port_roots root buffers beside their clock ports"
 
 # Legalize the tree's cells
 detailed_placement

@@ -1,7 +1,7 @@
 # Density check
 
 LAYOUT_DIR ?= build/layout
-DENSITY_STAGE ?= 15_metal_fill
+DENSITY_STAGE ?= 14_metal_fill
 DENSITY_DIR ?= build/density
 DENSITY_THREADS ?= 4
 DENSITY_TIMEOUT ?= 7200
@@ -14,7 +14,7 @@ check-density check-density-selftest: SHELL := /bin/bash
 check-density check-density-selftest: .SHELLFLAGS := -eo pipefail -c
 
 # Window rule that the unfilled layout of release 1.1 is known to miss
-DENSITY_SELFTEST_STAGE ?= 14_bist_eco
+DENSITY_SELFTEST_STAGE ?= 13_eco
 DENSITY_SELFTEST_RULE ?= M2Fil.h
 
 # Run the kit's density deck on a stage's GDS

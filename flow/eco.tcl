@@ -32,15 +32,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
   set electrical [electrical_violations]
+  set slow_clocks [slow_clock_nets $clock_slew_target]
   set clean [expr {$hold >= $eco_hold_margin * 1e-9 && $violations == 0 && $electrical == 0 && $antennas == 0}]
   if {$clean && ($setup >= $eco_setup_margin * 1e-9 || ($previous ne "" && $setup <= $previous))} {
     break
   }
   set previous $setup
-  puts [format "eco: round %d from setup %.3f ns, hold %.3f ns, %d electrical and %d antenna violations" \
-    $round [expr {$setup * 1e9}] [expr {$hold * 1e9}] $electrical $antennas]
+  puts [format "eco: round %d from setup %.3f ns, hold %.3f ns, %d electrical and %d antenna violations, %d clock nets over %.2f ns" \
+    $round [expr {$setup * 1e9}] [expr {$hold * 1e9}] $electrical $antennas [llength $slow_clocks] $clock_slew_target]
   global_route -start_incremental
-  repair_design
+  repair_design_every_mode
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement

@@ -6,7 +6,7 @@ endif
 
 LAYOUT_DIR ?= build/layout
 # The unfilled layout of release 1.1, since the final stage carries fill of its own
-FILL_STAGE ?= 14_bist_eco
+FILL_STAGE ?= 13_eco
 FILL_DIR ?= build/fill
 FILL_PROCESSES ?= $(LAYOUT_THREADS)
 FILL_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef

@@ -4,7 +4,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/helpers.tcl
 
-set stage [setting_from_env FILL_STAGE 14_bist_eco]
+set stage [setting_from_env FILL_STAGE 13_eco]
 set fill_dir [file normalize [setting_from_env FILL_DIR $repo_dir/build/fill]]
 set fill_sets [setting_from_env FILL_SETS "kit $fill_dir/fill_shapes_kit.txt"]
 set layer_shares [setting_from_env FILL_LAYER_SHARES 1]

@@ -39,7 +39,7 @@ puts [format "route: setup %.3f ns, hold %.3f ns before repair" \
   [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 file delete $congestion_report
 global_route -start_incremental
-repair_design
+repair_design_every_mode
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -546,6 +546,39 @@ proc extract_corners {{spef_dir ""}} {
   }
 }
 
+# Repair slew, capacitance and fanout with the BIST enable free
+# The functional constraints hold bist_en low, so the nets that only the BIST and scan modes switch
+# carry no slew there, and repair would leave them as they are. One such net reached 0.62 ns in the
+# scan modes (run record Release 2.0 layouts). Timing repair keeps the functional mode.
+proc repair_design_every_mode {} {
+  global slew_margin
+  unset_case_analysis [get_ports bist_en]
+  repair_design -slew_margin $slew_margin
+  set_case_analysis 0 [get_ports bist_en]
+}
+
+# Clock nets whose driver is a tree buffer and whose slowest load passes the slew target in ns
+proc slow_clock_nets {target} {
+  global cts_buffers
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $cts_buffers} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+      }
+    }
+    if {$worst > $target} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # Count the pins over their slew, capacitance or fanout limit
 proc electrical_violations {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \

@@ -66,9 +66,6 @@ $(eval $(call layout_step,12_final,final,$(LAYOUT_SDC_FILES) $(LAYOUT_DIR)/11_fi
 # ECO on the final database
 $(eval $(call layout_step,13_eco,eco,$(LAYOUT_SDC_FILES) $(LAYOUT_DIR)/12_final.odb))
 
-# Functional ECO of release 1.1 on the final database of release 1.0
-$(eval $(call layout_step,14_bist_eco,eco_bist_start,$(LAYOUT_SDC_FILES) $(LAYOUT_DIR)/13_eco.odb))
-
 # GDS merge of a written DEF with the kit's cell and memory layouts
 LAYOUT_GDS_SCRIPT := flow/gds_merge.py
 
@@ -80,11 +77,29 @@ $(LAYOUT_DIR)/$(1).gds: $(LAYOUT_STAMPS)/$(1)_gds.sha256
 	@echo "layout: GDS merge of $(1)"
 	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_STAGE=$(1) klayout -zz -r $(LAYOUT_GDS_SCRIPT) \
 	  > $(LAYOUT_DIR)/logs/$(1)_gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/$(1)_gds.log; exit 1; }
+	@grep -q "^gds: wrote" $(LAYOUT_DIR)/logs/$(1)_gds.log \
+	  || { echo "layout: the GDS merge of $(1) stopped"; tail -n 20 $(LAYOUT_DIR)/logs/$(1)_gds.log; exit 1; }
 	@grep "^gds:" $(LAYOUT_DIR)/logs/$(1)_gds.log
 endef
 $(eval $(call layout_gds,12_final))
 $(eval $(call layout_gds,13_eco))
-$(eval $(call layout_gds,14_bist_eco))
+
+# Show that the merge stops with a failing status on a cell without layout
+# The macro stage is merged with the table SRAM's layout left out.
+GDS_SELFTEST_DIR = $(LAYOUT_DIR)/gds_selftest
+.PHONY: gds-merge-selftest
+gds-merge-selftest: $(LAYOUT_DIR)/2_macros.odb
+	@mkdir -p $(GDS_SELFTEST_DIR)
+	@rm -f $(GDS_SELFTEST_DIR)/2_macros.gds
+	@if LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_STAGE=2_macros LAYOUT_GDS_OUT=$(GDS_SELFTEST_DIR)/2_macros.gds \
+	    LAYOUT_GDS_LEAVE_OUT=RM_IHPSG13_1P_256x16_c2_bm_bist.gds klayout -zz -r $(LAYOUT_GDS_SCRIPT) \
+	    > $(GDS_SELFTEST_DIR)/merge.log 2>&1; then \
+	  echo "gds: selftest FAIL, the merge ended with status 0 without the table SRAM's layout"; exit 1; \
+	fi
+	@grep -q "^gds: no layout for RM_IHPSG13_1P_256x16_c2_bm_bist" $(GDS_SELFTEST_DIR)/merge.log \
+	  || { echo "gds: selftest FAIL, the merge failed for another reason"; tail -n 20 $(GDS_SELFTEST_DIR)/merge.log; exit 1; }
+	@test ! -f $(GDS_SELFTEST_DIR)/2_macros.gds || { echo "gds: selftest FAIL, a GDS was written"; exit 1; }
+	@echo "gds: selftest PASS, the merge stopped with a failing status on the table SRAM without layout"
 
 # Pictures of a stage, drawn by OpenROAD from the DEF
 define layout_picture
@@ -100,7 +115,6 @@ endef
 $(eval $(call layout_picture,7_place))
 $(eval $(call layout_picture,12_final))
 $(eval $(call layout_picture,13_eco))
-$(eval $(call layout_picture,14_bist_eco))
 
 # Picture of the final layout for the documents
 .PHONY: doc-picture
@@ -210,7 +224,7 @@ clean-layout:
 # the layout run in their headers. The views only read the layout folder, so VIEWS_DIR, VIEWS_STAMPS,
 # VIEWS_LOGS and VIEWS_CHECK_DIR can move all that they write out of it.
 VIEWS_STAGE := $(FINAL_STAGE)
-VIEWS_RUN ?= metal-fill-1
+VIEWS_RUN ?= metal-fill-2
 VIEWS_CORNERS := slow fast
 VIEWS_DIR = $(LAYOUT_DIR)/views
 VIEWS_STAMPS = $(LAYOUT_STAMPS)

@@ -4,8 +4,8 @@ ifndef LAYOUT_PNR
 include tools/layout_tool.mk
 endif
 
-FILL_BASE := 14_bist_eco
-FILL_STAGE_NAME := 15_metal_fill
+FILL_BASE := 13_eco
+FILL_STAGE_NAME := 14_metal_fill
 METAL_FILL_PROCESSES ?= $(NUM_CORES)
 FILL_KIT := $(PDK_ROOT)/ihp-sg13g2
 FILL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FILL_KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \

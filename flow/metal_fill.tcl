@@ -3,15 +3,15 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/helpers.tcl
-set fill_shapes [setting_from_env FILL_SHAPES $layout_dir/15_metal_fill.shapes]
+set fill_shapes [setting_from_env FILL_SHAPES $layout_dir/14_metal_fill.shapes]
 set fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
-load_stage 14_bist_eco {slow fast} 1
+load_stage 13_eco {slow fast} 1
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # Start from a layout without fill
 if {[llength [$block getFills]] != 0} {
-  error "fill: 14_bist_eco already holds [llength [$block getFills]] fill shapes"
+  error "fill: 13_eco already holds [llength [$block getFills]] fill shapes"
 }
 
 # Add each shape as fill of its layer
@@ -68,10 +68,10 @@ report_checks -path_delay max -group_path_count $report_paths -sort_by_slack \
 report_checks -path_delay min -group_path_count $report_paths -sort_by_slack \
   -fields {capacitance slew fanout} -digits 3 >> $timing_report
 
-write_verilog -remove_cells $filler_cells $layout_dir/15_metal_fill.v
-report_figures 15_metal_fill [concat [corner_slacks] [cell_figures] [list fill_shapes $total \
-  router_violations [stage_figure 14_bist_eco router_violations] \
+write_verilog -remove_cells $filler_cells $layout_dir/14_metal_fill.v
+report_figures 14_metal_fill [concat [corner_slacks] [cell_figures] [list fill_shapes $total \
+  router_violations [stage_figure 13_eco router_violations] \
   electrical_violations [electrical_violations] antenna_violations $antennas unrouted_nets [unrouted_nets] \
   unconnected_supply_pins [unconnected_supply_pins]] [clock_figures clk_core]]
-save_stage 15_metal_fill
-check_functional_constraints 15_metal_fill
+save_stage 14_metal_fill
+check_functional_constraints 14_metal_fill

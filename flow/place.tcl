@@ -93,7 +93,7 @@ repair_tie_fanout sg13g2_tiehi/L_HI -separation 1
 # Repair slew, capacitance and fanout
 puts "place: repair design"
 estimate_parasitics -placement
-repair_design
+repair_design_every_mode
 
 # Legalize
 puts "place: detailed placement"
@@ -106,7 +106,7 @@ set removed [remove_repair_chains $repair_chain_limit]
 puts "place: removed $removed buffers of repair chains"
 if {$removed > 0} {
   estimate_parasitics -placement
-  repair_design
+  repair_design_every_mode
   detailed_placement
 }
 check_placement

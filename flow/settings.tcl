@@ -118,6 +118,10 @@ set cts_root_buffer sg13g2_buf_16
 set cts_tree_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
+# Put a buffer at least every 900 um along the trunks
+# A buf_16 driving 1.1 to 2.0 mm of trunk gave 0.22 to 0.28 ns at the next buffers' inputs, over the
+# clock limit of 0.22 ns (run record Release 2.0 layouts).
+set cts_buffer_distance 900
 # Bound the skew that the tree builder may spend on data paths
 # At 0.4 ns it built 0.44 ns of skew on purpose, which routing took to 0.53 ns against the limit of
 # 0.6 ns; 0.25 ns leaves room for what routing adds.
@@ -133,6 +137,9 @@ set memory_clock_lead 0.1
 set memory_clock_chain_limit 12
 
 # Timing repair
+# Repair slews to 80% of each limit. Detailed routing, extraction and the metal fill add to the slews
+# that repair sees on estimated wires; the fill alone added 26 ps to the worst data slew of release 1.2.
+set slew_margin 20
 set setup_margin 0.05
 set hold_margin 0.1
 # Leave room for the routed extraction, which reads up to 0.09 ns more setup slack than sign-off's
@@ -142,6 +149,8 @@ set eco_setup_margin 0.10
 # write-data paths; detailed routing left 0.014 ns of the 0.1 ns that repair at global route gave
 set eco_hold_margin 0.05
 set eco_rounds 3
+# Keep the fill further from the clock nets whose slowest load passes 0.20 ns, and count them in the ECO
+set clock_slew_target 0.20
 
 # Routing
 set signal_layers Metal2-Metal5

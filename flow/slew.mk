@@ -5,7 +5,7 @@ include tools/layout_tool.mk
 endif
 
 LAYOUT_DIR ?= build/layout
-SLEW_STAGE ?= 15_metal_fill
+SLEW_STAGE ?= 14_metal_fill
 SLEW_DIR ?= build/slew/$(SLEW_STAGE)
 SLEW_MODES ?= func scan_shift scan_capture bist
 SLEW_CORNERS ?= slow fast

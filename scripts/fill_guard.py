@@ -7,6 +7,8 @@ import klayout.db as db
 
 LAYERS = {"Metal1": (8, 0), "Metal2": (10, 0), "Metal3": (30, 0), "Metal4": (50, 0), "Metal5": (67, 0),
           "TopMetal1": (126, 0)}
+# Datatype of the wires of the nets that fill keeps furthest from
+TIGHT_DATATYPE = 1
 
 
 def log(text):
@@ -22,11 +24,21 @@ def main():
     parser.add_argument("--out", required=True, help="GDS of the nets' wires")
     args = parser.parse_args()
 
+    names = set()
+    tight = set()
     with open(args.nets) as channel:
-        names = {line.strip() for line in channel if line.strip()}
+        for number, line in enumerate(channel, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) > 2 or (len(fields) == 2 and fields[1] != "tight"):
+                sys.exit("guard: line %d of %s is no net: %s" % (number, args.nets, line.strip()))
+            names.add(fields[0])
+            if len(fields) == 2:
+                tight.add(fields[0])
     if not names:
         sys.exit("guard: no nets in %s" % args.nets)
-    log("%d nets to guard" % len(names))
+    log("%d nets to guard, %d of them tight" % (len(names), len(tight)))
 
     # Read the routed DEF with each wire's net as a property
     options = db.LoadLayoutOptions()
@@ -51,11 +63,13 @@ def main():
         if index is None:
             sys.exit("guard: %s holds no %s" % (args.def_file, name))
         target = result.layer(number, datatype)
+        tight_target = result.layer(number, TIGHT_DATATYPE)
         count = 0
         for shape in top.shapes(index).each():
             net = shape.property("net")
             if net in names:
-                result_top.shapes(target).insert(shape.polygon if not shape.is_box() else shape.box)
+                layer = tight_target if net in tight else target
+                result_top.shapes(layer).insert(shape.polygon if not shape.is_box() else shape.box)
                 found.add(net)
                 count += 1
         log("%-9s %d wire shapes" % (name, count))

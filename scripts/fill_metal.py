@@ -61,6 +61,10 @@ GRID = 0.005
 # Distance of fill from the guarded wires: on their own layer, and on the layers above and below
 GUARD_SPACE = 1.0
 GUARD_ADJACENT = 0.5
+# The same for the clock nets whose load slews come near their limit, on datatype 1 of the guard
+TIGHT_SPACE = 3.0
+TIGHT_ADJACENT = 2.0
+TIGHT_DATATYPE = 1
 ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 
 layout = None
@@ -108,8 +112,9 @@ def region_in(box, layer):
     return region & db.Region(box)
 
 
-def guard_in(box, name):
-    index = guard.find_layer(*DRAWN[name])
+def guard_in(box, name, datatype=None):
+    number, drawn_datatype = DRAWN[name]
+    index = guard.find_layer(number, drawn_datatype if datatype is None else datatype)
     if index is None:
         return db.Region()
     region = db.Region(guard.top_cell().begin_shapes_rec_touching(index, box.to_dtype(layout.dbu)))
@@ -143,8 +148,10 @@ def fill_tile(name, tile, die):
     if guard is not None:
         position = ORDER.index(name)
         blocked += guard_in(grown, name).sized(dbu(GUARD_SPACE), dbu(GUARD_SPACE), 2)
+        blocked += guard_in(grown, name, TIGHT_DATATYPE).sized(dbu(TIGHT_SPACE), dbu(TIGHT_SPACE), 2)
         for neighbour in ORDER[max(0, position - 1):position] + ORDER[position + 1:position + 2]:
             blocked += guard_in(grown, neighbour).sized(dbu(GUARD_ADJACENT), dbu(GUARD_ADJACENT), 2)
+            blocked += guard_in(grown, neighbour, TIGHT_DATATYPE).sized(dbu(TIGHT_ADJACENT), dbu(TIGHT_ADJACENT), 2)
     inner = db.Region(die.enlarged(-dbu(rules["metal"]), -dbu(rules["metal"])))
     free = (db.Region(grown) & inner) - blocked
 
@@ -244,6 +251,8 @@ def main():
             sys.exit("fill: %s holds no wires" % args.guard)
         log("keeping %.2f um from %d guarded wires, %.2f um on the layers above and below"
             % (GUARD_SPACE, shapes, GUARD_ADJACENT))
+        log("keeping %.2f um from the tight clock nets' wires, %.2f um on the layers above and below"
+            % (TIGHT_SPACE, TIGHT_ADJACENT))
     box = layout.top_cell().dbbox()
     if box.empty() or box.left != 0 or box.bottom != 0:
         sys.exit("fill: %s has no outline from the origin" % args.gds)

@@ -5,7 +5,7 @@ design = "design.json"
 [vars]
 synth_dir = "build/synth"
 layout_dir = "build/layout"
-stage = "13_eco"
+stage = "14_metal_fill"
 
 [files]
 synth = "$synth_dir/nnt_slice.synth.v"
@@ -19,6 +19,10 @@ model = "tb/nnt_sram_models.v"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 model = "tb/nnt_sram_models.v"
+
+# The specification's transition limit on data pins, which every mode's constraints set
+[timing]
+max_slew_ns = 0.50
 
 [[mode]]
 name = "func"
@@ -35,6 +39,14 @@ sdc = ["constraints/scan_capture.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
+
+
+# Release 2.0 lays the block out again on the outline, rows, tracks and pins of release 1.2, so that
+# the top's integration stands. The start is cut from the final DEF of release 1.2.
+[frozen]
+start = "signoff/nnt_slice_1.2_outline.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a new layout of the same function in the outline and pins that the top has integrated"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
