@@ -14,6 +14,11 @@ puts "eco: before electrical_violations [electrical_violations]"
 set violations [stage_figure 12_final router_violations]
 puts "eco: before router_violations $violations"
 
+set block [ord::get_db_block]
+set detour_allowance 300
+set detour_buffer sg13g2_buf_8
+set repeaters 0
+
 # Take out the fillers so that repairs find room
 remove_fillers
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -41,6 +46,92 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts [format "eco: round %d from setup %.3f ns, hold %.3f ns, %d electrical and %d antenna violations, %d clock nets over %.2f ns" \
     $round [expr {$setup * 1e9}] [expr {$hold * 1e9}] $electrical $antennas [llength $slow_clocks] $clock_slew_target]
   global_route -start_incremental
+
+  # Route again, with a bound on their length, the signal nets that detailed routing took far around
+  # Two-pin nets of 540 to 600 um between their pins came out 2.1 to 2.9 mm long, at up to 1.14 ns,
+  # and repairing their slews on those wires strung chains of buffers into the worst setup paths.
+  if {$round == 1} {
+    set detours 0
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {[$net getSigType] ne "SIGNAL" || $wire eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set box [$net getTermBBox]
+      set span [microns [expr {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]}]]
+      set length [microns [$wire getLength]]
+      if {$length > 2 * $span + $detour_allowance} {
+        set_net_routing -max_length [expr {1.5 * $span + $detour_allowance}] [get_nets [string map {[ \[ ] \]} [$net getName]]]
+        odb::dbWire_destroy $wire
+        incr detours
+      }
+    }
+    puts "eco: $detours detoured nets routed again"
+  }
+
+  # Put a repeater at the far side of the detour of each detoured net still over the data target
+  # Nets between the logic south and north of the east SRAM pair must go round it, 2.1 to 2.6 mm for pins
+  # 530 to 700 um apart, and repair sees only the straight way between the pins.
+  if {$round > 1} {
+    set data_target [expr {0.50 * (1 - $slew_margin / 100.0)}]
+    set detoured {}
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      set driver [$net getFirstOutput]
+      if {[$net getSigType] ne "SIGNAL" || $wire eq "NULL" || $driver eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set box [$net getTermBBox]
+      set span [microns [expr {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]}]]
+      set length [microns [$wire getLength]]
+      if {$length <= 2 * $span + $detour_allowance} {
+        continue
+      }
+      set loads {}
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set pin [sta::db_to_sta_pin $iterm]
+          lappend loads $pin
+          if {[get_property $pin slew_max] > $worst} {
+            set worst [get_property $pin slew_max]
+            set worst_pin $pin
+          }
+        }
+      }
+      if {$worst <= $data_target} {
+        continue
+      }
+      # Take the wire's point that lies furthest from both ends, the far side of the detour
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      lassign [[[sta::sta_to_db_pin $worst_pin] getInst] getLocation] load_x load_y
+      set decoder [odb::dbWireDecoder]
+      $decoder begin $wire
+      set place {}
+      set best 0
+      while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+          lassign [$decoder getPoint] x y
+          set reach [expr {min(abs($x - $driver_x) + abs($y - $driver_y), abs($x - $load_x) + abs($y - $load_y))}]
+          if {$reach > $best} {
+            set best $reach
+            set place [list $x $y]
+          }
+        }
+      }
+      if {$place ne ""} {
+        lappend detoured [list $net $loads $place $length $span $worst]
+      }
+    }
+    foreach entry $detoured {
+      lassign $entry net loads place length span worst
+      set name detour_repeater_[incr repeaters]
+      insert_buffer -buffer_cell $detour_buffer -load_pins $loads \
+        -location [list [microns [lindex $place 0]] [microns [lindex $place 1]]] -buffer_name $name -net_name $name
+      puts [format "eco: %s at the far side of %s, %.0f um routed for %.0f um between its pins, %.3f ns" $name \
+        [$net getName] $length $span $worst]
+    }
+  }
   repair_design_every_mode
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin

@@ -47,7 +47,7 @@ endef
 # Placement stages
 $(eval $(call layout_step,1_floorplan,floorplan,$(LAYOUT_NETLIST)))
 $(eval $(call layout_step,2_macros,macros,$(LAYOUT_DIR)/1_floorplan.odb))
-$(eval $(call layout_step,3_pins,pins,$(LAYOUT_DIR)/2_macros.odb))
+$(eval $(call layout_step,3_pins,pins,signoff/nnt_slice_1.2_outline.def $(LAYOUT_DIR)/2_macros.odb))
 $(eval $(call layout_step,4_scan_swap,scan_swap,$(LAYOUT_DIR)/3_pins.odb))
 $(eval $(call layout_step,5_power_grid,power_grid,$(LAYOUT_DIR)/4_scan_swap.odb))
 $(eval $(call layout_step,6_scan_stitch,scan_stitch,$(LAYOUT_RTL) $(LAYOUT_DIR)/5_power_grid.odb))

@@ -66,10 +66,6 @@ proc widest {spans} {
   return $best
 }
 
-proc region {side span} {
-  return [format "%s:%.2f-%.2f" $side [lindex $span 0] [lindex $span 1]]
-}
-
 # Find the free edge spans next to the macros
 set west_span [widest [free_spans west]]
 set east_span [widest [free_spans east]]
@@ -82,14 +78,53 @@ foreach span [list $west_span $east_span {*}$south_windows] {
     [expr {[lindex $span 1] - [lindex $span 0]}]]
 }
 
-# Constrain each port group to its edge
-set_io_pin_constraint -pin_names [get_ports $west_pins] -region [region left $west_span]
-set_io_pin_constraint -pin_names [get_ports $east_pins] -region [region right $east_span]
-set_io_pin_constraint -pin_names [get_ports $south_west_pins] -region [region bottom [lindex $south_windows 0]]
-set_io_pin_constraint -pin_names [get_ports $south_east_pins] -region [region bottom [lindex $south_windows 1]]
-
-# Place the pins, none on the north edge
-place_pins -hor_layers $side_pin_layer -ver_layers $south_pin_layer \
-  -min_distance $pin_min_distance -min_distance_in_tracks -exclude top:*
+# Put every signal pin where release 1.2 has it
+# The top has integrated the pins of release 1.2. The pin placer, given the same windows, put 258 of the
+# 344 pins elsewhere for the netlist of release 2.0, so each pin takes its shape and place from the
+# outline that was cut from release 1.2's final DEF.
+set tech [ord::get_db_tech]
+set channel [open $frozen_pin_def]
+set frozen [dict create]
+set name ""
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*- (\S+) \+ NET} $line -> pin_name]} {
+    set name $pin_name
+  } elseif {$name ne "" && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+    dict set frozen $name shape [list $layer $x0 $y0 $x1 $y1]
+  } elseif {$name ne "" && [regexp {\+ PLACED \( (-?\d+) (-?\d+) \) (\S+)} $line -> x y orient]} {
+    if {$orient ne "N"} {
+      error "pins: $name is placed $orient in $frozen_pin_def, and only N is read"
+    }
+    dict set frozen $name place [list $x $y]
+    set name ""
+  }
+}
+close $channel
+set placed 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pin_name [$bterm getName]
+  if {![dict exists $frozen $pin_name shape] || ![dict exists $frozen $pin_name place]} {
+    error "pins: $frozen_pin_def has no place for $pin_name"
+  }
+  lassign [dict get $frozen $pin_name shape] layer x0 y0 x1 y1
+  lassign [dict get $frozen $pin_name place] x y
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+  $pin setPlacementStatus PLACED
+  incr placed
+}
+set signal_pins 0
+dict for {pin_name entry} $frozen {
+  if {[dict exists $entry place]} {
+    incr signal_pins
+  }
+}
+if {$placed != $signal_pins} {
+  error "pins: placed $placed pins, and $frozen_pin_def places $signal_pins"
+}
+puts "pins: placed $placed pins as in $frozen_pin_def"
 
 save_stage 3_pins

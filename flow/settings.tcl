@@ -68,9 +68,8 @@ set table_order {tanh_a tanh_b recip}
 set lane_pattern {*lane*}
 
 # Pin placement
-set side_pin_layer Metal3
-set south_pin_layer Metal2
-set pin_min_distance 2
+# The outline, rows, tracks and pins of release 1.2, which the pins stage copies
+set frozen_pin_def $repo_dir/signoff/nnt_slice_1.2_outline.def
 set west_pins {trk_*}
 set east_pins {res_*}
 set south_west_pins {ahb_* clk_ahb rst_ahb_n}
