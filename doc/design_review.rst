@@ -287,3 +287,93 @@ earlier runs and scripts, and F7 was found and fixed in the fill itself.
        marker on that build.
      - ``make metal-fill``, run record Metal fill of release 1.2, section Off-grid fill; the whole run
        signoff-12 on the delivered fill found no marker in any of the 862 rules
+
+Findings on release 1.2
+=======================
+
+Release 1.2 (runs signoff-11 and signoff-12) was read again against its own specification and rebuilt
+from a clean checkout. Findings G1 to G4 come from that reading and from the runs behind it, and G5 to G7
+from the layouts, the first release run and a partial sign-off run of release 2.0. Release 2.0 lays the
+block out again to fix G1, and fixes G2, G3, G5 and G6 in the flow and the build; G4, G7 and G8 stay open,
+and G1 with them until G8 is closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - The layout missed the specification's transition limits. At the slow corner 36,103 data pins were
+       over 0.50 ns (worst 1.857 ns) and 21 clock pins over 0.22 ns. The cause map puts 90% of the data
+       pins on drivers of strength 1 or 2 on nets of 0.4 to 2 mm, made by synthesis (21,893 pins),
+       timing-driven placement (10,805) and setup repair (2,934), which every repair step held only to the
+       Liberty limit of 2.5 ns. The clock pins were size-1 gates driving their subtree's root buffer and
+       trunks of 1.1 to 2.0 mm on one ``sg13g2_buf_16``.
+     - Serious
+     - Every mode's constraints set 0.50 ns on the design and 0.22 ns on the clocks, and the flow repairs
+       slews to 80% of the limit, also on the nets that only the test modes switch. The tree builder puts a
+       buffer at least every 900 um and balances the tree without regard to data paths, and gates and root
+       buffers are moved beside the cells that they drive. The ECO stage routes detoured nets again and
+       buffers those that stay long. The cost is 17% more cells and 8 points of row utilization.
+     - ``make slew-report`` (fails the build on any pin), sign-off's electrical check, run records Why the
+       final layout misses the transition limits and Release 2.0 layouts
+   * - G2
+     - The memory of sign-off was not planned. The whole run held about 49 GB at six jobs against the
+       machine's 47 GB and passed only with a swap file added by hand, and the release run at twelve jobs,
+       which the README said fits, was stopped by the out-of-memory killer.
+     - Moderate
+     - ``make signoff`` runs sign-off at its own job count ``SIGNOFF_JOBS``, apart from ``NUM_CORES``, and the
+       README gives the measured peak of each run at the job count that it names. The swap file is gone.
+     - Release run of release 2.0, sampled by ``scripts/memory_sampler.py``
+   * - G3
+     - ``flow/gds_merge.py`` ended with status 0 on its own stops (F6), so a merge that found a cell
+       without layout would not have stopped make.
+     - Minor
+     - The merge stops with status 1, and every merge rule also fails unless the merge wrote its GDS.
+     - ``make gds-merge-selftest``, which merges the macro stage without the table SRAM's layout and
+       passes only if the merge fails for that reason
+   * - G4
+     - With the fill in, the latest register saw the clock 0.084 to 0.108 ns past the aim of 2.7 ns.
+     - Minor
+     - The tree is balanced without regard to data paths, and with the pins of release 1.2 the latest
+       register sees the clock at 2.691 ns with the fill in the flow's extraction and 2.707 ns with it
+       grounded, 7 ps past the aim (run metal-fill-2). Layouts with the placer's pins put it at 2.74 to
+       3.06 ns once they met the clock limit. The 7 ps stand in the README's open items.
+     - ``make checks-final``, run record Release 2.0 layouts
+   * - G5
+     - Laid out again from the floorplan, the pin placer put 258 of the 344 signal pins of the release 2.0
+       netlist elsewhere than release 1.2 has them, within the same windows: every west and east pin and 46
+       south pins. The top has integrated the pins of release 1.2.
+     - Serious
+     - The pins stage takes every signal pin's shape and place from the outline cut from release 1.2's
+       final DEF, and the sign-off configuration freezes ports, pins, pin order and outline against it.
+     - Sign-off's frozen check, run record Release 2.0 layouts, section Pins
+   * - G6
+     - With the pins of release 1.2, nets between the logic south and north of the east SRAM pair were
+       routed 2.1 to 2.9 mm round it for pins 520 to 780 um apart, at up to 1.14 ns, and repairing them on
+       the straight way strung chains of buffers into the worst setup paths (setup -0.016 ns).
+     - Moderate
+     - The ECO stage routes such detoured nets again with a length bound, and buffers those still over the
+       data target at the far side of the detour.
+     - ``make slew-report``, run record Release 2.0 layouts, section Pins
+   * - G7
+     - On the layout of release 2.0, scan chain 2 ends on a flop whose reset is tied off. In the functional
+       mode the scan outputs carry the last flop of each chain, so ``scan_out[2]`` stays unknown after a
+       reset, and the four-state reset simulation of the final netlist fails.
+     - Moderate
+     - Not fixed yet. Ending every chain on a flop with a reset changes the netlist before placement, and
+       the one layout made so (layout-20-18) left four clock pins over 0.22 ns. The item stays open.
+     - ``make checks-final``, run record Release 2.0 layouts, section Scan chain ends
+   * - G8
+     - Sign-off's electrical check on layout-20-17 finds six pins over 0.50 ns at the slow corner in every
+       mode, worst 1.551 ns on the net of an ``sg13g2_inv_1`` driving 923 um, while the flow's transition
+       report finds none. The flow's timer gives these nets no transition at all, so neither repair nor
+       the report sees them.
+     - Serious
+     - Not fixed yet. Why the flow's timer carries no transition on these nets is the first thing to trace;
+       the transition report cannot stand in for sign-off's check until it sees them.
+     - Sign-off's electrical check (run signoff-14)

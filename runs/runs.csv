@@ -39,3 +39,20 @@ signoff-record-11,2026-12-25,3157b66,sign-off (bench size placement routing powe
 signoff-11,2026-12-25,bd57dee,sign-off (whole; --release; clean checkout; empty build folder),214724,2974900,6087370,0.237,0.000,0.124,0,0,SIGNOFF PASS nnt_slice-fill 32 passed; release 1.2; layout metal-fill-1; built from 3157b66 and moved to bd57dee; 590 main DRC rules no marker; record 21/21; make signoff 69 min at 12 threads
 signoff-12-oom,2026-12-25,05c6607,sign-off (whole; extra DRC rules; 6 jobs),,,,,,,,,stopped by the out-of-memory killer after 32 min in the DRC and LVS phase (sign-off process 21.3 GB; four KLayout runs 17.2 GB; no swap); the last check that reported before it was slack (78 of 78 passed); nothing recorded
 signoff-12,2026-12-25,05c6607,sign-off (whole; extra DRC rules; 6 jobs; 24 GB swap),214724,2974900,6087370,0.237,0.000,0.124,0,0,SIGNOFF PASS nnt_slice-fill 32 passed; layout metal-fill-1 (delivered on-grid fill); 862 DRC rules in 9 runs no marker; record 21/21 compared; frozen 14/14; 102 min
+slew-cause-1,2026-12-25,05c6607,cause map of release 1.2 (15_metal_fill),214724,2974878,6087370,0.226,0.000,0.124,,,36124 data pins on 9421 nets and 21 clock pins over the limits at the slow corner; 90% on drivers of strength 1 or 2; synthesis 21893 pins; placement buffers 10805; setup repair 2934
+layout-20-1,2026-12-25,cf77f35,ECO stage (13_eco),246383,,6087370,0.276,0.000,0.119,0,0,limits in the constraints; slews repaired to 80%; data 0 over (worst 0.400 func; 0.42 other modes); clock 28 pins over (worst 0.303); latest register 2.373 ns; skew 0.499
+layout-20-2,2026-12-25,cf77f35,ECO stage (13_eco),239455,,6087370,0.252,0.000,0.116,0,0,tree buffer spacing 700 um; root buffers beside their gates; clock 2 pins over (0.257); latest register 2.740 ns; skew 0.505
+layout-20-3,2026-12-25,cf77f35,ECO stage (13_eco),243042,,6087370,0.309,0.000,0.112,0,0,root move; buffer halfway along 95 tree nets over 600 um; clock 3 over (0.241); 2 data pins over in the scan modes (0.616); latest 2.693 ns; skew 0.592
+layout-20-5,2026-12-25,cf77f35,ECO stage (13_eco),242348,,6087370,0.270,0.000,0.117,0,0,bist_en free in the flow; tree builder's rule on every level; clock 4 over (0.235); latest 2.502 ns; skew 0.603
+layout-20-8,2026-12-25,cf77f35,ECO stage (13_eco),245717,,6087370,0.241,0.000,0.120,0,0,repair_design with bist_en free only; root move; builder's rule on every level; clock 10 over (0.249); 1 data over (0.509); latest 2.849 ns; skew 0.476
+layout-20-9,2026-12-25,cf77f35,ECO stage (13_eco),244682,,6087370,0.267,0.000,0.130,0,0,as 8 with the tree balanced without regard to data paths; clock 13 over (0.243); latest 2.649 ns; skew 0.432
+layout-20-11,2026-12-25,cf77f35,ECO stage (13_eco),246991,,6087370,0.253,0.000,0.129,0,0,trunk nets on double width and spacing; clock 14 over (0.248); latest 2.744 ns; skew 0.435
+layout-20-12c,2026-12-25,cf77f35,ECO stage (13_eco),243356,,6087370,0.225,0.000,0.130,0,0,tree buffer spacing 900 um; second slew repair at global route took setup there to -0.796; clock 2 over (0.246); latest 2.826 ns; skew 0.439
+layout-20-13,2026-12-25,cf77f35,ECO stage (13_eco),242166,3269061,6087370,0.226,0.000,0.123,0,0,release 2.0 layout; spacing 900 um; gates amid their tree buffers; port root buffers beside the ports; no pin over either limit (data 0.415; clock 0.218); latest register 2.798 ns; skew 0.435
+layout-20-14,2026-12-25,cf77f35,ECO stage (13_eco),250643,,6087370,-0.016,,0.118,0,0,pins of release 1.2 copied from the outline DEF; 26 pins over 0.50 ns after detailed routing (up to 1.14 ns) on nets detoured round the east SRAM pair; 21 left after the ECO stage; latest register 2.665 ns; skew 0.384
+layout-20-15,2026-12-25,cf77f35,ECO stage (13_eco),250477,,6087370,0.297,0.000,0.118,0,0,ECO stage routes 22 detoured nets again with a length bound; 7 pins over left
+layout-20-17,2026-12-25,cf77f35,ECO stage (13_eco),250392,3332637,6087370,0.297,0.000,0.118,0,0,release 2.0 layout; ECO stage buffers 9 detoured nets at the far side of the detour; no pin over either limit; latest register 2.668 ns; skew 0.388
+metal-fill-2,2026-12-25,cf77f35,fill stage (14_metal_fill),250392,3332637,6087370,0.293,0.000,0.118,0,0,733751 fill shapes; 3 um guard around the 7 clock nets over 0.20 ns; slew report PASS in every mode at both corners (data 0.404; clock 0.206); latest register 2.691 ns; skew 0.389; result registers 2.344 ns
+signoff-13-stopped,2026-12-25,a2a7f62,make signoff (--release --record; clean checkout; empty build folder),250392,3332637,6087370,0.293,0.000,0.118,0,0,rebuilt layout-20-17 and metal-fill-2 exactly; stopped at make checks-final: four-state reset simulation FAIL (scan_out[2] unknown after reset; chain 2 ends on a flop with a tied reset); sign-off not run
+layout-20-18,2026-12-25,a2a7f62,fill stage (14_metal_fill),246982,,6087370,0.211,0.000,0.117,0,0,every scan chain ends on a flop with a reset; tree 2.705 ns and 0.475 ns skew routed; 4 clock pins over 0.22 ns with the fill (0.253); not kept
+signoff-14,2026-12-25,a2a7f62,sign-off (--only slack electrical frozen clocks; 4 jobs; on the build of signoff-13-stopped),250392,3332637,6087370,,,,,,layout-20-17 with metal-fill-2; frozen 4/4 passed; slack 78/78 passed; electrical 25/37: 6 pins over 0.50 ns at the slow corner in every mode (worst load_slew130034/A 1.551 ns; net of rebuffer508 sg13g2_inv_1) that the flow's timer gives no transition
