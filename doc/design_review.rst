@@ -371,9 +371,10 @@ and G1 with them until G8 is closed.
    * - G8
      - Sign-off's electrical check on layout-20-17 finds six pins over 0.50 ns at the slow corner in every
        mode, worst 1.551 ns on the net of an ``sg13g2_inv_1`` driving 923 um, while the flow's transition
-       report finds none. The flow's timer gives these nets no transition at all, so neither repair nor
-       the report sees them.
+       report finds none. The nets hang on a tie cell, which the flow's timer gives no transition, so
+       neither repair nor the report sees them.
      - Serious
-     - Not fixed yet. Why the flow's timer carries no transition on these nets is the first thing to trace;
-       the transition report cannot stand in for sign-off's check until it sees them.
+     - Not fixed yet. The nets are constants: timing repair put inverters on the net of a tie cell, and a
+       constant net has no transition in the flow's timer. Each such load is to get a tie cell of its own,
+       and the transition report is to hold constant nets too.
      - Sign-off's electrical check (run signoff-14)

@@ -858,7 +858,7 @@ Known limits
 ============
 
 - Sign-off's electrical check finds six pins over 0.50 ns at the slow corner in every mode (worst 1.551 ns)
-  on two nets that the flow's timer gives no transition (run signoff-14). The transition figures of this
+  on two constant nets behind a tie cell, which the flow's timer gives no transition (run signoff-14). The transition figures of this
   document are the flow's and leave those nets out. Release 2.0 is not signed off until they are fixed.
 - ``scan_out[2]`` stays unknown after a reset in the functional mode until a shift, because scan chain 2
   ends on a flop whose reset is tied off (``make checks-final``). Treat the scan outputs as unknown outside

@@ -319,5 +319,7 @@ order and outline against release 1.2) and slack (78 of 78), and failed electric
 The same pins fail in the other three modes. They lie on two nets, one of them that of ``rebuffer508``, an
 ``sg13g2_inv_1`` driving 923 um to three loads (``rebuffer508/Y`` at 1.501 ns by sign-off). With the
 functional constraints the flow's timer gives ``rebuffer508/Y`` 0.000 ns and ``load_slew130034/A`` 0.314 ns,
-the wire's own degradation, so neither repair nor the transition report saw these nets; the source of the
-difference was not traced. The clocks check had not reported when this record was written.
+the wire's own degradation, so neither repair nor the transition report saw these nets. Traced back, the net
+is a constant: ``rebuffer508`` is fed by an ``sg13g2_inv_8`` (``rebuffer17``) on the output of the tie cell
+``rebuffer17_60588``, inverters that timing repair put on a tie net, and the flow's timer gives a constant net
+no transition while sign-off holds every pin to the limit. The clocks check was stopped before it reported, to free the machine for CI.

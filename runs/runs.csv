@@ -55,4 +55,4 @@ layout-20-17,2026-12-25,cf77f35,ECO stage (13_eco),250392,3332637,6087370,0.297,
 metal-fill-2,2026-12-25,cf77f35,fill stage (14_metal_fill),250392,3332637,6087370,0.293,0.000,0.118,0,0,733751 fill shapes; 3 um guard around the 7 clock nets over 0.20 ns; slew report PASS in every mode at both corners (data 0.404; clock 0.206); latest register 2.691 ns; skew 0.389; result registers 2.344 ns
 signoff-13-stopped,2026-12-25,a2a7f62,make signoff (--release --record; clean checkout; empty build folder),250392,3332637,6087370,0.293,0.000,0.118,0,0,rebuilt layout-20-17 and metal-fill-2 exactly; stopped at make checks-final: four-state reset simulation FAIL (scan_out[2] unknown after reset; chain 2 ends on a flop with a tied reset); sign-off not run
 layout-20-18,2026-12-25,a2a7f62,fill stage (14_metal_fill),246982,,6087370,0.211,0.000,0.117,0,0,every scan chain ends on a flop with a reset; tree 2.705 ns and 0.475 ns skew routed; 4 clock pins over 0.22 ns with the fill (0.253); not kept
-signoff-14,2026-12-25,a2a7f62,sign-off (--only slack electrical frozen clocks; 4 jobs; on the build of signoff-13-stopped),250392,3332637,6087370,,,,,,layout-20-17 with metal-fill-2; frozen 4/4 passed; slack 78/78 passed; electrical 25/37: 6 pins over 0.50 ns at the slow corner in every mode (worst load_slew130034/A 1.551 ns; net of rebuffer508 sg13g2_inv_1) that the flow's timer gives no transition
+signoff-14,2026-12-25,a2a7f62,sign-off (--only slack electrical frozen clocks; 4 jobs; on the build of signoff-13-stopped),250392,3332637,6087370,,,,,,layout-20-17 with metal-fill-2; frozen 4/4 passed; slack 78/78 passed; electrical 25/37: 6 pins over 0.50 ns at the slow corner in every mode (worst load_slew130034/A 1.551 ns; net of rebuffer508 sg13g2_inv_1) that the flow's timer gives no transition; clocks check stopped before it reported

@@ -90,7 +90,7 @@ layout exactly, but stopped before sign-off, at the four-state reset check of `m
 flop with a reset placed the block differently, and its tree left four clock pins over 0.22 ns (run record
 Release 2.0 layouts, section Scan chain ends), so the head keeps the layout of run layout-20-17 with that
 check failing, listed under open items. A partial run of sign-off on that build (run signoff-14) passed
-its frozen and slack checks and failed its electrical check on six pins that the flow's timer does not see
+its frozen and slack checks and failed its electrical check on six pins on constant nets that the flow's timer gives no transition
 (open items). Closing both, the release run, the whole run with the kit's extra DRC
 rules and the memory measurements of both are the next work; until then the rows of the table above that
 only sign-off measures stand open.
@@ -182,12 +182,14 @@ section Metal fill in the extraction).
 
 ## Open items
 
-- Sign-off's electrical check on layout-20-17 (run signoff-14, `--only slack,electrical,frozen,clocks`)
+- Sign-off's electrical check on layout-20-17 (run signoff-14, `--only slack,electrical,frozen,clocks`, its clocks check stopped before it reported)
   finds six pins over 0.50 ns at the slow corner in every mode, worst `load_slew130034/A` at 1.551 ns on
   the net of `rebuffer508` (an `sg13g2_inv_1` driving 923 um to three loads), and two over at the fast
-  corner. The flow's timer gives these nets no transition (0.000 ns at `rebuffer508/Y` with the
-  functional constraints), so neither repair nor `make slew-report` saw them; why they carry none there was
-  not traced. The transition report therefore cannot stand in for sign-off's check on such nets.
+  corner. The net is a constant: an `sg13g2_tiehi` (`rebuffer17_60588`) drives an `sg13g2_inv_8` and that
+  inverter `rebuffer508`, which timing repair had put on the tie net. The flow's timer gives a constant net
+  no transition (0.000 ns at `rebuffer508/Y`), so neither repair nor `make slew-report` saw it, while
+  sign-off holds every pin to the limit. The fix, a tie cell beside each such load in place of the inverters,
+  is the next work.
 - The four-state reset simulation of the final netlist (`make checks-final`) fails: scan chain 2 ends on a
   flop whose reset is tied off, so `scan_out[2]` stays unknown after a reset in the functional mode, where
   the scan outputs carry the last flop of each chain. `make signoff` stops there. CI runs the same check on
