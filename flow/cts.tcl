@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/helpers.tcl
+source $flow_dir/ties.tcl
 load_stage 7_place {slow fast} 0
 
 # Move the far-reaching clock gates beside their clock port
@@ -255,10 +256,12 @@ puts "cts: repair setup"
 repair_timing -setup -setup_margin $setup_margin
 puts "cts: repair hold"
 repair_timing -hold -hold_margin $hold_margin
+own_ties cts
 
 # Legalize the repairs and join the new cells to the supplies
 detailed_placement
 check_placement
+check_own_ties cts
 global_connect
 estimate_parasitics -placement
 

@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/helpers.tcl
+source $flow_dir/ties.tcl
 load_stage 8_cts {slow fast} 1
 
 # Estimate Metal4 and Metal5 as extraction finds them
@@ -42,6 +43,7 @@ global_route -start_incremental
 repair_design_every_mode
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+own_ties route
 detailed_placement
 global_route -end_incremental
 
@@ -49,6 +51,7 @@ global_route -end_incremental
 puts "route: antenna repair"
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_placement
+check_own_ties route
 global_connect
 set antennas [check_antennas -report_file $report_dir/antennas_global.txt]
 set overflow [route_overflow $congestion_report]

@@ -51,20 +51,20 @@ $(eval $(call layout_step,3_pins,pins,signoff/nnt_slice_1.2_outline.def $(LAYOUT
 $(eval $(call layout_step,4_scan_swap,scan_swap,$(LAYOUT_DIR)/3_pins.odb))
 $(eval $(call layout_step,5_power_grid,power_grid,$(LAYOUT_DIR)/4_scan_swap.odb))
 $(eval $(call layout_step,6_scan_stitch,scan_stitch,$(LAYOUT_RTL) $(LAYOUT_DIR)/5_power_grid.odb))
-$(eval $(call layout_step,7_place,place,$(LAYOUT_SDC_FILES) $(LAYOUT_DIR)/6_scan_stitch.odb))
+$(eval $(call layout_step,7_place,place,flow/ties.tcl $(LAYOUT_SDC_FILES) $(LAYOUT_DIR)/6_scan_stitch.odb))
 
 # The placed netlist lies beside its database
 $(LAYOUT_DIR)/7_place.v: $(LAYOUT_DIR)/7_place.odb ;
 
 # Clock tree, timing repair and routing stages
-$(eval $(call layout_step,8_cts,cts,$(LAYOUT_SDC_FILES) $(LAYOUT_DIR)/7_place.odb))
-$(eval $(call layout_step,9_grt,global_route,$(LAYOUT_SDC_FILES) $(LAYOUT_DIR)/8_cts.odb))
+$(eval $(call layout_step,8_cts,cts,flow/ties.tcl $(LAYOUT_SDC_FILES) $(LAYOUT_DIR)/7_place.odb))
+$(eval $(call layout_step,9_grt,global_route,flow/ties.tcl $(LAYOUT_SDC_FILES) $(LAYOUT_DIR)/8_cts.odb))
 $(eval $(call layout_step,10_drt,detailed_route,$(LAYOUT_SDC_FILES) $(LAYOUT_DIR)/9_grt.odb))
 $(eval $(call layout_step,11_fill,fill,$(LAYOUT_SDC_FILES) $(LAYOUT_DIR)/10_drt.odb))
 $(eval $(call layout_step,12_final,final,$(LAYOUT_SDC_FILES) $(LAYOUT_DIR)/11_fill.odb))
 
 # ECO on the final database
-$(eval $(call layout_step,13_eco,eco,$(LAYOUT_SDC_FILES) $(LAYOUT_DIR)/12_final.odb))
+$(eval $(call layout_step,13_eco,eco,flow/ties.tcl $(LAYOUT_SDC_FILES) $(LAYOUT_DIR)/12_final.odb))
 
 # GDS merge of a written DEF with the kit's cell and memory layouts
 LAYOUT_GDS_SCRIPT := flow/gds_merge.py

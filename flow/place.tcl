@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/helpers.tcl
+source $flow_dir/ties.tcl
 load_stage 6_scan_stitch
 
 # Place globally
@@ -87,13 +88,18 @@ foreach bterm [$block getBTerms] {
 puts "place: [llength $pinned_buffers] port buffers moved to their pins"
 
 # Give every tie load its own tie cell
+# The separation also keeps design repair from merging tie cells again. Synthesis leaves one tie cell
+# for all the tied pins, which the command left whole (run record Release 2.0 layouts), so the loads
+# that it leaves together get their own tie cells here.
 repair_tie_fanout sg13g2_tielo/L_LO -separation 1
 repair_tie_fanout sg13g2_tiehi/L_HI -separation 1
+own_ties place
 
 # Repair slew, capacitance and fanout
 puts "place: repair design"
 estimate_parasitics -placement
 repair_design_every_mode
+own_ties place
 
 # Legalize
 puts "place: detailed placement"
@@ -107,9 +113,11 @@ puts "place: removed $removed buffers of repair chains"
 if {$removed > 0} {
   estimate_parasitics -placement
   repair_design_every_mode
+  own_ties place
   detailed_placement
 }
 check_placement
+check_own_ties place
 foreach buffer $pinned_buffers {
   $buffer setPlacementStatus FIRM
 }

@@ -16,6 +16,12 @@ SLEW_TIMEOUT ?= 1200
 SLEW_DATA_LIMIT ?= 0.50
 SLEW_CLOCK_LIMIT ?= 0.22
 
+# Longest routed wire in um from a tie cell to its one load
+# The timer gives constant nets no transition, so each must be a tie cell near its load. The memories'
+# tied pins take the longest, since their tie cells stand outside the macro halo: up to 103 um in
+# layout-20-17, where sign-off's electrical check found no pin over a limit on a tie cell's net (run signoff-14).
+SLEW_TIE_WIRE_LIMIT ?= 150
+
 # A folder with extracted_slow.spef and extracted_fast.spef of the stage
 # Left empty, the report extracts the stage itself, because every routed stage writes its parasitics
 # under the same names in the layout folder.
@@ -26,7 +32,7 @@ SLEW_JOBS ?= $(LAYOUT_THREADS)
 SLEW_SESSION = $(foreach LAYOUT_THREADS,1,$(LAYOUT_PNR))
 
 SLEW_ENV = LAYOUT_DIR=$(LAYOUT_DIR) SLEW_STAGE=$(SLEW_STAGE) SLEW_DIR=$(SLEW_DIR) \
-  SLEW_DATA_LIMIT=$(SLEW_DATA_LIMIT) SLEW_CLOCK_LIMIT=$(SLEW_CLOCK_LIMIT)
+  SLEW_DATA_LIMIT=$(SLEW_DATA_LIMIT) SLEW_CLOCK_LIMIT=$(SLEW_CLOCK_LIMIT) SLEW_TIE_WIRE_LIMIT=$(SLEW_TIE_WIRE_LIMIT)
 
 # Time the stage in every mode at both corners and hold each pin to the limits
 # The stage is read as it stands and never built from here.
@@ -39,6 +45,7 @@ slew-report:
 	done
 	@mkdir -p $(SLEW_DIR)/logs
 	@rm -f $(SLEW_DIR)/*.row $(SLEW_DIR)/*.status $(SLEW_DIR)/*_over.txt $(SLEW_DIR)/slew_report.txt
+	@rm -f $(SLEW_DIR)/constants.row $(SLEW_DIR)/constants_over.txt
 	@start=$$(date +%s); \
 	if [ -n "$(SLEW_SPEF_DIR)" ]; then \
 	  spef_dir=$(SLEW_SPEF_DIR); \
@@ -52,6 +59,9 @@ slew-report:
 	for corner in $(SLEW_CORNERS); do \
 	  test -f $$spef_dir/extracted_$$corner.spef || { echo "slew: no $$spef_dir/extracted_$$corner.spef"; exit 1; }; \
 	done; \
+	echo "slew: holding the constant nets to tie cells beside their loads"; \
+	$(SLEW_ENV) SLEW_TASK=constants timeout $(SLEW_TIMEOUT) $(SLEW_SESSION) $(LAYOUT_PNR_LOG) $(SLEW_DIR)/logs/constants.log \
+	  flow/slew_report.tcl > /dev/null && echo 0 > $(SLEW_DIR)/constants.status || echo $$? > $(SLEW_DIR)/constants.status; \
 	echo "slew: timing $(words $(SLEW_MODES)) modes at $(words $(SLEW_CORNERS)) corners, $(SLEW_JOBS) sessions at a time"; \
 	for corner in $(SLEW_CORNERS); do \
 	  for mode in $(SLEW_MODES); do \
@@ -87,9 +97,20 @@ slew-report:
 	    fi; \
 	  done; \
 	done; \
+	row=$(SLEW_DIR)/constants.row; \
+	status=$$(cat $(SLEW_DIR)/constants.status 2>/dev/null || echo none); \
+	if [ "$$status" = 0 ] && [ -f $$row ] && [ $$(wc -l < $$row) -eq 1 ] \
+	    && awk -F'\t' 'NF != 6 || ($$6 != "PASS" && $$6 != "FAIL") || $$1 !~ /^[0-9]+$$/ || $$3 !~ /^[0-9]+$$/ { exit 1 }' $$row; then \
+	  awk -F'\t' '{ printf "# Constant nets: %d, %d of them a tie cell with one load within $(SLEW_TIE_WIRE_LIMIT) um (longest %s um, %s), %d others: %s\n", $$1, $$2, $$4, $$5, $$3, $$6 }' $$row >> $$table; \
+	  [ "$$(cut -f 6 $$row)" = PASS ] || { failed=$$((failed + 1)); echo "slew: constant nets not held, listed in $(SLEW_DIR)/constants_over.txt"; }; \
+	else \
+	  echo "# Constant nets: NOT CHECKED, exit $$status, see $(SLEW_DIR)/logs/constants.log" >> $$table; \
+	  grep -E "^(Error|\[ERROR)" $(SLEW_DIR)/logs/constants.log 2>/dev/null | head -n 3 | sed "s/^/slew: constants: /" || true; \
+	  failed=$$((failed + 1)); \
+	fi; \
 	sed 's/^/slew: /' $$table; \
 	echo "slew: table in $$table, pins over a limit in $(SLEW_DIR)/MODE_CORNER_over.txt"; \
 	echo "slew: slew-report took $$(( $$(date +%s) - start )) s"; \
-	runs=$$(( $(words $(SLEW_MODES)) * $(words $(SLEW_CORNERS)) )); \
-	if [ $$failed -gt 0 ]; then echo "slew: FAIL, $$failed of $$runs mode and corner runs missed a limit or were not timed"; exit 1; fi; \
-	echo "slew: PASS, $$runs mode and corner runs within the limits"
+	runs=$$(( $(words $(SLEW_MODES)) * $(words $(SLEW_CORNERS)) + 1 )); \
+	if [ $$failed -gt 0 ]; then echo "slew: FAIL, $$failed of $$runs runs (modes and corners, constant nets) missed a limit or were not checked"; exit 1; fi; \
+	echo "slew: PASS, $$runs runs (modes and corners, constant nets) within the limits"

@@ -21,6 +21,83 @@ if {$::env(SLEW_TASK) eq "extract"} {
   exit
 }
 
+# Hold the constant nets apart
+# The timer propagates the value of a tie cell and gives the nets behind it no transition, while sign-off
+# times them as any other net (design review, finding G8). Read without constraints, so that only tie
+# cells and the logic behind them are constant, every constant net must be a tie cell's wire to one load
+# pin within the tie wire limit. Any other constant net is listed, since no transition of it is known here.
+if {$::env(SLEW_TASK) eq "constants"} {
+  set tie_wire_limit $::env(SLEW_TIE_WIRE_LIMIT)
+  if {![string is double -strict $tie_wire_limit] || $tie_wire_limit <= 0} {
+    error "tie wire limit $tie_wire_limit is not a positive number"
+  }
+  foreach library $slow_libs {
+    read_liberty $library
+  }
+  read_db $database
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set constant 0
+  set ties 0
+  set longest {0.0 none}
+  set listed {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {[llength $drivers] != 1} {
+      continue
+    }
+    set driver [lindex $drivers 0]
+    if {[sta::pin_sim_logic_value [sta::db_to_sta_pin $driver]] ni {0 1}} {
+      continue
+    }
+    incr constant
+    set master [[[$driver getInst] getMaster] getName]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      error "the constant net [$net getName] has no routed wire"
+    }
+    set length [expr {double([$wire getLength]) / $units}]
+    set tie [regexp {^sg13g2_tie(hi|lo)$} $master]
+    if {$tie && $length > [lindex $longest 0]} {
+      set longest [list $length [$net getName]]
+    }
+    if {$tie && $loads == 1 && [llength [$net getBTerms]] == 0 && $length <= $tie_wire_limit} {
+      incr ties
+      continue
+    }
+    lappend listed [format "%-14s %5d loads %8.1f um %s" $master $loads $length [$net getName]]
+  }
+  if {$constant == 0} {
+    error "no constant net in $stage, not even a tie cell's"
+  }
+  set channel [open $slew_dir/constants_over.txt w]
+  puts $channel "# $stage: constant nets other than a tie cell's wire to one load within $tie_wire_limit um"
+  foreach line $listed {
+    puts $channel $line
+  }
+  close $channel
+  set verdict [expr {[llength $listed] == 0 ? "PASS" : "FAIL"}]
+  set channel [open $slew_dir/constants.row w]
+  puts $channel [join [list $constant $ties [llength $listed] [format %.1f [lindex $longest 0]] [lindex $longest 1] \
+    $verdict] \t]
+  close $channel
+  puts [format "slew: constants: %d constant nets, %d tie cells with one load, %d others, longest tie wire %.1f um on %s" \
+    $constant $ties [llength $listed] [lindex $longest 0] [lindex $longest 1]]
+  puts "slew: constants: $verdict"
+  exit
+}
+
 set mode $::env(SLEW_MODE)
 set corner $::env(SLEW_CORNER)
 set mode_sdc [file normalize $::env(SLEW_SDC)]
