@@ -129,6 +129,18 @@ dict for {group members} $sync_groups {
 }
 puts "scan stitch: [dict size $first_stages] synchronizer first stages"
 
+# Mark the flops whose reset is tied off
+set tied_resets [dict create]
+foreach flop $flops {
+  set inst [lindex $flop 0]
+  set reset [$inst findITerm RESET_B]
+  set driver [expr {$reset eq "NULL" || [$reset getNet] eq "NULL" ? "NULL" : [[$reset getNet] getFirstOutput]}]
+  if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+    dict set tied_resets $inst 1
+  }
+}
+puts "scan stitch: [dict size $tied_resets] flops with their reset tied off"
+
 # Order items {object x y ...} along rows of a band height, in alternate directions
 proc serpentine {items band} {
   set keyed {}
@@ -192,17 +204,20 @@ foreach column_flops [split_by $flops 1 $column_sizes] {
 # Order each chain by clock port, each port's flops along a serpentine path
 # The scan ports are timed against the core tree's scan clock, so a chain that also holds flops of
 # another tree starts and ends on core flops, with the other trees' flops between the two halves.
-# A segment must not end on a synchronizer's first stage, so the last other flop moves to its end.
-proc port_segment {segment port} {
-  global first_stages
+# A segment must not end on a synchronizer's first stage, and a chain not on a flop whose reset is tied
+# off, whose value would reach the scan output unknown after a reset in the functional mode. The last
+# flop that fits moves to the end.
+proc port_segment {segment port {chain_end 0}} {
+  global first_stages tied_resets
   set segment [serpentine $segment [band_height $segment 2.0]]
   for {set i [expr {[llength $segment] - 1}]} {$i >= 0} {incr i -1} {
-    if {![dict exists $first_stages [lindex $segment $i 0]]} {
+    set inst [lindex $segment $i 0]
+    if {![dict exists $first_stages $inst] && !($chain_end && [dict exists $tied_resets $inst])} {
       break
     }
   }
   if {$i < 0} {
-    error "a chain segment on $port holds only synchronizer first stages"
+    error "a chain segment on $port holds no flop to end on"
   }
   set last [lindex $segment $i]
   set segment [lreplace $segment $i $i]
@@ -222,7 +237,7 @@ foreach chain_flops $chains {
   set lead [serpentine [dict get $by_port $scan_lead_port] [band_height [dict get $by_port $scan_lead_port] 2.0]]
   set others [lsort [lsearch -all -inline -not -exact [dict keys $by_port] $scan_lead_port]]
   if {[llength $others] == 0} {
-    lappend ordered_chains [port_segment $lead $scan_lead_port]
+    lappend ordered_chains [port_segment $lead $scan_lead_port 1]
     continue
   }
   if {[llength $lead] < 2} {
@@ -233,7 +248,7 @@ foreach chain_flops $chains {
   foreach port $others {
     lappend order {*}[port_segment [dict get $by_port $port] $port]
   }
-  lappend order {*}[port_segment [lrange $lead $half end] $scan_lead_port]
+  lappend order {*}[port_segment [lrange $lead $half end] $scan_lead_port 1]
   lappend ordered_chains $order
 }
 
