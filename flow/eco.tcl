@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/helpers.tcl
+source $flow_dir/ties.tcl
 load_stage 12_final {slow fast} 1
 
 # Time the routed wires at both corners
@@ -18,6 +19,28 @@ set block [ord::get_db_block]
 set detour_allowance 300
 set detour_buffer sg13g2_buf_8
 set repeaters 0
+set gate_buffer_cell sg13g2_buf_8
+set gate_buffers 0
+
+# Count the data pins over the flow's data slew target, the limit less the repair margin
+# Electrical violations count only pins over the limit itself. A round that ended with routed pins between
+# the target and the limit let the fill take one to 0.498 ns against 0.50 ns (layout-20-20).
+set data_slew_target [expr {0.50 * (1 - $slew_margin / 100.0)}]
+proc data_pins_over {target} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND CLOCK} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [sta::db_to_sta_pin $iterm]
+      if {![sta::is_clock $pin] && [get_property $pin slew_max] > $target} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
 
 # Take out the fillers so that repairs find room
 remove_fillers
@@ -38,13 +61,22 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set hold [sta::worst_slack_cmd min]
   set electrical [electrical_violations]
   set slow_clocks [slow_clock_nets $clock_slew_target]
-  set clean [expr {$hold >= $eco_hold_margin * 1e-9 && $violations == 0 && $electrical == 0 && $antennas == 0}]
+  set slow_gates {}
+  foreach net $slow_clocks {
+    if {[string match $clock_gate_cells [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+      lappend slow_gates $net
+    }
+  }
+  set slow_data [data_pins_over $data_slew_target]
+  set clean [expr {$hold >= $eco_hold_margin * 1e-9 && $violations == 0 && $electrical == 0 && $antennas == 0
+    && [llength $slow_gates] == 0 && $slow_data == 0}]
   if {$clean && ($setup >= $eco_setup_margin * 1e-9 || ($previous ne "" && $setup <= $previous))} {
     break
   }
   set previous $setup
-  puts [format "eco: round %d from setup %.3f ns, hold %.3f ns, %d electrical and %d antenna violations, %d clock nets over %.2f ns" \
-    $round [expr {$setup * 1e9}] [expr {$hold * 1e9}] $electrical $antennas [llength $slow_clocks] $clock_slew_target]
+  puts [format "eco: round %d from setup %.3f ns, hold %.3f ns, %d electrical and %d antenna violations, %d data pins over %.2f ns, %d clock nets over %.2f ns" \
+    $round [expr {$setup * 1e9}] [expr {$hold * 1e9}] $electrical $antennas $slow_data $data_slew_target \
+    [llength $slow_clocks] $clock_slew_target]
   global_route -start_incremental
 
   # Route again, with a bound on their length, the signal nets that detailed routing took far around
@@ -73,7 +105,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Nets between the logic south and north of the east SRAM pair must go round it, 2.1 to 2.6 mm for pins
   # 530 to 700 um apart, and repair sees only the straight way between the pins.
   if {$round > 1} {
-    set data_target [expr {0.50 * (1 - $slew_margin / 100.0)}]
+    set data_target $data_slew_target
     set detoured {}
     foreach net [$block getNets] {
       set wire [$net getWire]
@@ -132,9 +164,22 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         [$net getName] $length $span $worst]
     }
   }
+  # Buffer beside its gate each clock gate's net that is over the clock target
+  # A size-1 gate drove two leaf buffers 146 um apart over 163 um of wire at 0.259 ns (run record Release 2.0
+  # layouts, layout-20-19). The buffer takes the wire, and the gate drives only the buffer's input.
+  foreach net $slow_gates {
+    set gate [[$net getFirstOutput] getInst]
+    lassign [$gate getLocation] x y
+    set name gate_buffer_[incr gate_buffers]
+    insert_buffer -net [get_nets [string map {[ \[ ] \]} [$net getName]]] -buffer_cell $gate_buffer_cell \
+      -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_out
+    puts "eco: $name beside the clock gate [$gate getName]"
+  }
+
   repair_design_every_mode
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin
+  own_ties eco
   detailed_placement
   check_placement
   global_route -end_incremental
@@ -152,6 +197,7 @@ set antennas [check_antennas -report_file $report_dir/antennas_eco.txt]
 filler_placement $filler_cells
 global_connect
 check_placement
+check_own_ties eco
 check_power_grid -net VDD
 check_power_grid -net VSS
 

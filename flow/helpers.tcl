@@ -557,13 +557,17 @@ proc repair_design_every_mode {} {
   set_case_analysis 0 [get_ports bist_en]
 }
 
-# Clock nets whose driver is a tree buffer and whose slowest load passes the slew target in ns
+# Clock nets whose driver is a tree buffer or a clock gate and whose slowest load passes the slew target in ns
 proc slow_clock_nets {target} {
-  global cts_buffers
+  global cts_buffers clock_gate_cells
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
     set driver [$net getFirstOutput]
-    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $cts_buffers} {
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+      continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {$master ni $cts_buffers && ![string match $clock_gate_cells $master]} {
       continue
     }
     set worst 0.0
