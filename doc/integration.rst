@@ -11,10 +11,9 @@ track every 32 clocks of ``clk_core`` and loads each result at most 116 clocks a
 
 You place one slice in each quadrant between the two neighbors, and the top balances the clocks of all four
 slices and of both neighbors to the block's clock insertion delay. The measured figures below are those of
-release 2.0. Its layout is run layout-20-17, and its final stage, the same layout with the block's own metal
-fill, is run metal-fill-2. Release 2.0 is not signed off yet: sign-off has judged its slack, transitions
-and frozen pins and outline (run signoff-14), and the figures that only its other checks give (IR drop,
-power, the mean clock arrivals at the typical corner, DRC) are marked as not yet measured. Sign-off's
+release 2.0. Its layout is run layout-20-22, and its final stage, the same layout with the block's own metal
+fill, is run metal-fill-3. Sign-off's whole run on it (run signoff-16) passed every check, and its release
+run is run signoff-17. Sign-off's
 extraction leaves the fill out, so its figures are those of the layout without fill,
 and the flow's figures with the fill are given beside them where the fill changes them (section Timing with
 fill). A block of release 1.0 differs in how ``bist_start`` is taken after a core reset (section SRAM BIST),
@@ -40,47 +39,49 @@ listed below.
      - Section
    * - Timing models and arrival files
      - run metal-fill-1
-     - new, run metal-fill-2
+     - new, run metal-fill-3
      - Views
    * - ``clk_core`` mean arrival in the arrival files, slow and fast
      - 2.3757, 1.0825 ns
-     - 2.3378, 1.0496 ns
+     - 2.3002, 1.0451 ns
      - Insertion delay
    * - ``clk_ahb`` mean arrival in the arrival files, slow and fast
      - 1.0732, 0.5028 ns
-     - 1.0488, 0.4829 ns
+     - 0.8914, 0.4094 ns
      - Insertion delay
    * - ``clk_core`` latest register, skew
      - 2.784, 0.411 ns
-     - 2.691, 0.389 ns
+     - 2.648, 0.421 ns
      - Insertion delay
    * - ``clk_core`` at the SRAM clock pins, at the result registers
      - 2.373 to 2.577, 2.566 ns
-     - 2.348 to 2.510, 2.344 ns
+     - 2.271 to 2.454, 2.287 ns
      - Insertion delay
    * - ``clk_ahb`` latest register, skew
      - 1.265, 0.038 ns
-     - 1.212, 0.147 ns
+     - 1.016, 0.131 ns
      - Insertion delay
    * - Leakage in the timing models, slow and fast
      - 204.9, 97.8 uW
-     - 241.8, 112.2 uW
+     - 237.2, 110.6 uW
      - Views
    * - Block at full load, typical corner
      - 155.0 mW
-     - 162.5 mW (flow, ``make check-power``)
+     - 161.5 mW (flow, ``make check-power``)
      - Consumption
    * - Worst transition, data pins and clock network
      - 1.857, 0.252 ns
-     - 0.404, 0.206 ns
+     - 0.415, 0.202 ns
      - Transition limits
 
-By the flow's transition report the block holds every pin to both limits, in every mode at both corners;
-sign-off still finds six pins over on two nets (section Transition limits, section Known limits). The
+By the flow's transition report the block holds every pin to both limits, in every mode at both corners,
+and sign-off finds no pin over either (section Transition limits). The
 integration constraints now set ``set_max_transition 0.50`` on the design and 0.22 ns with ``-clock_path`` on
 both clocks, so drive the block's inputs within those limits (section Integration constraints). Rebalance the
 clocks of the neighbors to the new mean arrivals (section Balancing the top). With the flow's extraction of the
-fill the latest register now sees ``clk_core`` within the aim of 2.7 ns (section Known limits).
+fill, and with it grounded, the latest register now sees ``clk_core`` within the aim of 2.7 ns (section
+Known limits). Every scan chain now ends on a flop with a reset, so the scan outputs are known after a reset
+in the functional mode (section Scan).
 
 Placement
 =========
@@ -171,9 +172,9 @@ Layers
      - Nothing
      - Yes
 
-The flow routes no signal above Metal5; sign-off's routing check has not yet run on release 2.0. The abstract of run
-metal-fill-2 has no shape on TopMetal2 and its supply pins on TopMetal1, and the abstract check gave
-no failure (``make check-views``, run metal-fill-2). The abstract blocks Metal1 to TopMetal1 over the
+The flow routes no signal above Metal5, and sign-off's routing check found no net above it (run signoff-16). The abstract of run
+metal-fill-3 has no shape on TopMetal2 and its supply pins on TopMetal1, and the abstract check gave
+no failure (``make check-views``, run metal-fill-3). The abstract blocks Metal1 to TopMetal1 over the
 whole die except at the pins, so your routes can cross the block on TopMetal2 alone, which runs west to east in
 the kit's technology LEF.
 
@@ -186,8 +187,8 @@ Supply pins
 The block has one supply, VDD with VSS. The SRAMs' supply pins, the array supply included, are tied to it inside
 the block. VDD and VSS are pins on the TopMetal1 straps of the block's grid, which run north to south over the
 core. Each strap is 2.2 um wide, and each net repeats every 75.6 um. The VDD and VSS pins in the abstract of run
-metal-fill-2 are those of release 1.2, shape for shape. The abstract check counted 40 VDD and 41 VSS
-strap shapes in the final layout (``make check-views``, run metal-fill-2). Below them the grid
+metal-fill-3 are those of release 1.2, shape for shape. The abstract check counted 40 VDD and 41 VSS
+strap shapes in the final layout (``make check-views``, run metal-fill-3). Below them the grid
 has Metal5 straps every 20 rows, denser Metal5 straps over the SRAMs that cross their Metal4 supply pins, and
 Metal1 rails along the rows.
 
@@ -210,10 +211,10 @@ top's share is therefore the chip's budget less the block's limit.
      - Static drop, typical corner, full-load workload
      - Source
    * - VDD
-     - not yet measured (release 1.2: 0.145%, 1.73 mV)
+     - 0.130%, 1.55 mV (release 1.2: 0.145%)
      - Sign-off IR check
    * - VSS
-     - not yet measured (release 1.2: 0.096%, 1.16 mV)
+     - 0.105%, 1.26 mV (release 1.2: 0.096%)
      - Sign-off IR check
 
 Consumption
@@ -232,28 +233,28 @@ valid track. All figures are at the typical corner (1.2 V, 25 C).
      - Limit
      - Source
    * - Block at full load, SRAMs included
-     - 162.5 mW by the flow's power analysis; sign-off's power check not yet run
+     - 163 mW by sign-off (run signoff-16); 161.5 mW by the flow's power analysis
      -
-     - ``make check-power``, run metal-fill-2
+     - Sign-off's power check, ``make check-power``, run metal-fill-3
    * - Standard cells at full load
-     - 153.7 mW
+     - 152.7 mW
      -
-     - ``make check-power``, run metal-fill-2
+     - ``make check-power``, run metal-fill-3
    * - Standard cells at idle against full load
-     - 3.47% (5.33 mW)
+     - 3.48% (5.32 mW)
      - at most 15%
-     - ``make check-power``, run metal-fill-2
+     - ``make check-power``, run metal-fill-3
    * - Standard cells at partial load against full load
-     - 32.76% (50.3 mW)
+     - 33.09% (50.5 mW)
      - at most 40%
-     - ``make check-power``, run metal-fill-2
+     - ``make check-power``, run metal-fill-3
    * - Flops behind clock gates
      - 99.59%
      - at least 90%
-     - ``make checks-final``, final netlist of run metal-fill-2
+     - ``make checks-final``, final netlist of run metal-fill-3
 
-At full load the block draws about 135 mA from the supply (162.5 mW at 1.2 V, ``make check-power``, run
-metal-fill-2).
+At full load the block draws about 135 mA from the supply (161.5 mW at 1.2 V, ``make check-power``, run
+metal-fill-3).
 
 Fill
 ====
@@ -273,7 +274,7 @@ every layer but TopMetal2.
      - Inside the block
      - Fill over the block
    * - Activ, GatPoly
-     - Cells and SRAMs, 36.2% Activ and 18.5% GatPoly of the block's area
+     - Cells and SRAMs, 36.1% Activ and 18.6% GatPoly of the block's area
      - None, by the block or by you
    * - Metal1 to Metal5
      - Rails, pins, signal routing, supply straps, SRAM metal and the block's fill
@@ -290,7 +291,7 @@ side, 0.42 um from other fill and from drawn metal of its layer (5 to 10 um and 
 filler rules ask (*SG13G2 Layout Rules*, sections 5.18 and 5.23). Fill stays 0.42 um inside the outline (3 um on
 TopMetal1), so your fill and metal outside the outline only need to keep their own distance from the edge. It
 keeps 1.0 um from the wires of the clock nets and of the slowest data paths, and 0.5 um from their outline on
-the layers above and below. From the seven clock nets whose slowest load is over 0.20 ns it keeps 3 um, and 2 um
+the layers above and below. From the clock nets whose slowest load is over 0.20 ns it keeps 3 um, and 2 um
 on the layers above and below, to hold the clock network within 0.22 ns. The fill touches no wire or pin, so the
 block's connectivity is as it was.
 
@@ -298,9 +299,9 @@ Density
 -------
 
 The figures below are taken over the block's area (6.087 mm2) and over the 28 windows of 800 x 800 um that the
-kit's density deck places on it, by the fill stage's own density report (run metal-fill-2), which finds every
+kit's density deck places on it, by the fill stage's own density report (run metal-fill-3), which finds every
 rule of Metal1 to TopMetal1, Activ and GatPoly met. The project's density check (``make check-density``) runs
-the kit's density deck on the block's GDS. On the GDS of run metal-fill-2 it found no window rule broken.
+the kit's density deck on the block's GDS. On the GDS of run metal-fill-3 it found no window rule broken.
 
 .. list-table::
    :header-rows: 1
@@ -312,39 +313,39 @@ the kit's density deck on the block's GDS. On the GDS of run metal-fill-2 it fou
      - Windows
    * - Metal1
      - 35% to 60%; windows 25% to 75%
-     - 47.3%
-     - 43.6% to 54.4%
+     - 47.5%
+     - 43.8% to 54.5%
    * - Metal2
      - 35% to 60%; windows 25% to 75%
-     - 37.1%
-     - 29.6% to 40.6%
+     - 37.5%
+     - 30.1% to 41.1%
    * - Metal3
      - 35% to 60%; windows 25% to 75%
-     - 37.4%
-     - 28.5% to 40.5%
+     - 37.1%
+     - 28.6% to 40.3%
    * - Metal4
      - 35% to 60%; windows 25% to 75%
-     - 47.9%
-     - 30.3% to 59.6%
+     - 48.4%
+     - 31.0% to 59.7%
    * - Metal5
      - 35% to 60%; windows 25% to 75%
-     - 50.6%
-     - 31.0% to 62.8%
+     - 51.1%
+     - 31.9% to 63.6%
    * - TopMetal1
      - 25% to 70%
      - 46.9%
-     - 40.5% to 48.7%
+     - 41.5% to 48.3%
    * - TopMetal2
      - 25% to 70%
      - 0%
      - 0%
    * - Activ
      - 35% to 55%; windows 25% to 65%
-     - 36.2%
-     - 33.4% to 41.7%
+     - 36.1%
+     - 33.3% to 41.5%
    * - GatPoly
      - at least 15%
-     - 18.5%
+     - 18.6%
      - not a window rule
 
 The rules over the area are taken over the whole chip. TopMetal2 (TM2.c, at least 25%) can only be met with
@@ -356,9 +357,9 @@ Timing with fill
 Fill adds capacitance to the block's wires. The flow's extraction reads the fill in the database, and the
 views, the insertion delay and the arrival files below come from it. Because that extraction's model of fill
 is not documented, the layout was also timed with the fill drawn in as grounded wires, which adds the most
-that fill can add, in every mode at both corners (``make fill-timing-modes``, run metal-fill-2). The figures
-without fill are those of the layout before the fill stage (run layout-20-17), and those of the flow's
-extraction come from the fill stage (run metal-fill-2). Sign-off's extraction leaves the fill out, so its
+that fill can add, in every mode at both corners (``make fill-timing-modes``, run metal-fill-3). The figures
+without fill are those of the layout before the fill stage (run layout-20-22), and those of the flow's
+extraction come from the fill stage (run metal-fill-3). Sign-off's extraction leaves the fill out, so its
 figures are those of the layout without fill.
 
 .. list-table::
@@ -370,44 +371,44 @@ figures are those of the layout without fill.
      - Flow's extraction
      - Fill grounded
    * - Setup slack, slow corner
-     - +0.297 ns
-     - +0.293 ns
-     - +0.283 ns
+     - +0.252 ns
+     - +0.246 ns
+     - +0.244 ns
    * - Hold slack, fast corner
-     - +0.118 ns
-     - +0.118 ns
-     - +0.118 ns
+     - +0.122 ns
+     - +0.122 ns
+     - +0.122 ns
    * - Setup slack, fast corner
-     - +2.943 ns
-     - +2.892 ns
-     - +2.865 ns
+     - +2.995 ns
+     - +2.955 ns
+     - +2.929 ns
    * - Hold slack, slow corner
-     - +0.354 ns
-     - +0.354 ns
-     - +0.354 ns
+     - +0.363 ns
+     - +0.365 ns
+     - +0.366 ns
    * - ``clk_core`` latest arrival at a register, slow corner
-     - 2.668 ns
-     - 2.691 ns
-     - 2.707 ns
+     - 2.635 ns
+     - 2.648 ns
+     - 2.663 ns
    * - ``clk_core`` skew, slow corner
-     - 0.388 ns
-     - 0.389 ns
-     - 0.388 ns
+     - 0.426 ns
+     - 0.421 ns
+     - 0.424 ns
    * - ``clk_core`` at the SRAM clock pins, slow corner
-     - 2.328 to 2.491 ns
-     - 2.348 to 2.510 ns
-     - 2.365 to 2.526 ns
+     - 2.260 to 2.443 ns
+     - 2.271 to 2.454 ns
+     - 2.283 to 2.466 ns
    * - ``clk_core`` at the result registers, latest, slow corner
-     - 2.321 ns
-     - 2.344 ns
-     - 2.363 ns
+     - 2.269 ns
+     - 2.287 ns
+     - 2.301 ns
    * - Signal-wire and clock-wire capacitance
-     - 2,798.1 and 93.2 pF
+     - 2,781.6 and 91.5 pF
      - not summed
-     - +5.86% and +3.09%
+     - +6.04% and +3.24%
 
-The scan modes keep at least +1.429 ns and the BIST mode +0.283 ns of setup with the fill grounded, and every
-mode keeps +0.118 ns of hold. The grounded figures lie at most 19 ps of clock arrival and 27 ps of setup slack
+The scan modes keep at least +2.270 ns and the BIST mode +0.244 ns of setup with the fill grounded, and every
+mode keeps +0.122 ns of hold. The grounded figures lie at most 15 ps of clock arrival and 26 ps of setup slack
 beyond the flow's, which bounds what the views may lack. Keep that margin where you balance the clocks and close
 hold at the top.
 
@@ -444,8 +445,7 @@ Insertion delay
 All figures are counted from the clock pin, in ns. The mean arrival is taken over the registers by sign-off's
 clocks check, and by ``make views`` for the arrival files that the integration constraints read. The latest
 arrival, skew, SRAM pins and result registers of ``clk_core`` are those that the fill stage reports for its
-layout. Those of ``clk_ahb`` come from the clock check of ``make checks-final``, which has not yet been run on
-this layout. The views, the fill stage and that check measure the slow and fast corners only, with the flow's
+layout. Those of ``clk_ahb`` come from the clock check of ``make checks-final`` on the same layout. The views, the fill stage and that check measure the slow and fast corners only, with the flow's
 extraction of the filled layout. Sign-off's extraction leaves the fill out (section Timing with fill).
 
 .. list-table::
@@ -458,68 +458,71 @@ extraction of the filled layout. Sign-off's extraction leaves the fill out (sect
      - Fast
      - Source
    * - ``clk_core`` mean arrival at the registers
-     - not measured
-     - not measured
-     - not measured
-     - Sign-off, not yet run on release 2.0
+     - 2.376
+     - 1.552
+     - 1.075
+     - Sign-off, without fill, run signoff-15
    * - ``clk_core`` mean arrival in the arrival files
-     - 2.3378
+     - 2.3002
      - no model
-     - 1.0496
-     - ``make views``, run metal-fill-2
+     - 1.0451
+     - ``make views``, run metal-fill-3
    * - ``clk_core`` port registers (213), largest distance from the mean
-     - not measured
-     - not measured
-     - not measured
-     - Sign-off, not yet run on release 2.0
+     - 0.240
+     - 0.132
+     - 0.090
+     - Sign-off, without fill, run signoff-15
    * - ``clk_core`` latest arrival at a register
-     - 2.691
+     - 2.648
      - not measured
-     - 1.222
-     - Fill stage, run metal-fill-2
+     - 1.208
+     - Fill stage, run metal-fill-3
    * - ``clk_core`` skew
-     - 0.389
+     - 0.421
      - not measured
-     - 0.207
-     - Fill stage, run metal-fill-2
+     - 0.200
+     - Fill stage, run metal-fill-3
    * - ``clk_core`` at the SRAM clock pins
-     - 2.348 to 2.510
+     - 2.271 to 2.454
      - not measured
-     - 1.070 to 1.121
-     - Fill stage, run metal-fill-2
+     - 1.030 to 1.135
+     - Fill stage, run metal-fill-3
    * - ``clk_core`` at the result registers, latest
-     - 2.344
+     - 2.287
      - not measured
-     - 1.080
-     - Fill stage, run metal-fill-2
+     - 1.075
+     - Fill stage, run metal-fill-3
    * - ``clk_ahb`` mean arrival at the registers
-     - not measured
-     - not measured
-     - not measured
-     - Sign-off, not yet run on release 2.0
+     - 0.911
+     - 0.593
+     - 0.411
+     - Sign-off, without fill, run signoff-15
    * - ``clk_ahb`` mean arrival in the arrival files
-     - 1.0488
+     - 0.8914
      - no model
-     - 0.4829
-     - ``make views``, run metal-fill-2
+     - 0.4094
+     - ``make views``, run metal-fill-3
    * - ``clk_ahb`` port registers (119), largest distance from the mean
-     - not measured
-     - not measured
-     - not measured
-     - Sign-off, not yet run on release 2.0
+     - 0.104
+     - 0.066
+     - 0.039
+     - Sign-off, without fill, run signoff-15
    * - ``clk_ahb`` latest arrival at a register
-     - 1.212
+     - 1.016
      - not measured
-     - 0.551
-     - ``make checks-final``, run metal-fill-2
+     - 0.459
+     - ``make checks-final``, run metal-fill-3
    * - ``clk_ahb`` skew
-     - 0.147
+     - 0.131
      - not measured
-     - 0.057
-     - ``make checks-final``, run metal-fill-2
+     - 0.050
+     - ``make checks-final``, run metal-fill-3
 
 ``make fill-timing-modes`` found the same ``clk_core`` figures in the scan and BIST modes as in the functional
-mode, both without the fill and with it grounded (run metal-fill-2).
+mode, both without the fill and with it grounded (run metal-fill-3). The mean arrivals in the arrival files
+come from the flow's timing of the filled layout, and sign-off's from its own timing without the fill; they
+differ by 76 ps at the slow corner and 30 ps at the fast corner, and the difference has not been traced.
+The budgets in the integration constraints follow the arrival files, which the timing models match.
 
 Balancing the top
 -----------------
@@ -578,9 +581,9 @@ Both clocks carry a setup uncertainty of 0.24 ns and a hold uncertainty of 0.05 
 delay is derated by 5% for on-chip variation. The block was timed with each input, the clock pins included,
 driven by an ``sg13g2_buf_4`` and with each output loaded with 10 fF. Setup and hold are signed off at the
 slow, typical and fast corners, and sign-off's slack check passes every mode at every corner on release
-2.0 (run signoff-14). Timed flat with
-the integration constraints and the flow's extraction of the filled layout, they have 2.745 ns
-and 0.137 ns (``make check-views-timing``, run metal-fill-2). The scan modes have the tester's
+2.0: +0.256 ns of setup at the slow corner and +0.122 ns of hold at the fast corner (run signoff-15). Timed
+flat with the integration constraints and the flow's extraction of the filled layout, the port groups keep at
+least +0.708 ns of setup and +0.224 ns of hold (``make check-views-timing``, run metal-fill-3). The scan modes have the tester's
 timing instead (section Scan).
 
 Transition limits
@@ -590,7 +593,7 @@ The block meets the specification's transition limits on every pin, in every mod
 fill in: 0.50 ns on every data pin, the ports included, and 0.22 ns on every pin of the clock network from the
 clock port to the register and SRAM clock pins (*nnt_slice specification*, section Transition limits). The
 figures below are the worst pins of the final layout with the flow's extraction, which are the same in all
-four modes (``make slew-report``, run metal-fill-2).
+four modes (``make slew-report``, run metal-fill-3).
 
 .. list-table::
    :header-rows: 1
@@ -602,16 +605,18 @@ four modes (``make slew-report``, run metal-fill-2).
      - Fast corner
    * - Data
      - 0.50 ns
-     - 0.404 ns, none over by the flow; 6 pins over by sign-off (1.551 ns, run signoff-14)
-     - 0.287 ns, none over by the flow; 2 pins over by sign-off
+     - 0.415 ns, none over; 0.4057 ns by sign-off without fill, none over (run signoff-15)
+     - 0.285 ns, none over; none over by sign-off
    * - Clock network
      - 0.22 ns
-     - 0.206 ns, none over
-     - 0.134 ns, none over
+     - 0.202 ns, none over
+     - 0.138 ns, none over
 
-The worst clock pin at the slow corner is the input of a tree buffer below the clock gate of engine group 4
-in the ``clk_core`` tree (``clkbuf_2_3_0__001134_``). The worst pin of the ``clk_ahb`` tree is at
-0.131 ns at the slow corner (``make checks-final``, run metal-fill-2). The block's constraints drive each input
+The worst clock pin at the slow corner is the input of a leaf buffer of the ``clk_core`` tree
+(``clkbuf_leaf_0_clk_core``). The worst pin of the ``clk_ahb`` tree is at 0.132 ns at the slow corner
+(``make checks-final``, run metal-fill-3). Every net that a tie cell drives holds the tie cell and one load,
+with at most 102.6 um of wire between them; the flow's timer gives these nets no transition, and sign-off,
+which times them, found none over a limit. The block's constraints drive each input
 with an ``sg13g2_buf_4``, so the figures at the input pins assume an edge no slower than that buffer gives, and
 the integration constraints hold your nets into the block to the same limits (section Integration
 constraints).
@@ -735,13 +740,13 @@ The block is full scan. The mode is set by two static pins and the clock ports.
 
 With ``scan_mode`` high the reset synchronizers are bypassed, so each reset acts straight from its pin, and
 ``scan_en`` holds every clock gate open. There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
-10 hold 996 flops and chains 11 to 15 hold 995 (scan chain report of run layout-20-17). Two chains (8 and 12)
+10 hold 996 flops and chains 11 to 15 hold 995 (scan chain report of run layout-20-22). Two chains (8 and 12)
 hold flops of both clock trees. Each of them starts and ends on ``clk_core`` flops and carries its ``clk_ahb``
 stretch between two lock-up latches, four latches in all (same report). ``scan_in`` and ``scan_out`` therefore
 meet only the ``clk_core`` tree. The shift simulation of every chain on the final netlist gave
-no failure in any of the 16 chains (``make checks-final``, run metal-fill-2). Chain 2 ends on a flop whose reset is tied off, so
-``scan_out[2]`` stays unknown after a reset in the functional mode until the chain is shifted (section Known
-limits); the other scan outputs are known.
+no failure in any of the 16 chains (``make checks-final``, run metal-fill-3). Every chain ends on a flop with a
+reset, so every scan output is known after a reset in the functional mode (four-state reset simulation of the
+final netlist, ``make checks-final``).
 
 Apply the scan protocol as follows:
 
@@ -835,8 +840,8 @@ Each timing model gives the block's footprint as its area, which is the die of 3
 (6,087,370.061 um2), so that the top's area report counts the whole slot. It also gives the block's leakage at
 its corner (``cell_leakage_power``, in units of 1 pW). The leakage covers the standard cells and the eleven
 SRAMs, and is taken without activity, so each cell's state-dependent leakage is weighed at the timer's default
-signal probabilities. On the views of layout run metal-fill-2 it is 241.8 uW at the slow corner (21.9 uW of it
-in the SRAMs) and 112.2 uW at the fast corner (7.9 uW in the SRAMs).
+signal probabilities. On the views of layout run metal-fill-3 it is 237.2 uW at the slow corner (21.9 uW of it
+in the SRAMs) and 110.6 uW at the fast corner (7.9 uW in the SRAMs).
 
 The files kept in ``views/`` are generated and must not be edited. ``make views-commit`` copies a fresh build
 into ``views/``, and sign-off checks that the kept files equal a fresh build. Two checks of the project test
@@ -850,40 +855,37 @@ the views against the layout:
 - ``make check-views-timing`` times the models in a small top and compares each port group (west inputs, east
   outputs, AHB inputs and outputs) with the final netlist timed with its parasitics.
 
-On the views of run metal-fill-2 the abstract check gave no failure. Every port group of the models
-lies within 5 ps of the netlist at both corners, and the leakage differs from that of the power analysis
-by -0.50% at the slow corner and -0.31% at the fast corner.
+On the views of run metal-fill-3 the abstract check gave no failure. Every port group of the models
+lies within 4 ps of the netlist at both corners, and the leakage differs from that of the power analysis
+by -0.52% at the slow corner and -0.31% at the fast corner.
 
 Known limits
 ============
 
-- Sign-off's electrical check finds six pins over 0.50 ns at the slow corner in every mode (worst 1.551 ns)
-  on two constant nets behind a tie cell, which the flow's timer gives no transition (run signoff-14). The transition figures of this
-  document are the flow's and leave those nets out. Release 2.0 is not signed off until they are fixed.
-- ``scan_out[2]`` stays unknown after a reset in the functional mode until a shift, because scan chain 2
-  ends on a flop whose reset is tied off (``make checks-final``). Treat the scan outputs as unknown outside
-  the scan modes.
-- The latest register sees ``clk_core`` at 2.691 ns at the slow corner with the flow's extraction of the fill,
-  9 ps within the aim of 2.7 ns. With the fill grounded the arrival is 2.707 ns, 7 ps later than the aim and
-  well within the limit of 3.0 ns (fill stage and ``make fill-timing-modes``, run metal-fill-2).
-- The worst pin of the clock network is at 0.206 ns at the slow corner, 14 ps under the limit of 0.22 ns
-  (``make slew-report``, run metal-fill-2). The slews were measured with the flow's extraction of the filled
+- The flow's timer gives the nets of tie cells no transition, so the flow's transition figures leave them
+  out; the flow holds each to one load within 150 um of wire instead. Sign-off times them and finds no pin
+  over a limit (run signoff-15).
+- The latest register sees ``clk_core`` at 2.648 ns at the slow corner with the flow's extraction of the fill
+  and at 2.663 ns with the fill grounded, within the aim of 2.7 ns (fill stage and ``make
+  fill-timing-modes``, run metal-fill-3).
+- The worst pin of the clock network is at 0.202 ns at the slow corner, 18 ps under the limit of 0.22 ns
+  (``make slew-report``, run metal-fill-3). The slews were measured with the flow's extraction of the filled
   layout, not with the fill grounded. Sign-off judges clock-pin slew at the typical corner only, against
-  150 ps (not yet measured on release 2.0).
+  150 ps: 105.9 ps at most, without fill (run signoff-15).
 - At the typical corner only sign-off's mean clock arrival and clock-pin slew are measured. The latest
   arrival, skew and SRAM pin arrivals are not.
 - Sign-off's extraction leaves the block's fill out, so its slack figures are those of the layout without fill.
   The views come from the flow's extraction of the filled layout, and the same layout with the fill grounded
-  lies at most 19 ps of clock arrival and 27 ps of setup slack beyond them (section Timing with fill).
+  lies at most 15 ps of clock arrival and 26 ps of setup slack beyond them (section Timing with fill).
 - The timing models cover the functional mode alone. Time the scan and BIST modes on the netlist with its
   parasitics. The models cannot hold the bounds on the reset, BIST and scan ports, which count from the pin
   without clock latency, so the integration constraints state them.
 - The power ratios take wire capacitance estimated from the placement, not the extracted wires (``make
-  check-power``, run metal-fill-2). Sign-off's power takes its activity from a simulation without cell delays,
-  so glitch power is left out (run signoff-7); it has not yet run on release 2.0.
-- Sign-off's DRC runs the kit's main deck on the merged GDS, with the SRAMs as black boxes. Neither it nor
-  the kit's extra rules, which ran with no marker on release 1.2 (run signoff-12), have run on release 2.0;
-  the router left no violation. Sign-off's density rules are not run, because
+  check-power``, run metal-fill-3). Sign-off's power takes its activity from a simulation without cell delays,
+  so glitch power is left out (run signoff-16).
+- Sign-off's DRC runs the kit's main deck and, in a whole run, its extra rules on the merged GDS, with the
+  SRAMs as black boxes; on release 2.0 the 862 rules found no marker (run signoff-16). Its LVS, too, takes the
+  SRAMs as black boxes. Sign-off's density rules are not run, because
   the kit's global TopMetal2 rule can only be met with your TopMetal2. The project's density check runs the
   kit's density deck on the block's GDS instead (section Fill, ``make check-density``).
 - Sign-off simulates the SRAMs with the project's own functional model, which can hold one read-data bit for the

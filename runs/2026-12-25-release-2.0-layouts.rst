@@ -209,10 +209,12 @@ Each layout was first judged at the tree and at global route. The global-route e
 same stage, and only the transition report on the routed stage decided. Global route never overflowed,
 and the router left no violation in any run.
 
-Release 2.0 layout
-------------------
+Layout-20-17
+------------
 
-Layout-20-17 is the layout of release 2.0, and run metal-fill-2 its fill stage.
+Layout-20-17, with run metal-fill-2 as its fill stage, was the first layout to pass the flow's transition
+report with the fill in. Sign-off found it short on the constant nets and the reset check on its chain ends
+(the next sections), and layout-20-22 replaced it.
 
 .. list-table:: Layout-20-17 stage by stage (slow corner; hold at the fast corner)
    :header-rows: 1
@@ -302,8 +304,9 @@ last flop of each chain. The stitch orders each chain by place, and with the pin
 flop changed. Layout-20-18 ends every chain on a flop with a reset (791 of the 15,931 flops have none). That
 changes the netlist before placement, and its tree came out 2.705 ns late with 0.475 ns of skew after
 routing and four clock pins over 0.22 ns (up to 0.253 ns, on the trunk of a gated subtree) with the fill,
-while the data slews passed. The head therefore keeps the stitch and layout of layout-20-17, and the reset
-check stays failing until a layout with the corrected stitch also meets the clock limit.
+while the data slews passed. Layout-20-17 was therefore kept with the reset check failing, until
+layout-20-19 to 20-22 (section Constant nets and clock gate nets) took the corrected stitch with a tree that
+meets the clock limit.
 
 Sign-off on layout-20-17
 ------------------------
@@ -323,3 +326,136 @@ the wire's own degradation, so neither repair nor the transition report saw thes
 is a constant: ``rebuffer508`` is fed by an ``sg13g2_inv_8`` (``rebuffer17``) on the output of the tie cell
 ``rebuffer17_60588``, inverters that timing repair put on a tie net, and the flow's timer gives a constant net
 no transition while sign-off holds every pin to the limit. The clocks check was stopped before it reported, to free the machine for CI.
+
+Constant nets and clock gate nets
+---------------------------------
+
+The tie cell behind those pins had been one of two that synthesis leaves for all the tied pins: an
+``sg13g2_tiehi`` with 1,411 loads (among them the reset pins of the 791 flops without a reset and the tied
+pins of the eleven SRAMs) and an ``sg13g2_tielo`` with 35. The tie-fanout command at placement inserted one
+tie cell of each kind and left the loads together, and by the end of placement trees of buffers and
+inverters hung on them, since the flow's timer sees a constant as a net without a transition but with a
+fanout. A count over layout-20-17's stages found three
+such trees, 269 to 272 buffers and inverters with 822 to 827 loads and up to 26 levels deep, from placement
+to the ECO stage.
+
+Layout-20-19 gives every load of a constant its own tie cell, placed on the load and legalized beside it
+(``flow/ties.tcl``), after the tie-fanout command, after each design repair at placement and after the
+repairs of the tree, global route and ECO stages, and each of these stages fails if a tie cell drives more
+than one load or a buffer. The first call at placement replaced three trees by 1,442 tie cells and removed
+450 buffers and inverters; no later call found one. The transition report now also holds the constant
+nets: read without constraints, every constant net must be a tie cell's wire to one load within 150 um, as
+the timer gives none of them a transition. On layout-20-17 that check failed, as it should: 779 of the 897
+constant nets were buffered or long.
+
+Layout-20-19 also takes the chain-end stitch of layout-20-18: the stitch ends each chain's last segment on a
+flop with a reset. Its tree came out at 2.636 ns routed with 0.441 ns of skew, the data slews passed, and
+three clock pins were over 0.22 ns with the fill, all on one net: a size-1 clock gate between two leaf
+buffers 146 um apart drove 163 um of wire at 0.259 ns. The flow's list of clock nets over the 0.20 ns
+target held only nets driven by tree buffers, so the fill's guard and the ECO stage's count both missed
+it. In layout-20-20 that list holds the nets of clock gates too, and the ECO stage puts an ``sg13g2_buf_8``
+beside each clock gate whose net is over the target (one gate), which took the clock pins to 0.202 ns at
+most. Its ECO stage then ended after one round, since it counted only pins over the limit itself, and a
+detoured net reached 0.498 ns with the fill. From layout-20-21 on, a round also counts the data pins over
+the flow's target of 0.40 ns, and the stage goes on while any is left: the second round buffered the last
+detour (0.441 ns), and the worst data pin came out at 0.415 ns with the fill. Layout-20-22 repeats
+layout-20-21 with the new tie cells' nets named apart from the cells, since a cell and a net of one name
+broke the reading of the final netlist in sign-off's frozen check; its figures equal layout-20-21's.
+
+Release 2.0 layout
+------------------
+
+Layout-20-22 is the layout of release 2.0, and run metal-fill-3 its fill stage.
+
+.. list-table:: Layout-20-22 stage by stage (slow corner; hold at the fast corner)
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Row utilization
+     - Setup (ns)
+     - Hold (ns)
+     - Latest register (ns)
+     - Skew (ns)
+   * - Placement
+     - 226,714
+     - 69.6%
+     - -0.212
+     - 
+     - 
+     - 
+   * - Clock tree
+     - 229,809
+     - 71.2%
+     - +0.192
+     - +0.099
+     - 2.521
+     - 0.308
+   * - Global route
+     - 243,979
+     - 75.2%
+     - -0.111
+     - +0.100
+     - 3.061
+     - 0.485
+   * - Detailed route
+     - 243,979
+     - 75.2%
+     - +0.250
+     - +0.073
+     - 2.636
+     - 0.441
+   * - ECO stage
+     - 247,647
+     - 75.8%
+     - +0.252
+     - +0.122
+     - 2.635
+     - 0.426
+   * - Fill stage (metal-fill-3)
+     - 247,647
+     - 75.8%
+     - +0.246
+     - +0.122
+     - 2.648
+     - 0.421
+
+The global-route figures are estimates, which read setup and the clock late, as above. The transition
+report on the fill stage passes in every mode at both corners: the worst data pin is 0.415 ns at the slow
+corner and 0.285 ns at the fast corner, the worst clock pin 0.202 ns and 0.138 ns, and all 1,450 constant
+nets are a tie cell's wire to one load, the longest 102.6 um (a tied SRAM pin, whose tie cell stands outside
+the macro's halo). The latest register sees the clock at 2.648 ns with the fill, the mean register at
+2.475 ns, the SRAM clock pins at 2.271 to 2.454 ns and the result registers at 2.287 ns. With the fill
+grounded (``make fill-timing-modes``) setup is +0.244 ns in the functional mode, hold +0.122 ns, and the
+latest register 2.663 ns, within the aim of 2.7 ns. The fill stage drew 749,446 shapes; its window
+densities lie between 28.55% (Metal3) and 63.57% (Metal5), and ``make check-density`` finds every window
+rule of the kit's deck met. The own checks on the final database pass: the four-state reset simulation
+(all 11 outputs known after the reset, ``scan_out`` among them), the scan shift through all 16 chains, the
+clock check in eight mode and corner runs, equivalence with the RTL, the views and their timing against the
+netlist, and the power run (152.7 mW of standard cells at full load, 3.48% idle, 33.09% partial).
+
+Sign-off on layout-20-22
+------------------------
+
+A partial sign-off run on the build of layout-20-22 (run signoff-15, ``signoff run signoff/nnt_slice.toml
+--only slack,electrical,frozen,clocks -j 4``, 45 minutes) passed frozen (4 of 4), slack (78 of 78) and
+clocks (32 of 32, 21 minutes). Electrical passed every item of the layout and failed only on the pending row
+of finding G8, under which nothing failed any more::
+
+  PASS  frozen       4 of 4 items passed, 132 s
+  FAIL  electrical   37 of 38 items passed, 633 s
+          fail pending/*: nothing fails under the pending row nnt_slice:electrical: remove the row
+  PASS  slack        78 of 78 items passed, 635 s
+  PASS  clocks       32 of 32 items passed, 1270 s
+  figures: period_ns=7.86 setup_slack_ns=0.25627 hold_slack_ns=0.12212
+
+Sign-off's worst data slew is 0.4057 ns at the slow corner and 0.3234 ns at the typical corner, and at the
+fast corner the tightest pin is an SRAM input at 0.1725 ns against the Liberty limit of 0.38 ns; its worst
+clock-pin slew at the typical corner is 105.88 ps against 150 ps, and the port skew of ``clk_core`` 0.240 ns
+against 0.5 ns. Sign-off's extraction leaves the fill out, so these are the layout's figures without fill.
+The timer comparison on this run (run timer-compare-5, ``make timer-compare
+TIMER_COMPARE_SIGNOFF=build/signoff-partial``) puts the flow's worst setup slack 10 ps under sign-off's and
+its worst hold slack equal. Over the 100 worst setup endpoints the two differ by -6.7 ps on average, from
+-28.6 to +7.2 ps, and 94 lie within 20 ps; the other six are row registers of group 1's weight bank, fed from
+its SRAM, where the flow reads 21 to 29 ps less slack than sign-off. All 100 hold endpoints lie within 3.5 ps
+(``runs/2026-12-26-timer-correlation-layout-20-22.csv``).

@@ -56,3 +56,11 @@ metal-fill-2,2026-12-25,cf77f35,fill stage (14_metal_fill),250392,3332637,608737
 signoff-13-stopped,2026-12-25,a2a7f62,make signoff (--release --record; clean checkout; empty build folder),250392,3332637,6087370,0.293,0.000,0.118,0,0,rebuilt layout-20-17 and metal-fill-2 exactly; stopped at make checks-final: four-state reset simulation FAIL (scan_out[2] unknown after reset; chain 2 ends on a flop with a tied reset); sign-off not run
 layout-20-18,2026-12-25,a2a7f62,fill stage (14_metal_fill),246982,,6087370,0.211,0.000,0.117,0,0,every scan chain ends on a flop with a reset; tree 2.705 ns and 0.475 ns skew routed; 4 clock pins over 0.22 ns with the fill (0.253); not kept
 signoff-14,2026-12-25,a2a7f62,sign-off (--only slack electrical frozen clocks; 4 jobs; on the build of signoff-13-stopped),250392,3332637,6087370,,,,,,layout-20-17 with metal-fill-2; frozen 4/4 passed; slack 78/78 passed; electrical 25/37: 6 pins over 0.50 ns at the slow corner in every mode (worst load_slew130034/A 1.551 ns; net of rebuffer508 sg13g2_inv_1) that the flow's timer gives no transition; clocks check stopped before it reported
+layout-20-19,2026-12-25,before 0e0a5db,fill stage (14_metal_fill),247728,3299539,6087370,0.246,0.000,0.122,0,0,every load of a constant gets its own tie cell (1442 tie cells; 450 buffers and inverters removed); chains end on a flop with a reset; data slews pass; 3 clock pins over 0.22 ns with the fill (0.259 ns on one size-1 clock gate's net); not kept
+layout-20-20,2026-12-25,before 0e0a5db,fill stage (14_metal_fill),247391,3297053,6087370,,,,0,0,ECO stage buffers the clock gate's net (clock 0.202 ns); ECO ended after one round and a detoured net reached 0.498 ns with the fill; not kept
+layout-20-21,2026-12-25,before 0e0a5db,fill stage (14_metal_fill),247647,3298944,6087370,0.246,0.000,0.122,0,0,ECO rounds go on while a data pin is over 0.40 ns; slew report PASS (data 0.415; clock 0.202; 1450 constant nets on their own tie cells); sign-off's frozen check could not read the netlist (a tie cell and its net of one name)
+layout-20-22,2026-12-25,0fad5b0,ECO stage (13_eco),247647,3298944,6087370,0.252,0.000,0.122,0,0,release 2.0 layout; as layout-20-21 with the tie nets named apart; latest register 2.635 ns; skew 0.426 ns
+metal-fill-3,2026-12-25,0fad5b0,fill stage (14_metal_fill),247647,3298944,6087370,0.246,0.000,0.122,0,0,749446 fill shapes; slew report PASS in every mode at both corners (data 0.415; clock 0.202); latest register 2.648 ns (2.663 ns fill grounded); skew 0.421; result registers 2.287 ns; reset and scan checks PASS; density PASS; power 152.7 mW (idle 3.48%; partial 33.09%)
+signoff-15,2026-12-26,0fad5b0,sign-off (--only slack electrical frozen clocks; 4 jobs; layout-20-22),247647,3298944,6087370,0.256,0.000,0.122,,,frozen 4/4; slack 78/78; clocks 32/32; electrical 37/38: every layout item passed (worst slew 0.4057 ns slow); the only failure was the pending row of G8 with nothing under it
+timer-compare-5,2026-12-26,0fad5b0,timing of metal-fill-3,247647,,6087370,0.246,,0.122,,,flow against signoff-15: worst setup -10 ps; worst hold +0 ps; 94 and 100 of 100 within 20 ps; six group-1 row registers 21 to 29 ps pessimistic in the flow; PASS
+signoff-16,2026-12-26,e453ff2,sign-off (whole; --record; extra DRC rules; 4 jobs; on the build of make signoff from a clean checkout and an empty build folder),247647,3298944,6087370,0.256,0.000,0.122,0,0,SIGNOFF PASS nnt_slice 31 passed; layout-20-22 with metal-fill-3 (rebuilt exactly); 862 DRC rules no marker; IR 0.130% VDD 0.105% VSS; coverage 99.70% lines 98.91% branches; mutants 28/30 and 19/20; record written (d608c8e); peak 42.57 GB without swap; 108 min
