@@ -292,10 +292,9 @@ Findings on release 1.2
 =======================
 
 Release 1.2 (runs signoff-11 and signoff-12) was read again against its own specification and rebuilt
-from a clean checkout. Findings G1 to G4 come from that reading and from the runs behind it, and G5 to G7
+from a clean checkout. Findings G1 to G4 come from that reading and from the runs behind it, and G5 to G8
 from the layouts, the first release run and a partial sign-off run of release 2.0. Release 2.0 lays the
-block out again to fix G1, and fixes G2, G3, G5 and G6 in the flow and the build; G4, G7 and G8 stay open,
-and G1 with them until G8 is closed.
+block out again to fix G1, and fixes G2 to G8 in the flow and the build.
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +317,9 @@ and G1 with them until G8 is closed.
        slews to 80% of the limit, also on the nets that only the test modes switch. The tree builder puts a
        buffer at least every 900 um and balances the tree without regard to data paths, and gates and root
        buffers are moved beside the cells that they drive. The ECO stage routes detoured nets again and
-       buffers those that stay long. The cost is 17% more cells and 8 points of row utilization.
+       buffers those that stay long, buffers each clock gate whose net is over the clock target beside
+       the gate, and goes on while a data pin is over the flow's target. Constant nets are G8. The cost is
+       15% more cells and 7.5 points of row utilization (layout-20-22 against release 1.2).
      - ``make slew-report`` (fails the build on any pin), sign-off's electrical check, run records Why the
        final layout misses the transition limits and Release 2.0 layouts
    * - G2
@@ -327,8 +328,9 @@ and G1 with them until G8 is closed.
        which the README said fits, was stopped by the out-of-memory killer.
      - Moderate
      - ``make signoff`` runs sign-off at its own job count ``SIGNOFF_JOBS``, apart from ``NUM_CORES``, and the
-       README gives the measured peak of each run at the job count that it names. The swap file is gone.
-     - Release run of release 2.0, sampled by ``scripts/memory_sampler.py``
+       README gives the measured peak of each run at the job count that it names. The swap file is gone. At
+       four jobs the whole run peaked at 42.6 GB of 47.2 GB and the release run at 32.6 GB, without swap.
+     - Runs signoff-16 and signoff-17, sampled by ``scripts/memory_sampler.py``
    * - G3
      - ``flow/gds_merge.py`` ended with status 0 on its own stops (F6), so a merge that found a cell
        without layout would not have stopped make.
@@ -340,9 +342,9 @@ and G1 with them until G8 is closed.
      - With the fill in, the latest register saw the clock 0.084 to 0.108 ns past the aim of 2.7 ns.
      - Minor
      - The tree is balanced without regard to data paths, and with the pins of release 1.2 the latest
-       register sees the clock at 2.691 ns with the fill in the flow's extraction and 2.707 ns with it
-       grounded, 7 ps past the aim (run metal-fill-2). Layouts with the placer's pins put it at 2.74 to
-       3.06 ns once they met the clock limit. The 7 ps stand in the README's open items.
+       register sees the clock at 2.648 ns with the fill in the flow's extraction and 2.663 ns with it
+       grounded, within the aim (run metal-fill-3). Layouts with the placer's pins put it at 2.74 to
+       3.06 ns once they met the clock limit, and layout-20-17 at 2.707 ns with the fill grounded.
      - ``make checks-final``, run record Release 2.0 layouts
    * - G5
      - Laid out again from the floorplan, the pin placer put 258 of the 344 signal pins of the release 2.0
@@ -365,16 +367,20 @@ and G1 with them until G8 is closed.
        mode the scan outputs carry the last flop of each chain, so ``scan_out[2]`` stays unknown after a
        reset, and the four-state reset simulation of the final netlist fails.
      - Moderate
-     - Not fixed yet. Ending every chain on a flop with a reset changes the netlist before placement, and
-       the one layout made so (layout-20-18) left four clock pins over 0.22 ns. The item stays open.
-     - ``make checks-final``, run record Release 2.0 layouts, section Scan chain ends
+     - The stitch ends each chain's last segment on a flop with a reset (791 of 15,931 flops have none).
+       The first layout made so (layout-20-18) left four clock pins over 0.22 ns; layout-20-22 takes the
+       same stitch and meets the clock limit, and every output is known after the reset.
+     - ``make checks-final`` (four-state reset simulation), run record Release 2.0 layouts, sections Scan
+       chain ends and Constant nets and clock gate nets
    * - G8
      - Sign-off's electrical check on layout-20-17 finds six pins over 0.50 ns at the slow corner in every
        mode, worst 1.551 ns on the net of an ``sg13g2_inv_1`` driving 923 um, while the flow's transition
        report finds none. The nets hang on a tie cell, which the flow's timer gives no transition, so
        neither repair nor the report sees them.
      - Serious
-     - Not fixed yet. The nets are constants: timing repair put inverters on the net of a tie cell, and a
-       constant net has no transition in the flow's timer. Each such load is to get a tie cell of its own,
-       and the transition report is to hold constant nets too.
-     - Sign-off's electrical check (run signoff-14)
+     - Every load of a constant gets its own tie cell beside it after each repair, and the stages from
+       placement to the ECO stage fail if a tie cell drives more than one load or a buffer. The first call
+       replaced three trees of 450 buffers and inverters by 1,442 tie cells. The transition report also
+       holds every constant net to a tie cell's wire to one load within 150 um, since the flow's timer
+       gives constant nets no transition; it failed on layout-20-17 (779 nets).
+     - ``make slew-report``; sign-off's electrical check on layout-20-22 (runs signoff-15 and signoff-16)

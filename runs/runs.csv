@@ -64,3 +64,4 @@ metal-fill-3,2026-12-25,0fad5b0,fill stage (14_metal_fill),247647,3298944,608737
 signoff-15,2026-12-26,0fad5b0,sign-off (--only slack electrical frozen clocks; 4 jobs; layout-20-22),247647,3298944,6087370,0.256,0.000,0.122,,,frozen 4/4; slack 78/78; clocks 32/32; electrical 37/38: every layout item passed (worst slew 0.4057 ns slow); the only failure was the pending row of G8 with nothing under it
 timer-compare-5,2026-12-26,0fad5b0,timing of metal-fill-3,247647,,6087370,0.246,,0.122,,,flow against signoff-15: worst setup -10 ps; worst hold +0 ps; 94 and 100 of 100 within 20 ps; six group-1 row registers 21 to 29 ps pessimistic in the flow; PASS
 signoff-16,2026-12-26,e453ff2,sign-off (whole; --record; extra DRC rules; 4 jobs; on the build of make signoff from a clean checkout and an empty build folder),247647,3298944,6087370,0.256,0.000,0.122,0,0,SIGNOFF PASS nnt_slice 31 passed; layout-20-22 with metal-fill-3 (rebuilt exactly); 862 DRC rules no marker; IR 0.130% VDD 0.105% VSS; coverage 99.70% lines 98.91% branches; mutants 28/30 and 19/20; record written (d608c8e); peak 42.57 GB without swap; 108 min
+signoff-17,2026-12-26,d608c8e,sign-off (--release; 4 jobs; on the build of make signoff from a clean checkout of e453ff2 and an empty build folder; moved to d608c8e),247647,3298944,6087370,0.256,0.000,0.122,0,0,SIGNOFF PASS nnt_slice 32 passed; record 21/21 compared; nothing open; release 2.0; peak 32.58 GB without swap; 66 min
