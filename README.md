@@ -210,8 +210,8 @@ section Metal fill in the extraction).
 - The global density rules over the block's area (Mn.j, TM1.c) are met on Metal1 to Metal5 and TopMetal1;
   TopMetal2 (TM2.c) is left to the top, whose TopMetal2 must reach 25% over the chip. The sign-off command's
   own density rules were not run, for that reason; the kit's density deck runs in `make check-density`.
-- The whole run of sign-off with the kit's extra DRC rules has not been run on release 2.0; the release run
-  leaves those rules out.
+- The release run leaves the kit's extra DRC rules out; they ran in the whole run (run signoff-16) with no
+  marker. Both runs take the SRAMs as black boxes in DRC and LVS.
 - The proof of the routed netlist goes through the synthesized netlist. It holds `scan_en` low and replaces
   the lock-up latches by free inputs, so scan shift is checked only by the shift simulation (tool notes,
   section Equivalence).
