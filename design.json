@@ -2,6 +2,7 @@
   "top": "nnt_slice",
   "files": [
     "rtl/nnt_reset_sync.sv",
+    "rtl/nnt_reset_edge.sv",
     "rtl/nnt_sync.sv",
     "rtl/nnt_clock_gate.sv",
     "rtl/nnt_sram_512x64.sv",

@@ -4,7 +4,7 @@ module nnt_ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        core_active,
+  input  logic        core_ready,
 
   // bus
   input  logic        ahb_hsel,
@@ -48,22 +48,10 @@ module nnt_ahb_slave (
 
   state_t      state;
   state_t      state_next;
-  logic        core_ready;
   logic        transfer;
   logic        address_clk;
   logic        rdata_clk;
   logic [31:0] rdata;
-
-  // Watch the core reset
-  nnt_sync #(
-    .WIDTH      (1),
-    .RESET_VALUE(1'b1)
-  ) u_core_sync (
-    .clk  (clk),
-    .rst_n(rst_n),
-    .d    (core_active),
-    .q    (core_ready)
-  );
 
   // Detect a transfer in the address phase
   assign transfer = ahb_hsel && ahb_htrans inside {NONSEQ, SEQ} && ahb_hready;
@@ -73,7 +61,9 @@ module nnt_ahb_slave (
     state_next = state;
     case (state)
       REQUEST: begin
-        if (!request_full) begin
+        if (!core_ready) begin
+          state_next = ERROR_FIRST;
+        end else if (!request_full) begin
           state_next = WAIT;
         end
       end
@@ -125,7 +115,8 @@ module nnt_ahb_slave (
   end
 
   // Push the request with the write data of the first data cycle
-  assign request_push  = state == REQUEST && !request_full;
+  // core_ready is the reset of the bus side of the crossing, so a push never meets a FIFO in reset
+  assign request_push  = state == REQUEST && core_ready && !request_full;
   assign request_wdata = ahb_hwdata;
 
   // Take the response

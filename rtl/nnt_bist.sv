@@ -3,6 +3,7 @@
 module nnt_bist (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         sram_rst_n,
   input  logic         scan_en,
 
   // mode pins
@@ -98,8 +99,9 @@ module nnt_bist (
   assign down        = element == 3'd3 || element == 3'd4;
   assign element_end = step && (down ? address == 9'd0 : address == 9'd511);
 
-  always_ff @(posedge bist_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // These flops drive the SRAM pins, so the core reset clears them only at a clk_core edge
+  always_ff @(posedge bist_clk or negedge sram_rst_n) begin
+    if (!sram_rst_n) begin
       state   <= IDLE;
       element <= '0;
       phase   <= 1'b0;

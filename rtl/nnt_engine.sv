@@ -5,6 +5,7 @@ module nnt_engine #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         sram_rst_n,
   input  logic         scan_en,
 
   // launch register
@@ -230,6 +231,7 @@ module nnt_engine #(
   nnt_mem_port u_mem_port (
     .clk           (clk),
     .rst_n         (rst_n),
+    .sram_rst_n    (sram_rst_n),
     .test_enable   (scan_en),
     .mem_req       (mem_req),
     .mem_write     (mem_write),

@@ -3,6 +3,7 @@
 module nnt_mem_port (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             sram_rst_n,
   input  logic             test_enable,
 
   // requests from the registers
@@ -66,14 +67,30 @@ module nnt_mem_port (
     .gated_clk  (port_clk)
   );
 
-  // Pipeline the access: SRAM, then row or table register, then read data
+  // Hold the SRAM request
+  // These flops drive the SRAM pins without a register, so the core reset clears them only at a clk_core
+  // edge. A write that has reached the pins then ends whole, and the address never moves under it.
+  always_ff @(posedge port_clk or negedge sram_rst_n) begin
+    if (!sram_rst_n) begin
+      access1 <= 1'b0;
+      write1  <= 1'b0;
+      table1  <= 1'b0;
+      addr1   <= '0;
+      wdata1  <= '0;
+    end else begin
+      access1 <= mem_req;
+      if (mem_req) begin
+        write1 <= mem_write;
+        table1 <= mem_table;
+        addr1  <= mem_addr;
+        wdata1 <= mem_wdata;
+      end
+    end
+  end
+
+  // Follow the access to the row or table register and the read data
   always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
-      access1   <= 1'b0;
-      write1    <= 1'b0;
-      table1    <= 1'b0;
-      addr1     <= '0;
-      wdata1    <= '0;
       access2   <= 1'b0;
       read2     <= 1'b0;
       table2    <= 1'b0;
@@ -85,13 +102,6 @@ module nnt_mem_port (
       mem_ack   <= 1'b0;
       mem_rdata <= '0;
     end else begin
-      access1 <= mem_req;
-      if (mem_req) begin
-        write1 <= mem_write;
-        table1 <= mem_table;
-        addr1  <= mem_addr;
-        wdata1 <= mem_wdata;
-      end
       access2 <= access1;
       read2   <= !write1;
       table2  <= table1;

@@ -32,7 +32,6 @@ module nnt_regs (
   input  logic        drop_launch,
 
   // settings
-  output logic        core_active,
   output logic        enable,
   output logic [23:0] thresh,
   output logic [27:0] shifts,
@@ -198,15 +197,6 @@ module nnt_regs (
       reply_rdata = '0;
     end else begin
       reply_rdata = register_rdata;
-    end
-  end
-
-  // Show the end of the core reset to the bus side
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_active <= 1'b0;
-    end else begin
-      core_active <= 1'b1;
     end
   end
 

@@ -48,11 +48,11 @@ module nnt_slice #(
 
   logic         core_reset_n;
   logic         ahb_reset_n;
+  logic         core_edge_reset_n;
   logic         bridge_reset_n;
   logic         bridge_core_reset_n;
   logic         bridge_ahb_reset_n;
 
-  logic         core_active;
   logic         enable;
   logic [23:0]  thresh;
   logic [27:0]  shifts;
@@ -126,21 +126,29 @@ module nnt_slice #(
     .rst_sync_n(ahb_reset_n)
   );
 
-  // Reset both sides of the crossing on either reset
+  // Copy the core reset onto clk_core edges for the SRAM ports
+  nnt_reset_edge u_core_edge_reset (
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .scan_mode (scan_mode),
+    .rst_edge_n(core_edge_reset_n)
+  );
+
+  // Reset each side of the crossing on either reset, at that side's clock edges
   assign bridge_reset_n = rst_core_n && rst_ahb_n;
 
-  nnt_reset_sync u_bridge_core_reset (
+  nnt_reset_edge u_bridge_core_reset (
     .clk       (clk_core),
     .rst_n     (bridge_reset_n),
     .scan_mode (scan_mode),
-    .rst_sync_n(bridge_core_reset_n)
+    .rst_edge_n(bridge_core_reset_n)
   );
 
-  nnt_reset_sync u_bridge_ahb_reset (
+  nnt_reset_edge u_bridge_ahb_reset (
     .clk       (clk_ahb),
     .rst_n     (bridge_reset_n),
     .scan_mode (scan_mode),
-    .rst_sync_n(bridge_ahb_reset_n)
+    .rst_edge_n(bridge_ahb_reset_n)
   );
 
   // Input stage
@@ -169,7 +177,7 @@ module nnt_slice #(
     .clk           (clk_ahb),
     .rst_n         (ahb_reset_n),
     .scan_en       (scan_en),
-    .core_active   (core_active),
+    .core_ready    (bridge_ahb_reset_n),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
@@ -244,7 +252,6 @@ module nnt_slice #(
     .track_done   (res_valid),
     .drop_input   (drop_input),
     .drop_launch  (drop_launch),
-    .core_active  (core_active),
     .enable       (enable),
     .thresh       (thresh),
     .shifts       (shifts),
@@ -261,6 +268,7 @@ module nnt_slice #(
   nnt_bist u_bist (
     .clk       (clk_core),
     .rst_n     (core_reset_n),
+    .sram_rst_n(core_edge_reset_n),
     .scan_en   (scan_en),
     .bist_en   (bist_en),
     .bist_start(bist_start),
@@ -288,6 +296,7 @@ module nnt_slice #(
   ) u_engine (
     .clk            (clk_core),
     .rst_n          (core_reset_n),
+    .sram_rst_n     (core_edge_reset_n),
     .scan_en        (scan_en),
     .launch_full    (launch_full),
     .launch_features(launch_features),

@@ -58,7 +58,7 @@ reason = "scan flops, chains and lock-up latches are added by the layout flow af
 scheme = "reset"
 from = ["rst_core_n", "rst_ahb_n"]
 modes = ["func", "bist"]
-reason = "both resets assert asynchronously and are released through two-flop reset synchronizers"
+reason = "each reset asserts asynchronously in its own domain and is released through a two-flop reset synchronizer; into the other domain and onto the SRAM ports it passes a two-flop chain whose first flop alone it clears at once, so there it asserts and releases just after a clock edge"
 
 [[crossing]]
 scheme = "other"
@@ -106,11 +106,6 @@ reason = "HTRANS[0] tells SEQ from NONSEQ, and the slave serves both alike, one 
 scheme = "synchroniser"
 from = ["u_ahb_bridge.u_request_fifo.read_gray", "u_ahb_bridge.u_request_fifo.write_gray", "u_ahb_bridge.u_response_fifo.read_gray", "u_ahb_bridge.u_response_fifo.write_gray"]
 reason = "Gray-coded FIFO pointers, each bit into a two-flop synchronizer of the other domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.core_active"]
-reason = "the core's out-of-reset state, a level, enters a two-flop synchronizer on the bus side"
 
 [[crossing]]
 scheme = "qualified"

@@ -2,6 +2,7 @@ $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 tb/nnt_sram_models.v
 rtl/nnt_reset_sync.sv
+rtl/nnt_reset_edge.sv
 rtl/nnt_sync.sv
 rtl/nnt_clock_gate.sv
 rtl/nnt_sram_512x64.sv

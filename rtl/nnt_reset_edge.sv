@@ -1,0 +1,30 @@
+// Reset copy on clock edges
+
+module nnt_reset_edge (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_mode,
+  output logic rst_edge_n
+);
+
+  logic first;
+  logic second;
+
+  // Catch the reset at once in the first flop only, which is the synchronizer's first stage. The second
+  // flop has no clear, so the copy both asserts and releases just after an edge of this clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first <= 1'b0;
+    end else begin
+      first <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    second <= first;
+  end
+
+  // Bypass the flops in scan mode so that the tester drives every reset from the port
+  assign rst_edge_n = scan_mode ? rst_n : second;
+
+endmodule
