@@ -678,7 +678,10 @@ Resets
 ======
 
 Both resets are active low, asserted asynchronously and released through a two-flop synchronizer in their own
-domain. The logic of a domain acts from the third edge of its clock after the reset pin rises.
+domain. The logic of a domain acts from the third edge of its clock after the reset pin rises. The bridge
+between the domains, and the flops that drive the SRAM pins, take the resets through a two-flop copy on their
+own clock, so there a reset asserts just after the first clock edge after the pin falls and releases after the
+second edge after it rises.
 
 .. list-table::
    :header-rows: 1
@@ -700,13 +703,15 @@ domain. The logic of a domain acts from the third edge of its clock after the re
 Either reset also empties both bridge FIFOs. Otherwise a reset leaves the other domain's state as it is, and
 the SRAM contents survive both. Observe these rules:
 
-- Hold each reset low for at least 60 ns, three ``clk_ahb`` periods, so that the AHB side always sees a core
-  reset (*nnt_slice specification*, section Clocks and resets).
-- Keep both clocks running while a reset is released.
+- Hold each reset low for at least 60 ns, three ``clk_ahb`` periods (*nnt_slice specification*, section Clocks
+  and resets).
+- Keep both clocks running while a reset is asserted and while it is released, because the bridge and the
+  SRAM ports see a reset only at clock edges.
 - The specification sets no order between the two resets. Each can be pulsed alone in mid-traffic, and the
   testbench does so at the minimum length (``test=disable+resets``).
-- After ``rst_ahb_n`` rises, transfers are taken from the third ``clk_ahb`` edge. After ``rst_core_n`` rises,
-  they are served by the core from the fourth ``clk_ahb`` edge (*nnt_slice interface*, section Resets).
+- After ``rst_ahb_n`` rises, transfers are taken from the third ``clk_ahb`` edge. From the first ``clk_ahb`` edge
+  after ``rst_core_n`` falls the AHB side answers every transfer with ERROR, and after ``rst_core_n`` rises the
+  core serves them from the third ``clk_ahb`` edge (*nnt_slice interface*, section Resets).
 - After a core reset the enable is 0, so tracks are dropped and counted until CTRL is written.
 
 What a transfer sees when either reset meets it in each of its phases is specified in the *nnt_slice

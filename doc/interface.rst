@@ -416,15 +416,13 @@ specification*, section Clocks and resets. Around a reset the ports behave as fo
    * - First and second ``clk_ahb`` edges after ``rst_ahb_n`` rises
      - Still in reset. An address phase at either edge is ignored as above.
    * - Third ``clk_ahb`` edge after ``rst_ahb_n`` rises, and later
-     - Transfers are taken.
-   * - Core domain in reset as seen by the AHB side
-     - Every transfer gets ERROR from the AHB side, without waiting for the core. These responses are not
-       counted.
-   * - First and second ``clk_ahb`` edges after ``rst_core_n`` rises
-     - The AHB side still sees the core in reset. A transfer at either edge gets ERROR.
-   * - Third ``clk_ahb`` edge after ``rst_core_n`` rises
-     - ERROR or served, depending on the phase of the two clocks
-   * - Fourth ``clk_ahb`` edge after ``rst_core_n`` rises, and later
+     - Transfers are taken. They are served by the core unless the AHB side sees the core in reset.
+   * - First ``clk_ahb`` edge after ``rst_core_n`` falls, up to the second edge after it rises
+     - The AHB side sees the core in reset. A transfer at any of these edges gets ERROR from the AHB side,
+       without waiting for the core, and a transfer that waits for the core gets ERROR from the second of
+       these edges. Nothing of such a transfer reaches the core or a later transfer, and these responses are
+       not counted.
+   * - Third ``clk_ahb`` edge after ``rst_core_n`` rises, and later
      - Transfers are served by the core.
    * - ``rst_core_n`` low, and the first and second ``clk_core`` edges after it rises
      - Tracks are ignored and not counted. ``res_valid`` is low and the result outputs are 0.
@@ -432,8 +430,15 @@ specification*, section Clocks and resets. Around a reset the ports behave as fo
    * - Third ``clk_core`` edge after ``rst_core_n`` rises, and later
      - Tracks are sampled. The enable is 0, so they are dropped and counted until CTRL is written.
 
+With both resets the rows apply together, in either order. An address phase is ignored up to the second
+``clk_ahb`` edge after ``rst_ahb_n`` rises, gets ERROR from the AHB side up to the second ``clk_ahb`` edge after
+``rst_core_n`` rises, and is served after both. An edge counts as following a change of a reset pin only if
+the pin changed at least a setup time before it. A change closer to the edge can count from the next edge, so
+the third edge after ``rst_core_n`` rises can still get ERROR.
+
 A reset of one domain leaves the other domain's state as it is, except for the bridge FIFOs, which either
-reset empties. The SRAM contents survive both resets.
+reset empties. The other domain sees the reset only at its own clock edges. The SRAM contents survive both
+resets, and a reset never moves an SRAM pin between two ``clk_core`` edges.
 
 Where requests meet
 ===================
@@ -496,7 +501,10 @@ Resets during a transfer
 ------------------------
 
 A transfer crosses the domains in four phases: (1) the request waits in the request FIFO, (2) the core
-serves it, (3) the response waits in the response FIFO, and (4) the AHB side drives the response.
+serves it, (3) the response waits in the response FIFO, and (4) the AHB side drives the response. A reset
+meets the transfer at once in the slave or the core that it clears, and in each side of the bridge at the first
+edge of that side's clock after the reset pin falls. The phase is the one that the transfer is in at that
+point.
 
 .. list-table::
    :header-rows: 1
@@ -509,8 +517,9 @@ serves it, (3) the response waits in the response FIFO, and (4) the AHB side dri
      - The request is lost with the FIFOs. The AHB side answers ERROR once it sees the core reset.
      - The slave returns to idle with ``ahb_hreadyout`` high. The request is lost.
    * - 2
-     - ERROR from the AHB side. A register write is lost. A memory write may be cut off, and the addressed
-       word is then undefined, so write it again.
+     - ERROR from the AHB side. A register write is lost. A memory write that has reached the SRAM pins ends
+       whole, and one that has not is dropped, so the addressed word holds its old or its new value and no
+       other word changes. Write it again.
      - The slave returns to idle. The core completes the access, and its response is dropped.
    * - 3
      - ERROR from the AHB side. The access has been done, and the response is lost.

@@ -969,19 +969,29 @@ follows the rise of its reset port, so the third edge is the first at which it a
 - ``rst_core_n`` clears the core domain: the input stage, the engine and the tracks in it, the slot counter,
   the registers, the counters and the result outputs.
 - ``rst_ahb_n`` clears the AHB slave. A transfer in progress is abandoned and ``ahb_hreadyout`` is high.
-- The bridge FIFOs in each domain are reset by ``rst_core_n & rst_ahb_n`` through the reset synchronizer of
-  that domain, so either reset empties both FIFOs.
-- The core domain's reset state reaches the AHB side through a two-flop synchronizer on ``clk_ahb``. While
-  it shows the core in reset, the AHB side answers every transfer with ERROR itself.
+- Either reset empties both bridge FIFOs. Each side of the bridge takes ``rst_core_n & rst_ahb_n`` through an
+  ``nnt_reset_edge`` on its own clock. The request sequencer of the register file belongs to the core side.
+- The AHB side sees the core reset through the copy of the bus side of the bridge. While it shows the bridge
+  in reset, the AHB side answers every transfer with ERROR itself and pushes nothing into the request FIFO.
+- The flops that drive the SRAM pins take ``rst_core_n`` through an ``nnt_reset_edge`` on ``clk_core``. These
+  are the request stage of the memory port and the address walk of the BIST.
 
-Either reset must stay low for at least 60 ns, three ``clk_ahb`` periods. Every flop that a reset reaches is
-cleared asynchronously, so the length is set by the one place where a reset is sampled by a clock: the
-synchronizer that shows the core reset to the AHB side. A pulse of three ``clk_ahb`` periods spans at least
-three rising ``clk_ahb`` edges. Even if the first sample is lost to metastability, the next one captures the
-reset, and the AHB side answers a transfer in flight with ERROR instead of waiting for a response that the
-reset discarded. The core domain's own synchronizer needs two ``clk_core`` edges, and 60 ns spans at least
-seven. Both clocks must run while a reset is released. What a port sees around each reset is specified in
-the *nnt_slice interface*, section Resets.
+An ``nnt_reset_edge`` is a two-flop chain whose first flop the reset clears at once, while the second has no
+clear. Its output asserts just after the first edge of its clock that follows the fall of the reset port and
+releases just after the second edge that follows the rise, so the logic behind it never sees a reset between
+two edges of its clock. A reset of one domain therefore never changes the other domain's state between its
+clock edges, and an SRAM write that has reached the pins always ends whole, in the addressed word only. A
+side of the bridge clears its pointers just after an edge, and the other side's pointer synchronizer shows
+that two of its own edges later at the earliest, while the other side's copy has asserted one edge after the
+reset pin fell. Neither side therefore acts on the pointers of a side in reset.
+
+Either reset must stay low for at least 60 ns, three ``clk_ahb`` periods. Every reset reaches a flop either at
+its clear pin or through the first flop of an ``nnt_reset_edge``, so no pulse is lost. The length is set by the
+memory port. After an AHB reset of 60 ns the core side of the bridge stays in reset for at least seven
+``clk_core`` cycles, longer than the four-cycle pipeline of the memory port, so an access that was in flight
+has ended before the next request can reach the register file. Both clocks must run while a reset is asserted
+and while it is released, because the bridge and the SRAM ports see it only at clock edges. What a port
+sees around each reset is specified in the *nnt_slice interface*, section Resets.
 
 Modes
 =====
