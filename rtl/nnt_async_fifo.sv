@@ -107,8 +107,9 @@ module nnt_async_fifo #(
   // Read an entry only once the synchronized pointer shows it written
   assign pop_data = entries[read_pointer[ADDR_WIDTH-1:0]];
 
-  // Check the callers
-  push_into_full: assert property (@(posedge write_clk) !(push && full));
-  pop_from_empty: assert property (@(posedge read_clk) !(pop && empty));
+  // Check the callers of each side out of reset
+  // A side's reset comes from a flop, which is unknown in simulation until the first edge of its clock.
+  push_into_full: assert property (@(posedge write_clk) disable iff (write_rst_n !== 1'b1) !(push && full));
+  pop_from_empty: assert property (@(posedge read_clk) disable iff (read_rst_n !== 1'b1) !(pop && empty));
 
 endmodule

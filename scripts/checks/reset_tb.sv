@@ -6,8 +6,8 @@ module reset_tb;
 
   localparam int OUTPUTS = 11;
   localparam real UNKNOWN_NS = 1.0;
-  // Every flop clears asynchronously, so the check starts one clk_ahb period into the reset, once both
-  // clocks have had an edge
+  // Every flop clears asynchronously or at the first edge of its clock in reset, so the check starts one
+  // clk_ahb period into the reset, once both clocks have had an edge
   localparam real SETTLE_NS = 20.0;
   localparam int CLOCKS_AFTER = 64;
 
