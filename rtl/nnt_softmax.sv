@@ -374,14 +374,18 @@ module nnt_softmax (
 
   function automatic logic [8:0] exponent(input logic [11:0] peak, input logic [11:0] value, input logic hit);
     logic [11:0] distance;
-    logic [8:0]  mantissa;
+    logic [9:0]  mantissa;
+    logic [9:0]  half;
 
     distance = peak - value;
-    mantissa = 9'd256 - {2'd0, distance[3:0], 3'd0};
+    mantissa = 10'd256 - {3'd0, distance[3:0], 3'd0};
     if (!hit || distance[11:4] > 8'd8) begin
       return '0;
     end
-    return mantissa >> distance[7:4];
+
+    // Round the shift half up
+    half = (distance[7:4] == 4'd0) ? 10'd0 : 10'd1 << (distance[7:4] - 4'd1);
+    return 9'((mantissa + half) >> distance[7:4]);
   endfunction
 
   function automatic logic [12:0] scale(input logic [8:0] weight, input logic [15:0] recip);
