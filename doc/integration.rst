@@ -743,8 +743,8 @@ The block is full scan. The mode is set by two static pins and the clock ports.
      - 0
      - Both clock ports pulsed one after the other
 
-With ``scan_mode`` high the reset synchronizers are bypassed, so each reset acts straight from its pin, and
-``scan_en`` holds every clock gate open. There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
+With ``scan_mode`` high the reset synchronizers and the bridge's and SRAM pins' reset copies are bypassed,
+so each reset acts straight from its pin, and ``scan_en`` holds every clock gate open. There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
 10 hold 996 flops and chains 11 to 15 hold 995 (scan chain report of run layout-20-22). Two chains (8 and 12)
 hold flops of both clock trees. Each of them starts and ends on ``clk_core`` flops and carries its ``clk_ahb``
 stretch between two lock-up latches, four latches in all (same report). ``scan_in`` and ``scan_out`` therefore
@@ -779,8 +779,8 @@ asynchronous and enters a two-flop synchronizer.
    * - Pin
      - Behavior
    * - ``bist_en``
-     - Static. Change it only while the core is in reset or STATUS shows the slice idle, because the SRAM ports
-       pass to the BIST at once. While it is high, tracks are dropped and counted and memory accesses get
+     - Static. Change it only while the core is in reset, or while STATUS shows the slice idle and no weight or
+       table access is in progress, because the SRAM ports pass to the BIST at once. While it is high, tracks are dropped and counted and memory accesses get
        ERROR.
    * - ``bist_start``
      - A rising edge starts a run. A start during a run or with ``bist_en`` low is ignored. From release
@@ -788,13 +788,16 @@ asynchronous and enters a two-flop synchronizer.
        ``rst_core_n`` rose or later, so a level held high through a core reset starts nothing: drive it low
        before you raise it.
    * - ``bist_done``
-     - Low while a run is in progress, high when it ends, and held until the next start
+     - Low while a run is in progress, high when it ends, and held until the edge at which the next run
+       begins
    * - ``bist_fail``
-     - High at the end of a run in which any read did not match, and held until the next start
+     - High at the end of a run in which any read did not match, and held until the edge at which the next
+       run begins
 
-A core reset clears both flags, which STATUS also shows. A run takes 5,628 ``clk_core`` cycles as measured by
-the testbench on release 1.1, whose function release 2.0 keeps (``test=bist``, run signoff-7). That is within
-the specification's bound of 6,000 clocks after the synchronized start. It leaves every SRAM all zero, so load
+A core reset clears both flags, which STATUS also shows. A run takes 5,634 ``clk_core`` cycles: ``bist_done``
+rises at the 5,634th edge after the edge at which the run begins, which is the 5,636th after the edge that
+samples ``bist_start`` high (testbench, ``test=bist``, run signoff-18). That is within the specification's
+bound of 6,000 cycles. It leaves every SRAM all zero, so load
 the weights and tables again afterwards. Sample ``bist_done`` and ``bist_fail`` through a synchronizer in the
 reader's clock domain.
 

@@ -204,7 +204,8 @@ with one of these responses:
    * - ERROR
      - Two cycles with ``ahb_hresp`` high, the first with ``ahb_hreadyout`` low and the second with it high
 
-``ahb_hrdata`` is 0 in every cycle other than the OKAY cycle of a read. The wait is at most 12 ``clk_ahb``
+``ahb_hrdata`` is 0 in every cycle other than the OKAY cycle of a read. Outside its own data phases the slave
+drives ``ahb_hreadyout`` high and ``ahb_hresp`` low. The wait is at most 12 ``clk_ahb``
 cycles with both clocks at their nominal periods. A slave that waits holds the bus, so one transfer at a time
 is in progress, and the core serves transfers in bus order.
 
@@ -504,7 +505,9 @@ A transfer crosses the domains in four phases: (1) the request waits in the requ
 serves it, (3) the response waits in the response FIFO, and (4) the AHB side drives the response. A reset
 meets the transfer at once in the slave or the core that it clears, and in each side of the bridge at the first
 edge of that side's clock after the reset pin falls. The phase is the one that the transfer is in at that
-point.
+point. An AHB reset clears the core side of the bridge, the request sequencer of the register file included,
+just after that first ``clk_core`` edge, so a request that the core takes at that edge is lost. A core reset
+leaves the slave itself running, so a response that the slave takes at its first ``clk_ahb`` edge completes.
 
 .. list-table::
    :header-rows: 1

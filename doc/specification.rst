@@ -395,7 +395,7 @@ Conventions
 -----------
 
 A free-running counter in the core domain divides time into intervals of 32 clocks. Its value is the slot,
-and it is 0 in the first cycle after the core reset is released. A track enters the engine at the edge that
+and it is 0 in the cycle that follows the second ``clk_core`` edge after ``rst_core_n`` rises. A track enters the engine at the edge that
 starts slot 29. Offsets count the clocks after launch: offset 0 is the first slot 0 after entry, so entry is
 at offset -3, and offset k falls in slot k mod 32.
 
@@ -1016,16 +1016,17 @@ Modes
      - ``bist_en`` = 1, ``scan_mode`` = 0, ``scan_en`` = 0
      - ``clk_core``, ``clk_ahb``
 
-``scan_mode`` and ``bist_en`` are static. Change ``bist_en`` only while the core is in reset or STATUS shows
-it idle, because the SRAM ports pass to the BIST at once.
+``scan_mode`` and ``bist_en`` are static. Change ``bist_en`` only while the core is in reset, or while STATUS shows
+it idle and no weight or table access is in progress, because the SRAM ports pass to the BIST at once.
 
 Scan
 ====
 
 The design is full scan with 16 chains, which are inserted by the flow. The RTL declares ``scan_in[15:0]``
 and ``scan_out[15:0]`` and ties ``scan_out`` to 0 until the chains are stitched. In ``scan_mode`` the reset
-synchronizers are bypassed, so each domain's reset follows its port, and every clock gate is held open by
-``scan_en`` on its test enable.
+synchronizers and every ``nnt_reset_edge`` are bypassed, so each domain's reset follows its port, and every
+clock gate is held open by ``scan_en`` on its test enable. The bridge, and with it the AHB side's view of the
+core reset, then follows ``rst_core_n & rst_ahb_n`` straight from the pins.
 
 The chains follow these rules:
 
@@ -1070,9 +1071,10 @@ SRAMs in parallel at ``clk_core``:
    up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0
 
 The data backgrounds are all zeros and all ones, with full bit masks. A run makes ten accesses for each word
-of the 512-word SRAMs, 5,120 clocks or about 40 us, and ``bist_done`` rises within 6,000 clocks of the
-synchronized start. ``bist_done`` is low while a run is in progress and high when it ends. ``bist_fail`` is
-high at the end if any read did not match. Both hold until the next start, and a core reset clears both. A
+of the 512-word SRAMs, 5,120 clocks or about 40 us, and ``bist_done`` rises within 6,000 ``clk_core`` cycles of
+the edge that samples ``bist_start`` high. ``bist_done`` is low while a run is in progress and high when it
+ends. ``bist_fail`` is high at the end if any read did not match. Both hold until the edge at which the next
+run begins, and a core reset clears both. A
 start while ``bist_en`` = 0 or while a run is in progress is ignored. Both bits also appear in STATUS. A run
 leaves every SRAM all zero, so reload the weights and tables after it.
 
