@@ -21,6 +21,9 @@ set detour_buffer sg13g2_buf_8
 set repeaters 0
 set gate_buffer_cell sg13g2_buf_8
 set gate_buffers 0
+set trunk_buffer_cell sg13g2_buf_16
+set trunk_reach 400
+set trunk_repeaters 0
 
 # Count the data pins over the flow's data slew target, the limit less the repair margin
 # Electrical violations count only pins over the limit itself. A round that ended with routed pins between
@@ -62,14 +65,17 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set electrical [electrical_violations]
   set slow_clocks [slow_clock_nets $clock_slew_target]
   set slow_gates {}
+  set slow_trunks {}
   foreach net $slow_clocks {
     if {[string match $clock_gate_cells [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
       lappend slow_gates $net
+    } else {
+      lappend slow_trunks $net
     }
   }
   set slow_data [data_pins_over $data_slew_target]
   set clean [expr {$hold >= $eco_hold_margin * 1e-9 && $violations == 0 && $electrical == 0 && $antennas == 0
-    && [llength $slow_gates] == 0 && $slow_data == 0}]
+    && [llength $slow_gates] == 0 && [llength $slow_trunks] == 0 && $slow_data == 0}]
   if {$clean && ($setup >= $eco_setup_margin * 1e-9 || ($previous ne "" && $setup <= $previous))} {
     break
   }
@@ -174,6 +180,37 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     insert_buffer -net [get_nets [string map {[ \[ ] \]} [$net getName]]] -buffer_cell $gate_buffer_cell \
       -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_out
     puts "eco: $name beside the clock gate [$gate getName]"
+  }
+
+  # Put a repeater halfway to each far load of a tree buffer's net that is over the clock target
+  # After the fill, a trunk of the root tree reached the next buffer's input at 0.2527 ns against the limit
+  # of 0.25 (layout-21-2). The routed wire, not the tree's estimate, sets these slews, so they are mended
+  # here on the extracted wires. The new net keeps the clock type, so that the repairs leave it alone.
+  foreach net $slow_trunks {
+    set driver [$net getFirstOutput]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [sta::db_to_sta_pin $iterm]
+      set slew [get_property $pin slew_max]
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set distance [microns [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]]
+      if {$slew > $clock_slew_target && $distance > $trunk_reach} {
+        lappend far [list $iterm $pin $slew $distance $load_x $load_y]
+      }
+    }
+    foreach entry $far {
+      lassign $entry iterm pin slew distance load_x load_y
+      set name trunk_repeater_[incr trunk_repeaters]
+      insert_buffer -buffer_cell $trunk_buffer_cell -load_pins [list $pin] -buffer_name $name -net_name $name \
+        -location [list [microns [expr {($driver_x + $load_x) / 2}]] [microns [expr {($driver_y + $load_y) / 2}]]]
+      [$iterm getNet] setSigType CLOCK
+      puts [format "eco: %s halfway to %s/%s on %s, %.0f um away at %.3f ns" $name [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$net getName] $distance $slew]
+    }
   }
 
   repair_design_every_mode
