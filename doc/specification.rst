@@ -227,13 +227,14 @@ reciprocal of the sum comes from the table RECIP.
    m       = max(u) sc[t][u]
    d       = m - sc[t][u]                                   (0 to 4095)
    i       = d >> 4,  f = d & 15
-   ex[u]   = i < 9 ? (256 - 8*f) >> i : 0                   (0 to 256)
+   ex[u]   = i < 9 ? rnd(256 - 8*f, i) : 0                  (0 to 256)
    sum     = sum(u) ex[u]                                   (256 to 2304)
    r       = RECIP[sum >> 4]                                (entry 16 to 144, unsigned 16 bits)
    p[t][u] = min(127, (ex[u]*r + 2048) >> 12)
 
 ``p`` is unsigned and at most 127, so it serves as a signed 8-bit weight operand. ``p[t][u]`` is 0 for a
-key without a hit.
+key without a hit. The shifts ``d >> 4`` and ``sum >> 4`` select bit fields and are not rounded, because
+they split the distance and address RECIP, whose entry i is centred on the sum 16i + 8.
 
 Pool
 ----
