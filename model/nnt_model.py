@@ -320,14 +320,18 @@ def preprocess(track, settings):
 
 # Network
 
+def exponent(d):
+    i, f = d >> 4, d & 15
+    return rnd(256 - 8 * f, i) if i < 9 else 0
+
+
 def softmax_row(scores, hit, recip):
     keys = [u for u in range(SEGMENTS) if hit[u]]
     peak = max(scores[u] for u in keys)
     ex = [0] * SEGMENTS
     for u in keys:
         d = peak - scores[u]
-        i, f = d >> 4, d & 15
-        ex[u] = (256 - 8 * f) >> i if i < 9 else 0
+        ex[u] = exponent(d)
     total = sum(ex)
     r = recip[total >> 4]
     p = [min(127, (ex[u] * r + 2048) >> 12) if hit[u] else 0 for u in range(SEGMENTS)]

@@ -2,9 +2,11 @@
 
 import contextlib
 import io
+import math
 import random
 import sys
 import unittest
+from fractions import Fraction
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -43,6 +45,24 @@ class IntegerFunctions(unittest.TestCase):
     def test_accumulator_wraps_at_24_bits(self):
         self.assertEqual(nm.accumulate([1 << 22, 1 << 22]), -(1 << 23))
 
+    def test_exponent_rounds_half_up(self):
+        # Distances where a truncated shift gives one less
+        for d, value in ((65, 16), (67, 15), (81, 8), (97, 4), (113, 2), (129, 1), (143, 1)):
+            self.assertEqual(nm.exponent(d), value, f"d = {d}")
+            self.assertEqual((256 - 8 * (d & 15)) >> (d >> 4), value - 1, f"d = {d}")
+
+        # Distances where both agree
+        for d, value in ((0, 256), (16, 128), (31, 68), (64, 16), (66, 15), (80, 8), (128, 1), (144, 0), (4095, 0)):
+            self.assertEqual(nm.exponent(d), value, f"d = {d}")
+            if d < 144:
+                self.assertEqual((256 - 8 * (d & 15)) >> (d >> 4), value, f"d = {d}")
+
+    def test_exponent_matches_exact_rounding(self):
+        for d in range(4096):
+            i, f = d >> 4, d & 15
+            exact = math.floor(Fraction(256 - 8 * f, 1 << i) + Fraction(1, 2)) if i < 9 else 0
+            self.assertEqual(nm.exponent(d), exact, f"d = {d}")
+
 
 class Network(unittest.TestCase):
     def test_crossing_and_expert(self):
@@ -64,6 +84,13 @@ class Network(unittest.TestCase):
         p, total, r = nm.softmax_row([0, 16] + [0] * 7, hit, nm.default_recip())
         self.assertEqual((total, r), (384, 1337))
         self.assertEqual(p[:2], [42, 84])
+
+    def test_softmax_rounded_exponent(self):
+        # A truncated exponent gives 15, a sum of 271 and RECIP[16], so p[0] would be 124
+        hit = [1, 1] + [0] * 7
+        p, total, r = nm.softmax_row([65, 0] + [0] * 7, hit, nm.default_recip())
+        self.assertEqual((total, r), (272, 1872))
+        self.assertEqual(p[:2], [117, 7])
 
     def test_tanh_interpolation(self):
         table = nm.default_tanh()
