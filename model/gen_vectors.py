@@ -123,6 +123,7 @@ class VectorSet:
         self.tracks = []
         self.track_shifts = []
         self.full_scale = {}
+        self.rounding = None
         self.ids = self.rng.sample(range(128), 128)
 
     def next_id(self):
@@ -256,7 +257,39 @@ def edge_set():
     # Sparse tracks on extreme weights
     for kept in ({3}, {0, 8}, {1, 2}):
         vectors.add(make_track(rng, vectors.next_id(), -128, set(range(nm.SEGMENTS)) - kept, near=False))
+
+    # Rounded exponent
+    # Of 32 all-hit tracks, keep the one whose outputs change most when the exponent's shift truncates, so
+    # that a softmax that drops the rounding half fails this set.
+    memory = vectors.memory()
+    candidates = [make_track(rng, vectors.next_id(), rng.randint(-15, 15), set()) for _ in range(32)]
+    track = max(candidates, key=lambda track: exponent_change(track, memory, vectors.settings))
+    vectors.rounding = track.track_id
+    vectors.add(track)
     return vectors
+
+
+def truncated_exponent(d):
+    i, f = d >> 4, d & 15
+    return (256 - 8 * f) >> i if i < 9 else 0
+
+
+def result_with_exponent(track, memory, settings, exponent):
+    # Let the model call the given exponent in place of its own
+    model_exponent = nm.exponent
+    nm.exponent = exponent
+    try:
+        return nm.infer(track, memory, settings)[0]
+    finally:
+        nm.exponent = model_exponent
+
+
+def exponent_change(track, memory, settings):
+    """Outputs that a truncated exponent changes, and the sum of their differences."""
+    rounded = nm.infer(track, memory, settings)[0]
+    truncated = result_with_exponent(track, memory, settings, truncated_exponent)
+    differences = [abs(getattr(rounded, name) - getattr(truncated, name)) for name in ("z", "theta", "fake")]
+    return sum(1 for value in differences if value), sum(differences)
 
 
 # Layer boundaries at every shift amount
@@ -740,6 +773,21 @@ def check_full_scale(vectors, results):
         print(f"  full-scale track {track.track_id}: z {result.z}, theta {result.theta}, fake {result.fake}")
 
 
+def check_rounding(vectors, results):
+    # Confirm that the track chosen for the exponent fails a truncating softmax
+    memory = vectors.memory()
+    for track, result in zip(vectors.tracks, results):
+        if track.track_id != vectors.rounding:
+            continue
+        truncated = result_with_exponent(track, memory, vectors.settings, truncated_exponent)
+        if truncated == result:
+            raise SystemExit(f"edge: track {track.track_id} gives the same result with a truncated exponent")
+        print(f"  rounding track {track.track_id}: z {result.z}, theta {result.theta}, fake {result.fake}; "
+              f"truncated z {truncated.z}, theta {truncated.theta}, fake {truncated.fake}")
+        return
+    raise SystemExit("edge: no track for the rounded exponent")
+
+
 def summarize(vectors, results):
     hits = [sum(seg.hit for seg in track.segments) for track in vectors.tracks]
     missing = sum(nm.SEGMENTS - n for n in hits) / len(hits)
@@ -773,6 +821,7 @@ def main():
         summarize(vectors, results)
         if name == "edge":
             check_full_scale(vectors, results)
+            check_rounding(vectors, results)
         if vectors.sweeps():
             print(f"  {len(set(vectors.track_shifts))} groups of tracks with their own SHIFTS value")
         print(f"{name}: wrote {folder}")

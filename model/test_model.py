@@ -160,6 +160,12 @@ class Vectors(unittest.TestCase):
             self.assertEqual([nm.infer(t, memory, settings[i])[0] for i, t in enumerate(tracks)], expected)
             self.assertEqual(len({t.track_id for t in tracks}), len(tracks))
 
+    def test_edge_set_shows_exponent_rounding(self):
+        memory, settings, tracks, expected = gen_vectors.load_case(CASES / "edge")
+        truncated = gen_vectors.result_with_exponent(tracks[-1], memory, settings[-1], gen_vectors.truncated_exponent)
+        self.assertEqual(expected[-1].expert, 0)
+        self.assertNotEqual(truncated, expected[-1])
+
     def test_sweep_reaches_every_shift(self):
         for layer in nm.SHIFT_NAMES:
             seen = set()
