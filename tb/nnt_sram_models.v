@@ -269,6 +269,77 @@ module nnt_sram_model #(
 
   assign dout = (read_data & ~stuck_mask) | stuck_bits;
 
+  // Check the write pins of each port
+  nnt_sram_pin_check #(
+    .WIDTH    (WIDTH),
+    .ADDR_BITS(ADDR_BITS)
+  ) u_pin_check (
+    .clk  (clk),
+    .write(men & wen),
+    .addr (addr),
+    .din  (din),
+    .bm   (bm)
+  );
+
+  nnt_sram_pin_check #(
+    .WIDTH    (WIDTH),
+    .ADDR_BITS(ADDR_BITS)
+  ) u_bist_pin_check (
+    .clk  (bist_clk),
+    .write(bist_men & bist_wen),
+    .addr (bist_addr),
+    .din  (bist_din),
+    .bm   (bist_bm)
+  );
+
+endmodule
+
+// Write pins that move between clock edges
+// While a write is enabled, the enable, address, data and mask must change only at a rising edge of the
+// port's clock. In a zero-delay simulation a pin that a flop drives changes at the time of the edge, and an
+// asynchronous reset or a port moves it at any other time. A move is reported at the next edge, so that a
+// pin that changes in the same time step as the edge, before the edge has been seen, is not counted.
+module nnt_sram_pin_check #(
+  parameter WIDTH     = 64,
+  parameter ADDR_BITS = 9
+) (
+  input                 clk,
+  input                 write,
+  input [ADDR_BITS-1:0] addr,
+  input [WIDTH-1:0]     din,
+  input [WIDTH-1:0]     bm
+);
+
+  reg  armed;
+  reg  moved;
+  reg  write_before;
+  realtime edge_time;
+  realtime move_time;
+
+  initial begin
+    armed = 1'b0;
+    moved = 1'b0;
+    write_before = 1'b0;
+    edge_time = 0;
+    move_time = 0;
+  end
+
+  always @(posedge clk) begin
+    if (armed && moved && move_time != $realtime)
+      $error("%m: write pins moved at %0.3f ns, between two clock edges, while a write was enabled", move_time);
+    armed = 1'b1;
+    moved = 1'b0;
+    edge_time = $realtime;
+  end
+
+  always @(write or addr or din or bm) begin
+    if (armed && !moved && (write === 1'b1 || write_before) && $realtime != edge_time) begin
+      moved = 1'b1;
+      move_time = $realtime;
+    end
+    write_before = write === 1'b1;
+  end
+
 endmodule
 
 // 512 x 64 macro
