@@ -241,6 +241,7 @@ module nnt_slice_tb;
   } flight_t;
 
   longint      core_edge = 0;
+  realtime     core_edge_time = 0.0;
   int          core_up = 0;
   int          slot_zero_edge = 2;
   int          first_track_edge = 3;
@@ -413,6 +414,7 @@ module nnt_slice_tb;
   initial begin : core_monitor
     forever begin
       @(posedge clk_core);
+      core_edge_time = $realtime;
       if (core_checks_on) check_core_outputs();
       core_edge++;
       sampled_valid = trk_valid;
@@ -445,6 +447,9 @@ module nnt_slice_tb;
   int           ahb_resp_of [int];
   bit [31:0]    ahb_rdata_of [int];
   int           ahb_waits_of [int];
+  realtime      ahb_taken_at [int];
+  realtime      ahb_done_at [int];
+  realtime      ahb_edges[$];
   bit           ahb_checks_on = 1'b0;
   bit           ahb_quiet = 1'b0;
   bit           ahb_data_phase = 1'b0;
@@ -470,6 +475,7 @@ module nnt_slice_tb;
     ahb_resp_of[ticket] = resp;
     ahb_rdata_of[ticket] = rdata;
     ahb_waits_of[ticket] = waits;
+    ahb_done_at[ticket] = $realtime;
     ahb_finished++;
   endfunction
 
@@ -486,6 +492,8 @@ module nnt_slice_tb;
     waits = 0;
     forever begin
       @(posedge clk_ahb);
+      ahb_edges.push_back($realtime);
+      if (ahb_edges.size() > 64) void'(ahb_edges.pop_front());
       in_reset = !rst_ahb_n || ahb_reset_seen;
       ahb_reset_seen = 1'b0;
 
@@ -538,6 +546,7 @@ module nnt_slice_tb;
       // Take the address phase at this edge
       if (presenting && ahb_hready) begin
         request = ahb_queue.pop_front();
+        ahb_taken_at[ahb_taken] = $realtime;
         if (request.sel && request.trans[1]) begin
           current = request;
           ahb_data_ticket = ahb_taken;
@@ -2104,6 +2113,443 @@ module nnt_slice_tb;
     set_enable(1'b1);
   endtask
 
+  // Reset releases
+  // A reset pin that changes less than SETUP_NS before a clock edge may be seen at that edge or at the next
+  localparam real SETUP_NS        = 0.2;
+  localparam int  CLASS_IGNORED   = 0;
+  localparam int  CLASS_REFUSED   = 1;
+  localparam int  CLASS_SERVED    = 2;
+  localparam int  RELEASE_OFFSETS = 400;
+  localparam int  ALONE_OFFSETS   = 200;
+
+  function automatic string class_name(int kind);
+    case (kind)
+      CLASS_IGNORED: return "ignored";
+      CLASS_REFUSED: return "ERROR from the AHB side";
+      default: return "served";
+    endcase
+  endfunction
+
+  // Count the clk_ahb edges from one time up to and including another
+  function automatic int ahb_edges_between(realtime from, realtime to);
+    int count;
+    count = 0;
+    foreach (ahb_edges[i]) if (ahb_edges[i] >= from && ahb_edges[i] <= to) count++;
+    return count;
+  endfunction
+
+  // Give the row of the Resets table for an address phase at a clk_ahb edge. A late reading lets an edge
+  // within SETUP_NS after a rise miss it.
+  function automatic int release_class(realtime taken, bit ahb, realtime ahb_rise, bit ahb_late, bit core,
+                                       realtime core_rise, bit core_late);
+    if (ahb && ahb_edges_between(ahb_rise + (ahb_late ? SETUP_NS : 0.0), taken) <= 2) return CLASS_IGNORED;
+    if (core && ahb_edges_between(core_rise + (core_late ? SETUP_NS : 0.0), taken) <= 2) return CLASS_REFUSED;
+    return CLASS_SERVED;
+  endfunction
+
+  function automatic bit release_match(int ticket, int kind, bit [31:0] expected);
+    int resp;
+    int waits;
+    resp = ahb_resp_of[ticket];
+    waits = ahb_waits_of[ticket];
+    case (kind)
+      CLASS_IGNORED: return resp == RESP_RESET || resp == RESP_OKAY && waits == 0 && ahb_rdata_of[ticket] == '0;
+      CLASS_REFUSED: return resp == RESP_ERROR && waits == 1;
+      default: return resp == RESP_OKAY && waits >= 1 && waits <= AHB_WAIT_MAX && ahb_rdata_of[ticket] == expected;
+    endcase
+  endfunction
+
+  // Release both resets or one alone, and read at the first clk_ahb edges after the release. Every point
+  // holds the resets for at least RESET_NS, then releases the first reset 5 ns after a clk_ahb edge (the
+  // offset itself when a reset is pulsed alone) and the second one offset later.
+  task automatic release_sweep(string what, bit core, bit ahb, bit core_first, int offsets, int phases);
+    int done[];
+    int points;
+    int served;
+    int refused;
+    done = new[phases];
+    points = 0;
+    served = 0;
+    refused = 0;
+    note($sformatf("%s: %0d release offsets in steps of 0.1 ns against %0d clk_core phases", what, offsets, phases));
+    while (points < offsets * phases) begin
+      realtime asserted;
+      realtime release_edge;
+      realtime ahb_rise;
+      realtime core_rise;
+      real     first_ns;
+      real     second_ns;
+      real     start_ns;
+      int      phase;
+      int      step;
+      int      tickets[$];
+      bit [15:0] addrs[$];
+      bit      matched;
+
+      // Assert the resets and wait for an edge whose clk_core phase still has offsets to run
+      ahb_point();
+      assert_resets(core, ahb);
+      asserted = $realtime;
+      forever begin
+        @(posedge clk_ahb);
+        release_edge = $realtime;
+        phase = int'($floor((release_edge - core_edge_time) / period_ns * phases));
+        if (phase >= phases) phase = phases - 1;
+        if (done[phase] >= offsets) continue;
+        step = done[phase];
+        first_ns = core && ahb ? AHB_EVENT_NS : 0.1 * step;
+        second_ns = first_ns + (core && ahb ? 0.1 * step : 0.0);
+        if (release_edge + first_ns >= asserted + RESET_NS) break;
+      end
+      done[phase]++;
+      points++;
+
+      // Start the reads in the clk_ahb cycle in which rst_ahb_n rises, or rst_core_n when it is alone
+      start_ns = !ahb ? first_ns : core && core_first ? second_ns : first_ns;
+      start_ns = AHB_PERIOD_NS * $floor(start_ns / AHB_PERIOD_NS) + 0.5;
+      ahb_rise = release_edge + (core_first ? second_ns : first_ns);
+      core_rise = release_edge + (core_first || !ahb ? first_ns : second_ns);
+      addrs.delete();
+      if (ahb) addrs = {ADDR_STATUS, ADDR_CTRL};
+      addrs = {addrs, ADDR_THRESH, ADDR_SHIFTS, ADDR_ERROR_COUNT, ADDR_THRESH, ADDR_SHIFTS, ADDR_CTRL, ADDR_SHIFTS,
+               ADDR_THRESH};
+      tickets.delete();
+      fork
+        begin
+          #(first_ns);
+          release_resets(core && (core_first || !ahb), ahb && !core_first);
+          if (core && ahb) begin
+            #(second_ns - first_ns);
+            release_resets(!core_first, core_first);
+          end
+        end
+        begin
+          #(start_ns);
+          foreach (addrs[i]) tickets.push_back(ahb_push(transfer(1'b0, addrs[i])));
+        end
+      join
+      ahb_wait(tickets[tickets.size() - 1]);
+
+      // Accept the responses if one reading of the edges near the rises gives them all
+      matched = 1'b0;
+      for (int late = 0; late < 4 && !matched; late++) begin
+        matched = 1'b1;
+        foreach (tickets[i])
+          if (!release_match(tickets[i], release_class(ahb_taken_at[tickets[i]], ahb, ahb_rise, late[0], core,
+                                                       core_rise, late[1]), image_of(addrs[i])))
+            matched = 1'b0;
+      end
+      if (!matched) begin
+        foreach (tickets[i]) begin
+          int kind;
+          kind = release_class(ahb_taken_at[tickets[i]], ahb, ahb_rise, 1'b1, core, core_rise, 1'b1);
+          if (!release_match(tickets[i], kind, image_of(addrs[i]))) begin
+            string rises;
+            string edges;
+            rises = ahb ? $sformatf("rst_ahb_n %0.1f ns", ahb_rise - release_edge) : "";
+            edges = ahb ? $sformatf("edge %0d after rst_ahb_n", ahb_edges_between(ahb_rise, ahb_taken_at[tickets[i]])) : "";
+            if (core) begin
+              rises = {rises, ahb ? " and " : "", $sformatf("rst_core_n %0.1f ns", core_rise - release_edge)};
+              edges = {edges, ahb ? ", " : "", $sformatf("edge %0d after rst_core_n",
+                                                          ahb_edges_between(core_rise, ahb_taken_at[tickets[i]]))};
+            end
+            fail($sformatf("%s: %s after a clk_ahb edge in clk_core phase %0d: read %0d of %h at %s gets %s %h after %0d wait states, expected %s",
+                           what, rises, phase, i, addrs[i], edges, resp_name(ahb_resp_of[tickets[i]]),
+                           ahb_rdata_of[tickets[i]], ahb_waits_of[tickets[i]], class_name(kind)));
+            break;
+          end
+        end
+      end
+      foreach (tickets[i]) begin
+        if (ahb_resp_of[tickets[i]] == RESP_ERROR) refused++;
+        else if (ahb_waits_of[tickets[i]] > 0) served++;
+      end
+    end
+    note($sformatf("%s: %0d points, %0d reads served and %0d refused by the AHB side", what, points, served, refused));
+  endtask
+
+  task automatic run_release(string part);
+    set_enable(1'b0);
+    wait_not_busy();
+    case (part)
+      "release_ahb_first": release_sweep("rst_ahb_n first", 1'b1, 1'b1, 1'b0, RELEASE_OFFSETS, 8);
+      "release_core_first": release_sweep("rst_core_n first", 1'b1, 1'b1, 1'b1, RELEASE_OFFSETS, 2);
+      default: begin
+        release_sweep("rst_ahb_n alone", 1'b0, 1'b1, 1'b0, ALONE_OFFSETS, 2);
+        release_sweep("rst_core_n alone", 1'b1, 1'b0, 1'b0, ALONE_OFFSETS, 2);
+      end
+    endcase
+    repeat (4) @(posedge clk_ahb);
+    check_register_defaults_after_traffic();
+  endtask
+
+  // Resets in the middle of transfers
+  localparam int CUTS_PER_RUN = 60;
+
+  typedef enum int {
+    CUT_WEIGHT_WRITE,
+    CUT_TABLE_WRITE,
+    CUT_REGISTER_WRITE,
+    CUT_REFUSED_WRITE,
+    CUT_REGISTER_READ,
+    CUT_WEIGHT_READ
+  } cut_kind_t;
+
+  // Pick a transfer target and three words around it that the transfer must leave alone
+  function automatic void cut_targets(cut_kind_t kind, output bit [15:0] target, output bit [15:0] others[3]);
+    bit [15:0] entry;
+    int        table_index;
+    case (kind)
+      CUT_WEIGHT_WRITE, CUT_WEIGHT_READ: begin
+        target = 16'($urandom_range(0, 16'h1FFF) << 2);
+        others = '{target ^ 16'h0004, target ^ 16'h0008, target ^ 16'h0040};
+      end
+      CUT_TABLE_WRITE: begin
+        table_index = $urandom_range(0, 2);
+        entry = 16'($urandom_range(0, 255));
+        target = ADDR_TANH_A + 16'(table_index * 16'h400) + (entry << 2);
+        others = '{target ^ 16'h0004, ADDR_TANH_A + 16'(((table_index + 1) % 3) * 16'h400) + (entry << 2),
+                   target ^ 16'h0200};
+      end
+      CUT_REFUSED_WRITE: begin
+        target = ADDR_STATUS;
+        others = '{ADDR_THRESH, ADDR_SHIFTS, ADDR_CTRL};
+      end
+      default: begin
+        target = $urandom_range(0, 1) ? ADDR_THRESH : ADDR_SHIFTS;
+        others = '{target == ADDR_THRESH ? ADDR_SHIFTS : ADDR_THRESH, ADDR_CTRL, 16'h0040};
+      end
+    endcase
+  endfunction
+
+  function automatic bit [31:0] register_mask(bit [15:0] addr);
+    if (addr == ADDR_THRESH) return 32'h00FF_FFFF;
+    if (addr == ADDR_SHIFTS) return 32'h0FFF_FFFF;
+    if (is_table(addr)) return 32'h0000_FFFF;
+    return 32'hFFFF_FFFF;
+  endfunction
+
+  // Note a value read back in the register model
+  function automatic void cut_learn(bit [15:0] addr, bit [31:0] data);
+    if (addr == ADDR_THRESH) model_thresh = data;
+    else if (addr == ADDR_SHIFTS) model_shifts = data;
+    else if (addr == ADDR_CTRL) model_ctrl = data;
+    else if (is_weight(addr)) weight_image[addr] = data;
+    else if (is_table(addr)) table_image[addr] = data[15:0];
+  endfunction
+
+  // Assert one reset or both at a random time around a transfer and check it against the table of
+  // Resets during a transfer
+  task automatic reset_cut(int index, bit core, bit ahb, cut_kind_t kind, int lifetime);
+    bit [15:0] target;
+    bit [15:0] others[3];
+    bit [31:0] old_target;
+    bit [31:0] old_others[3];
+    bit [31:0] new_value;
+    bit [31:0] data;
+    bit        write;
+    bit        refused;
+    int        ticket;
+    int        resp;
+    int unsigned errors_before;
+    realtime   fall;
+    realtime   seen_early;
+    realtime   seen_late;
+    real       delay_ns;
+    string     what;
+
+    // Read what the transfer may and may not change
+    cut_targets(kind, target, others);
+    write = kind inside {CUT_WEIGHT_WRITE, CUT_TABLE_WRITE, CUT_REGISTER_WRITE, CUT_REFUSED_WRITE};
+    refused = kind == CUT_REFUSED_WRITE;
+    if (is_weight(target) || is_table(target)) begin
+      old_target = $urandom() & register_mask(target);
+      write_word(target, old_target);
+      foreach (others[i]) begin
+        old_others[i] = $urandom() & register_mask(others[i]);
+        write_word(others[i], old_others[i]);
+      end
+    end else begin
+      read_word(target, old_target);
+      foreach (others[i]) read_word(others[i], old_others[i]);
+    end
+    new_value = (old_target ^ $urandom()) & register_mask(target);
+    if (new_value == old_target) new_value = old_target ^ 32'h1;
+    errors_before = expect_errors;
+
+    // Present the transfer at the next edge and assert the reset from one cycle before that edge to past its end
+    delay_ns = real'($urandom_range(1000, (lifetime + 2) * 20000)) / 1000.0;
+    what = $sformatf("%s %0d, %s %s %h, reset %0.3f ns after the edge before its address phase", reset_kind(core, ahb),
+                     index, write ? "write" : "read", refused ? "refused" : "of", target, delay_ns);
+    @(posedge clk_ahb);
+    fork
+      begin
+        #0.5;
+        ticket = ahb_push(transfer(write, target, new_value));
+      end
+      begin
+        #(delay_ns);
+        assert_resets(core, ahb);
+        fall = $realtime;
+        #(RESET_NS + real'($urandom_range(0, 20000)) / 1000.0);
+        release_resets(core, ahb);
+      end
+    join
+    ahb_wait(ticket);
+    repeat (4) @(posedge clk_ahb);
+
+    // The first clk_ahb edge after the fall, or the next one if the fall came within the setup time
+    seen_early = fall;
+    seen_late = fall;
+    foreach (ahb_edges[i]) begin
+      if (seen_early == fall && ahb_edges[i] >= fall) seen_early = ahb_edges[i];
+      if (seen_late == fall && ahb_edges[i] >= fall + SETUP_NS) seen_late = ahb_edges[i];
+    end
+
+    // Check the response
+    resp = ahb_resp_of[ticket];
+    if (ahb_done_at[ticket] < fall) begin
+      if (resp != (refused ? RESP_ERROR : RESP_OKAY))
+        fail($sformatf("%s: transfer done before the reset gets %s", what, resp_name(resp)));
+      else if (!write && ahb_rdata_of[ticket] != old_target)
+        fail($sformatf("%s: read done before the reset gives %h, expected %h", what, ahb_rdata_of[ticket], old_target));
+    end else if (ahb) begin
+      if (resp != RESP_RESET) fail($sformatf("%s: %s response, expected the slave to return to idle", what,
+                                             resp_name(resp)));
+    end else begin
+      // A response that the AHB side had taken by the first edge after the fall completes
+      if (resp == RESP_OKAY && (refused || ahb_done_at[ticket] > seen_late + AHB_PERIOD_NS))
+        fail($sformatf("%s: OKAY %0.1f ns after the reset, expected ERROR", what, ahb_done_at[ticket] - fall));
+      else if (resp == RESP_OKAY && !write && ahb_rdata_of[ticket] != old_target)
+        fail($sformatf("%s: read gives %h, expected %h", what, ahb_rdata_of[ticket], old_target));
+      else if (resp == RESP_RESET)
+        fail($sformatf("%s: transfer ends with no response", what));
+      if (ahb_done_at[ticket] > seen_late + 3 * AHB_PERIOD_NS)
+        fail($sformatf("%s: response %0.1f ns after the reset, later than the third clk_ahb edge after the first one",
+                       what, ahb_done_at[ticket] - fall));
+    end
+
+    // Check the words: the target holds its old or new value, the others are untouched
+    read_word(target, data);
+    if (core && !is_weight(target) && !is_table(target)) begin
+      if (data != image_of(target))
+        fail($sformatf("%s: %h reads %h after the core reset, expected %h", what, target, data, image_of(target)));
+    end else if (write && !refused) begin
+      if (resp == RESP_OKAY && data != new_value)
+        fail($sformatf("%s: write answered OKAY but %h reads %h", what, target, data));
+      else if (data != old_target && data != new_value)
+        fail($sformatf("%s: %h reads %h, neither the old %h nor the new %h", what, target, data, old_target, new_value));
+      else if (ahb && ahb_taken_at[ticket] > fall && data != old_target)
+        fail($sformatf("%s: address phase in AHB reset changed %h to %h", what, target, data));
+      else if (!ahb && ahb_taken_at[ticket] > seen_late && data != old_target)
+        fail($sformatf("%s: transfer after the AHB side saw the core reset changed %h to %h", what, target, data));
+      cut_learn(target, data);
+    end else if (data != old_target) begin
+      fail($sformatf("%s: %h changed from %h to %h", what, target, old_target, data));
+    end
+    foreach (others[i]) begin
+      read_word(others[i], data);
+      if (core && !is_weight(others[i]) && !is_table(others[i])) begin
+        if (data != image_of(others[i]))
+          fail($sformatf("%s: %h reads %h after the core reset, expected %h", what, others[i], data,
+                         image_of(others[i])));
+      end else if (data != old_others[i]) begin
+        fail($sformatf("%s: %h changed from %h to %h", what, others[i], old_others[i], data));
+      end
+    end
+
+    // A refused write counts even when its response is lost, unless the reset met its address phase
+    read_word(ADDR_ERROR_COUNT, data);
+    if (core) begin
+      if (data != expect_errors) fail($sformatf("%s: ERROR_COUNT %0d after the core reset", what, data));
+    end else if (refused) begin
+      if (data != errors_before && data != errors_before + 1)
+        fail($sformatf("%s: ERROR_COUNT %0d, expected %0d or one more", what, data, errors_before));
+      else if (ahb_done_at[ticket] < fall && data != errors_before + 1)
+        fail($sformatf("%s: ERROR_COUNT %0d after an undisturbed refused write", what, data));
+      else if (ahb_taken_at[ticket] > fall && data != errors_before)
+        fail($sformatf("%s: ERROR_COUNT %0d after a refused write met in its address phase", what, data));
+      expect_errors = data;
+    end else if (data != errors_before) begin
+      fail($sformatf("%s: ERROR_COUNT %0d, expected %0d", what, data, errors_before));
+    end
+
+    // Check that no stale response reaches the next transfers
+    read_image(ADDR_THRESH);
+    read_image(ADDR_SHIFTS);
+  endtask
+
+  task automatic run_reset_cuts();
+    int seed;
+    int ticket;
+    int lifetime;
+    int count[3];
+    seed = 1;
+    void'($value$plusargs("reset_seed=%d", seed));
+    void'($urandom(seed));
+    note($sformatf("%0d resets at random points of transfers, seed %0d", CUTS_PER_RUN, seed));
+    set_enable(1'b0);
+    wait_not_busy();
+
+    // Measure the lifetime of an undisturbed write
+    ticket = ahb_push(transfer(1'b1, 16'h0040, 32'h5A5A_0F0F));
+    ahb_wait(ticket);
+    expect_resp(ticket, RESP_OKAY, "write before the cuts");
+    note_write(16'h0040, 32'h5A5A_0F0F);
+    lifetime = ahb_waits_of[ticket] + 2;
+
+    count = '{0, 0, 0};
+    for (int i = 0; i < CUTS_PER_RUN; i++) begin
+      int        reset_choice;
+      cut_kind_t kind;
+      reset_choice = i % 3;
+      kind = cut_kind_t'($urandom_range(0, 5));
+      reset_cut(i, reset_choice != 1, reset_choice != 0, kind, lifetime);
+      count[reset_choice]++;
+    end
+    note($sformatf("%0d core resets, %0d AHB resets and %0d of both in transfers of %0d clk_ahb cycles", count[0],
+                   count[1], count[2], lifetime));
+    check_register_defaults_after_traffic();
+  endtask
+
+  // Cut BIST runs with a core reset at random points
+  // Words that the first element has not reached yet keep what was written before the run. Every other word
+  // holds a March background, all zeros or all ones, because a write that a reset meets ends whole.
+  task automatic run_bist_cut();
+    bit [15:0] words[5] = '{16'h0000, 16'h2468, 16'h7FFC, 16'h8000, 16'h8A48};
+    bit [31:0] data;
+    bit [31:0] ones;
+    for (int cut = 0; cut < 4; cut++) begin
+      int  clocks;
+      real offset_ns;
+      foreach (words[i]) write_word(words[i], 32'h5A5A_A5A5 & register_mask(words[i]));
+      core_cycles(1);
+      bist_en = 1'b1;
+      core_cycles(8);
+      bist_begin();
+      clocks = $urandom_range(1, BIST_CLOCKS - 1);
+      offset_ns = real'($urandom_range(0, 7859)) / 1000.0 * period_ns / 7.86;
+      note($sformatf("core reset %0.3f ns after the drive point of BIST clock %0d", offset_ns, clocks));
+      core_cycles(clocks);
+      #(offset_ns);
+      assert_resets(1'b1, 1'b0);
+      #(RESET_NS);
+      release_resets(1'b1, 1'b0);
+      bist_state = 0;
+      core_cycles(16);
+      bist_status_check('0, "after the core reset");
+      bist_en = 1'b0;
+      core_cycles(8);
+      foreach (words[i]) begin
+        read_word(words[i], data);
+        ones = register_mask(words[i]);
+        if (data != '0 && data != ones && (data != (32'h5A5A_A5A5 & ones) || clocks > 2 * 512))
+          fail($sformatf("word %h reads %h after a BIST run cut at clock %0d", words[i], data, clocks));
+      end
+    end
+    configure();
+  endtask
+
   // Name the vector set and expert sets of each part. Parts that need the same set share one memory load.
   task automatic part_vectors(string part, output string set_name, output int experts[$]);
     set_name = "workload";
@@ -2134,6 +2580,9 @@ module nnt_slice_tb;
       "bist_reset": run_bist_reset();
       "bist_level": run_bist_level();
       "resets": run_resets();
+      "release_ahb_first", "release_core_first", "release_alone": run_release(part);
+      "reset_cuts": run_reset_cuts();
+      "bist_cut": run_bist_cut();
       "random": run_random();
       "shifts_a", "shifts_b": run_sweep();
       default: fail($sformatf("unknown test %s", part));
