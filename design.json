@@ -64,14 +64,14 @@
       "+test=workload",
       "+test=partial",
       "+test=idle",
-      "+test=phases+drops",
-      "+test=disable+resets",
-      "+test=edge",
-      "+test=memory",
-      "+test=bist+bist_reset+bist_level",
+      "+test=phases+drops+reset_cuts",
+      "+test=disable+resets+release_alone",
+      "+test=edge+release_core_first",
+      "+test=memory+release_ahb_first",
+      "+test=bist+bist_reset+bist_level+bist_cut",
       "+test=bist_fault +sram_fault=group[0],group[1],group[2],group[3],group[4],group[5],group[6],group[7],table[0],table[1],recip +sram_fault_bit=13 +sram_fault_value=1,0 +sram_fault_cycles=600:1500,1600:2500",
-      "+test=random",
-      "+test=shifts_a",
+      "+test=random+reset_cuts +reset_seed=2",
+      "+test=shifts_a+reset_cuts +reset_seed=3",
       "+test=shifts_b"
     ],
     "defines": [

@@ -2379,8 +2379,9 @@ module nnt_slice_tb;
 
     // Present the transfer at the next edge and assert the reset from one cycle before that edge to past its end
     delay_ns = real'($urandom_range(1000, (lifetime + 2) * 20000)) / 1000.0;
-    what = $sformatf("%s %0d, %s %s %h, reset %0.3f ns after the edge before its address phase", reset_kind(core, ahb),
-                     index, write ? "write" : "read", refused ? "refused" : "of", target, delay_ns);
+    what = refused ? "refused write" : write ? "write" : "read";
+    what = $sformatf("%s %0d, %s of %h, reset %0.3f ns after the edge before its address phase", reset_kind(core, ahb),
+                     index, what, target, delay_ns);
     @(posedge clk_ahb);
     fork
       begin
@@ -2529,9 +2530,9 @@ module nnt_slice_tb;
       bist_begin();
       clocks = $urandom_range(1, BIST_CLOCKS - 1);
       offset_ns = real'($urandom_range(0, 7859)) / 1000.0 * period_ns / 7.86;
-      note($sformatf("core reset %0.3f ns after the drive point of BIST clock %0d", offset_ns, clocks));
       core_cycles(clocks);
       #(offset_ns);
+      note($sformatf("core reset %0.3f ns after the drive point of BIST clock %0d", offset_ns, clocks));
       assert_resets(1'b1, 1'b0);
       #(RESET_NS);
       release_resets(1'b1, 1'b0);
