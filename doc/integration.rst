@@ -710,7 +710,8 @@ the SRAM contents survive both. Observe these rules:
 - The specification sets no order between the two resets. Each can be pulsed alone in mid-traffic, and the
   testbench does so at the minimum length (``test=disable+resets``).
 - After ``rst_ahb_n`` rises, transfers are taken from the third ``clk_ahb`` edge. From the first ``clk_ahb`` edge
-  after ``rst_core_n`` falls the AHB side answers every transfer with ERROR, and after ``rst_core_n`` rises the
+  after ``rst_core_n`` falls the AHB side answers every transfer with ERROR (at that first edge after one
+  wait cycle), and after ``rst_core_n`` rises the
   core serves them from the third ``clk_ahb`` edge (*nnt_slice interface*, section Resets).
 - After a core reset the enable is 0, so tracks are dropped and counted until CTRL is written.
 

@@ -418,11 +418,13 @@ specification*, section Clocks and resets. Around a reset the ports behave as fo
      - Still in reset. An address phase at either edge is ignored as above.
    * - Third ``clk_ahb`` edge after ``rst_ahb_n`` rises, and later
      - Transfers are taken. They are served by the core unless the AHB side sees the core in reset.
-   * - First ``clk_ahb`` edge after ``rst_core_n`` falls, up to the second edge after it rises
-     - The AHB side sees the core in reset. A transfer at any of these edges gets ERROR from the AHB side,
-       without waiting for the core, and a transfer that waits for the core gets ERROR from the second of
-       these edges. Nothing of such a transfer reaches the core or a later transfer, and these responses are
-       not counted.
+   * - First ``clk_ahb`` edge after ``rst_core_n`` falls
+     - The AHB side sees the core reset just after this edge. A transfer at this edge gets ERROR from the
+       AHB side after one wait cycle. A transfer that waits for the core completes if the slave takes its
+       response at this edge, and otherwise gets ERROR from the next edge.
+   * - Second ``clk_ahb`` edge after ``rst_core_n`` falls, up to the second edge after it rises
+     - The AHB side sees the core in reset. A transfer at any of these edges gets ERROR from the AHB side
+       without waiting for the core.
    * - Third ``clk_ahb`` edge after ``rst_core_n`` rises, and later
      - Transfers are served by the core.
    * - ``rst_core_n`` low, and the first and second ``clk_core`` edges after it rises
@@ -431,7 +433,8 @@ specification*, section Clocks and resets. Around a reset the ports behave as fo
    * - Third ``clk_core`` edge after ``rst_core_n`` rises, and later
      - Tracks are sampled. The enable is 0, so they are dropped and counted until CTRL is written.
 
-With both resets the rows apply together, in either order. An address phase is ignored up to the second
+Nothing of a transfer that the AHB side answers with ERROR reaches the core or a later transfer, and these
+responses are not counted. With both resets the rows apply together, in either order. An address phase is ignored up to the second
 ``clk_ahb`` edge after ``rst_ahb_n`` rises, gets ERROR from the AHB side up to the second ``clk_ahb`` edge after
 ``rst_core_n`` rises, and is served after both. An edge counts as following a change of a reset pin only if
 the pin changed at least a setup time before it. A change closer to the edge can count from the next edge, so
