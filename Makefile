@@ -37,6 +37,7 @@ include tools/flow.mk
 -include flow/slew.mk
 -include flow/slew_cause.mk
 -include flow/cause.mk
+-include flow/scan_enable.mk
 include tools/checks.mk
 include tools/power.mk
 include tools/sram_models.mk
@@ -101,8 +102,8 @@ mutants:
 # The mutants run beside the layout's routing and ECO stages, which use LAYOUT_THREADS of the cores. The
 # early sign-off stays alone, since it and the layout stages would both refresh the stamp of the
 # synthesis inputs.
-CI_STEPS ?= model-test bench check-sram-models check-sram-models-selftest check-rtl-resets check-rtl-resets-selftest synth equivalence place check-floorplan check-floorplan-selftest \
-  early eco+mutants metal-fill check-layout check-layout-selftest equivalence-final checks slew-report \
+CI_STEPS ?= model-test bench check-sram-models check-sram-models-selftest check-rtl-resets check-rtl-resets-selftest synth equivalence place \
+  check-scan-enable check-scan-enable-selftest check-floorplan check-floorplan-selftest early eco+mutants metal-fill check-layout check-layout-selftest equivalence-final checks slew-report \
   views check-views check-views-selftest check-views-timing check-views-timing-selftest gds-merge-selftest
 .PHONY: ci
 ci:
