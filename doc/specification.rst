@@ -1046,6 +1046,7 @@ the tester pulses ``clk_core`` and ``clk_ahb`` one after the other, never togeth
 the two domains captures in the same pulse as it launches. The tester changes ``rst_core_n`` and
 ``rst_ahb_n`` only while the scan clocks stand still. The constraints of the scan modes therefore give
 each port its own scan clock and bound the paths between them as crossings.
+The scan capture constraints bound the flight of ``scan_en`` to every ``SCE`` pin to one core period.
 
 Clock gating
 ============
