@@ -13,5 +13,6 @@ source [file join [file dirname [info script]] scan.sdc]
 # enable tree to one figure whatever the clock arrival at its loads.
 set_max_delay 7.86 -ignore_clock_latency -from [get_ports scan_en]
 # The change comes at least 5 ns after the edge, later than the clock reaches any flop or clock gate
-# (insertion at most 3.0 ns), so the hold time of that edge is met before the enable leaves the port
+# (insertion at most 3.0 ns), so it never falls inside the hold window of that edge. The scan enable
+# check times this hold with the change at 5 ns.
 set_false_path -hold -from [get_ports scan_en]
