@@ -30,7 +30,7 @@ FIELDS = {
 SLACKS = ("worst_slack", "hold_slack")
 SINGLE = set(FIELDS) | set(SLACKS)
 
-# Bound on the flight of scan_en in the scan capture constraints, in ns
+# The bound on scan_en in the scan capture constraints
 BOUND = r"set_max_delay\s+7\.86\s+-ignore_clock_latency\s+-from\s+\[get_ports scan_en\]"
 
 
