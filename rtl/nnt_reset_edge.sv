@@ -25,6 +25,14 @@ module nnt_reset_edge (
   end
 
   // Bypass the flops in scan mode so that the tester drives every reset from the port
-  assign rst_edge_n = scan_mode ? rst_n : second;
+  // The bypass is a kit multiplexer, so that synthesis keeps the raw reset behind the select. Mapped
+  // freely, one copy came out as a multiplexer and an a21o whose second path took the raw reset round
+  // the select, and the crossing check then saw it reach the other domain's logic.
+  sg13g2_mux2_1 u_bypass (
+    .A0(second),
+    .A1(rst_n),
+    .S (scan_mode),
+    .X (rst_edge_n)
+  );
 
 endmodule
