@@ -6,6 +6,12 @@ source $flow_dir/helpers.tcl
 source $flow_dir/ties.tcl
 load_stage 12_final {slow fast} 1
 
+# Bound scan_en as the scan capture mode does, less the fill's allowance
+# The flow's constraints leave scan_en free, so that shift paths get their hold repair, and give it no
+# delay. The bound makes repair take on the enable tree's slowest branches.
+set_max_delay [expr {$scan_enable_bound - $scan_enable_fill_allowance}] -ignore_clock_latency \
+  -from [get_ports scan_en]
+
 # Time the routed wires at both corners
 extract_corners
 foreach {name value} [corner_slacks] {

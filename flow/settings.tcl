@@ -148,6 +148,12 @@ set eco_setup_margin 0.10
 # write-data paths; detailed routing left 0.014 ns of the 0.1 ns that repair at global route gave
 set eco_hold_margin 0.05
 set eco_rounds 3
+# Hold scan_en in the ECO to the scan capture bound less what the fill can take
+# The flow leaves scan_en untimed. On layout-21-5 one clock gate's SCE pin, behind a chain of eleven
+# repair inverters, met the bound of 7.86 ns by 0.383 ns without fill and missed it by 0.061 ns with the
+# fill grounded (metal-fill-5, make fill-timing-modes).
+set scan_enable_bound 7.86
+set scan_enable_fill_allowance 0.5
 # Keep the fill further from the clock nets whose slowest load passes 0.20 ns, and count them in the ECO
 set clock_slew_target 0.20
 
