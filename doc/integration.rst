@@ -11,77 +11,105 @@ track every 32 clocks of ``clk_core`` and loads each result at most 116 clocks a
 
 You place one slice in each quadrant between the two neighbors, and the top balances the clocks of all four
 slices and of both neighbors to the block's clock insertion delay. The measured figures below are those of
-release 2.0. Its layout is run layout-20-22, and its final stage, the same layout with the block's own metal
-fill, is run metal-fill-3. Sign-off's whole run on it (run signoff-16) passed every check, and its release
-run is run signoff-17. Sign-off's
-extraction leaves the fill out, so its figures are those of the layout without fill,
-and the flow's figures with the fill are given beside them where the fill changes them (section Timing with
-fill). A block of release 1.0 differs in how ``bist_start`` is taken after a core reset (section SRAM BIST),
-and blocks of releases 1.0 and 1.1 carry no fill.
+release 2.1. Its layout is run layout-21-5, and its final stage, the same layout with the block's own metal
+fill, is run metal-fill-5. Sign-off's record run on it is run signoff-18, and its release run will be run
+signoff-19. A sign-off figure that names run signoff-15 or signoff-16 was measured on release 2.0 (layout
+run layout-20-22 with fill run metal-fill-3), and no run of release 2.1 has repeated it yet. Sign-off's
+extraction leaves the fill out, so its figures are those of the layout without fill, and the flow's figures
+with the fill are given beside them where the fill changes them (section Timing with fill). A block of
+release 1.0 differs in how ``bist_start`` is taken after a core reset (section SRAM BIST), and blocks of
+releases 1.0 and 1.1 carry no fill.
 
-Changes in release 2.0
+Changes in release 2.1
 ======================
 
-Release 2.0 lays the block out again to the specification's transition limits, 0.50 ns on data pins and
-0.22 ns on the clock network (*nnt_slice specification*, section Transition limits). Its function is that of
-release 1.1. The die, core, pins, pin order, pin layers, routing grid, power grid, supply pins and fill rules
-are those of release 1.2: the layout takes every signal pin's shape and place from the outline of release
-1.2, and sign-off's frozen check holds ports, pins, pin order and outline to it. What changes for the top is
-listed below.
+Release 2.1 repairs four defects of release 2.0 and lays the block out again. The die, core, pins, pin order,
+pin layers, outline, routing grid, power grid and supply pins are those of release 2.0, which took them from
+release 1.2, and sign-off's frozen check holds them. Release 2.0 had laid the block out to the
+specification's transition limits, and the integration constraints have set those limits on your nets since
+then (section Integration constraints). What changes for the top is listed below.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Figure, slow corner unless stated
-     - Release 1.2
      - Release 2.0
+     - Release 2.1
      - Section
    * - Timing models and arrival files
-     - run metal-fill-1
-     - new, run metal-fill-3
+     - run metal-fill-3
+     - new, run metal-fill-5
      - Views
    * - ``clk_core`` mean arrival in the arrival files, slow and fast
-     - 2.3757, 1.0825 ns
      - 2.3002, 1.0451 ns
+     - 2.4185, 1.0922 ns
      - Insertion delay
    * - ``clk_ahb`` mean arrival in the arrival files, slow and fast
-     - 1.0732, 0.5028 ns
      - 0.8914, 0.4094 ns
+     - 1.3915, 0.6571 ns
      - Insertion delay
    * - ``clk_core`` latest register, skew
-     - 2.784, 0.411 ns
      - 2.648, 0.421 ns
+     - 2.967, 0.582 ns
      - Insertion delay
    * - ``clk_core`` at the SRAM clock pins, at the result registers
-     - 2.373 to 2.577, 2.566 ns
      - 2.271 to 2.454, 2.287 ns
+     - 2.385 to 2.552, 2.449 ns
      - Insertion delay
    * - ``clk_ahb`` latest register, skew
-     - 1.265, 0.038 ns
      - 1.016, 0.131 ns
+     - 1.555, 0.081 ns
      - Insertion delay
    * - Leakage in the timing models, slow and fast
-     - 204.9, 97.8 uW
      - 237.2, 110.6 uW
+     - 239.7, 111.1 uW
      - Views
-   * - Block at full load, typical corner
-     - 155.0 mW
-     - 161.5 mW (flow, ``make check-power``)
+   * - Block at full load, typical corner, by the flow
+     - 161.5 mW
+     - 163.1 mW
      - Consumption
    * - Worst transition, data pins and clock network
-     - 1.857, 0.252 ns
      - 0.415, 0.202 ns
+     - 0.430, 0.200 ns
      - Transition limits
 
-By the flow's transition report the block holds every pin to both limits, in every mode at both corners,
-and sign-off finds no pin over either (section Transition limits). The
-integration constraints now set ``set_max_transition 0.50`` on the design and 0.22 ns with ``-clock_path`` on
-both clocks, so drive the block's inputs within those limits (section Integration constraints). Rebalance the
-clocks of the neighbors to the new mean arrivals (section Balancing the top). With the flow's extraction of the
-fill, and with it grounded, the latest register now sees ``clk_core`` within the aim of 2.7 ns (section
-Known limits). Every scan chain now ends on a flop with a reset, so the scan outputs are known after a reset
-in the functional mode (section Scan).
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 30 18
+
+   * - Behavior
+     - Release 2.0
+     - Release 2.1
+     - Section
+   * - Clocks around a reset
+     - Both clocks must run while a reset is released.
+     - Both clocks must run while a reset is asserted and while it is released.
+     - Resets
+   * - AHB responses around a core reset
+     - After an AHB reset the AHB side could take a core in reset for running, so a transfer could be lost
+       or take the response of the one before it.
+     - The AHB side sees the core reset through the bridge's own bus-side reset copy and answers ERROR
+       while it is asserted.
+     - Resets
+   * - SRAM pins under a core reset
+     - A reset that fell between clock edges could cut a memory write and leave its word undefined.
+     - The pins move only at ``clk_core`` edges, so a write that has reached them ends whole.
+     - Resets
+   * - Softmax results
+     - The exponent's shift truncated.
+     - The shift rounds half up, and the results of some tracks change.
+     - *nnt_slice specification*, section Softmax
+   * - ``scan_en`` in scan capture
+     - Held constant, not timed
+     - A change must reach every scan flop and clock gate within one core period (7.86 ns) from the pin.
+     - Scan
+
+Rebalance the clocks of the neighbors and of the AHB master to the new mean arrivals (section Balancing the
+top). Note that the mean ``clk_ahb`` arrival at the slow corner is 0.50 ns later than in release 2.0. The
+latest ``clk_core`` register is now over the aim of 2.7 ns, though within the limit of 3.0 ns (section Known
+limits). Compare the results with vectors written from the reference model of release 2.1, because those of
+release 2.0 differ on the tracks that the rounding changes.
 
 Placement
 =========
