@@ -140,7 +140,7 @@ Edges and pins
 --------------
 
 The south pins are placed in two windows between the halos of the south SRAM row, which are 316.96 and
-317.44 um wide (*nnt_slice specification*, section Floorplan). The pins of release 2.0 keep the shapes and
+317.44 um wide (*nnt_slice specification*, section Floorplan). The pins of release 2.1 keep the shapes and
 places of release 1.2, which were placed within these windows.
 
 .. list-table::
@@ -200,11 +200,11 @@ Layers
      - Nothing
      - Yes
 
-The flow routes no signal above Metal5, and sign-off's routing check found no net above it (run signoff-16). The abstract of run
-metal-fill-3 has no shape on TopMetal2 and its supply pins on TopMetal1, and the abstract check gave
-no failure (``make check-views``, run metal-fill-3). The abstract blocks Metal1 to TopMetal1 over the
-whole die except at the pins, so your routes can cross the block on TopMetal2 alone, which runs west to east in
-the kit's technology LEF.
+The flow routes no signal above Metal5, and on release 2.0 sign-off's routing check found no net above it
+(run signoff-16). The abstract of run metal-fill-5 has no shape on TopMetal2 and its supply pins on
+TopMetal1, and the abstract check gave no failure (``make check-views``, run metal-fill-5). The abstract
+blocks Metal1 to TopMetal1 over the whole die except at the pins, so your routes can cross the block on
+TopMetal2 alone, which runs west to east in the kit's technology LEF.
 
 Power
 =====
@@ -214,11 +214,10 @@ Supply pins
 
 The block has one supply, VDD with VSS. The SRAMs' supply pins, the array supply included, are tied to it inside
 the block. VDD and VSS are pins on the TopMetal1 straps of the block's grid, which run north to south over the
-core. Each strap is 2.2 um wide, and each net repeats every 75.6 um. The VDD and VSS pins in the abstract of run
-metal-fill-3 are those of release 1.2, shape for shape. The abstract check counted 40 VDD and 41 VSS
-strap shapes in the final layout (``make check-views``, run metal-fill-3). Below them the grid
-has Metal5 straps every 20 rows, denser Metal5 straps over the SRAMs that cross their Metal4 supply pins, and
-Metal1 rails along the rows.
+core. Each strap is 2.2 um wide, and each net repeats every 75.6 um. The VDD and VSS pins are those of
+release 1.2, shape for shape. The abstract check counted 40 VDD and 41 VSS strap shapes in the final layout
+(``make check-views``, run metal-fill-5). Below them the grid has Metal5 straps every 20 rows, denser Metal5
+straps over the SRAMs that cross their Metal4 supply pins, and Metal1 rails along the rows.
 
 Run your TopMetal2 straps west to east across the block and connect them to the TopMetal1 straps with vias
 at the crossings. Connect nothing else inside the outline, and draw no TopMetal1 of your own there.
@@ -239,11 +238,11 @@ top's share is therefore the chip's budget less the block's limit.
      - Static drop, typical corner, full-load workload
      - Source
    * - VDD
-     - 0.130%, 1.55 mV (release 1.2: 0.145%)
-     - Sign-off IR check
+     - 0.130%, 1.55 mV
+     - Sign-off's IR check on release 2.0, run signoff-16
    * - VSS
-     - 0.105%, 1.26 mV (release 1.2: 0.096%)
-     - Sign-off IR check
+     - 0.105%, 1.26 mV
+     - Sign-off's IR check on release 2.0, run signoff-16
 
 Consumption
 -----------
@@ -261,28 +260,27 @@ valid track. All figures are at the typical corner (1.2 V, 25 C).
      - Limit
      - Source
    * - Block at full load, SRAMs included
-     - 163 mW by sign-off (run signoff-16); 161.5 mW by the flow's power analysis
+     - 163.1 mW by the flow's power analysis, 163 mW by sign-off on release 2.0
      -
-     - Sign-off's power check, ``make check-power``, run metal-fill-3
+     - ``make check-power``, run metal-fill-5, and sign-off's power check, run signoff-16
    * - Standard cells at full load
-     - 152.7 mW
+     - 154.3 mW
      -
-     - ``make check-power``, run metal-fill-3
+     - ``make check-power``, run metal-fill-5
    * - Standard cells at idle against full load
-     - 3.48% (5.32 mW)
+     - 3.12% (4.82 mW)
      - at most 15%
-     - ``make check-power``, run metal-fill-3
+     - ``make check-power``, run metal-fill-5
    * - Standard cells at partial load against full load
-     - 33.09% (50.5 mW)
+     - 32.29% (49.8 mW)
      - at most 40%
-     - ``make check-power``, run metal-fill-3
+     - ``make check-power``, run metal-fill-5
    * - Flops behind clock gates
      - 99.59%
      - at least 90%
-     - ``make checks-final``, final netlist of run metal-fill-3
+     - ``make checks-final``, final netlist of run metal-fill-5
 
-At full load the block draws about 135 mA from the supply (161.5 mW at 1.2 V, ``make check-power``, run
-metal-fill-3).
+At full load the block draws about 136 mA from the 1.2 V supply.
 
 Fill
 ====
@@ -302,7 +300,7 @@ every layer but TopMetal2.
      - Inside the block
      - Fill over the block
    * - Activ, GatPoly
-     - Cells and SRAMs, 36.1% Activ and 18.6% GatPoly of the block's area
+     - Cells and SRAMs (section Density)
      - None, by the block or by you
    * - Metal1 to Metal5
      - Rails, pins, signal routing, supply straps, SRAM metal and the block's fill
@@ -327,9 +325,9 @@ Density
 -------
 
 The figures below are taken over the block's area (6.087 mm2) and over the 28 windows of 800 x 800 um that the
-kit's density deck places on it, by the fill stage's own density report (run metal-fill-3), which finds every
+kit's density deck places on it, by the fill stage's own density report (run metal-fill-5), which finds every
 rule of Metal1 to TopMetal1, Activ and GatPoly met. The project's density check (``make check-density``) runs
-the kit's density deck on the block's GDS. On the GDS of run metal-fill-3 it found no window rule broken.
+the kit's density deck on the block's GDS. On the GDS of run metal-fill-5 it found no window rule broken.
 
 .. list-table::
    :header-rows: 1
@@ -342,35 +340,35 @@ the kit's density deck on the block's GDS. On the GDS of run metal-fill-3 it fou
    * - Metal1
      - 35% to 60%; windows 25% to 75%
      - 47.5%
-     - 43.8% to 54.5%
+     - 44.6% to 52.9%
    * - Metal2
      - 35% to 60%; windows 25% to 75%
      - 37.5%
-     - 30.1% to 41.1%
+     - 32.4% to 40.5%
    * - Metal3
      - 35% to 60%; windows 25% to 75%
      - 37.1%
-     - 28.6% to 40.3%
+     - 28.6% to 41.2%
    * - Metal4
      - 35% to 60%; windows 25% to 75%
-     - 48.4%
-     - 31.0% to 59.7%
+     - 47.7%
+     - 32.1% to 60.2%
    * - Metal5
      - 35% to 60%; windows 25% to 75%
      - 51.1%
-     - 31.9% to 63.6%
+     - 31.5% to 63.3%
    * - TopMetal1
      - 25% to 70%
-     - 46.9%
-     - 41.5% to 48.3%
+     - 46.4%
+     - 39.8% to 48.6%
    * - TopMetal2
      - 25% to 70%
      - 0%
      - 0%
    * - Activ
      - 35% to 55%; windows 25% to 65%
-     - 36.1%
-     - 33.3% to 41.5%
+     - 36.0%
+     - 33.8% to 40.5%
    * - GatPoly
      - at least 15%
      - 18.6%
