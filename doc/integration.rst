@@ -383,10 +383,10 @@ Timing with fill
 Fill adds capacitance to the block's wires. The flow's extraction reads the fill in the database, and the
 views, the insertion delay and the arrival files below come from it. Because that extraction's model of fill
 is not documented, the layout was also timed with the fill drawn in as grounded wires, which adds the most
-that fill can add, in every mode at both corners (``make fill-timing-modes``, run metal-fill-3). The figures
-without fill are those of the layout before the fill stage (run layout-20-22), and those of the flow's
-extraction come from the fill stage (run metal-fill-3). Sign-off's extraction leaves the fill out, so its
-figures are those of the layout without fill.
+that fill can add, in every mode at both corners (``make fill-timing-modes``, run metal-fill-5). The figures
+without fill are those of the layout before the fill stage (run layout-21-5), and those of the flow's
+extraction come from the fill stage (run metal-fill-5). Sign-off's extraction leaves the fill out, so its
+figures are those of the layout without fill. The table gives the functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -397,46 +397,48 @@ figures are those of the layout without fill.
      - Flow's extraction
      - Fill grounded
    * - Setup slack, slow corner
-     - +0.252 ns
-     - +0.246 ns
-     - +0.244 ns
+     - +0.261 ns
+     - +0.263 ns
+     - +0.262 ns
    * - Hold slack, fast corner
-     - +0.122 ns
-     - +0.122 ns
-     - +0.122 ns
+     - +0.141 ns
+     - +0.141 ns
+     - +0.141 ns
    * - Setup slack, fast corner
-     - +2.995 ns
-     - +2.955 ns
-     - +2.929 ns
+     - +2.969 ns
+     - +2.891 ns
+     - +2.871 ns
    * - Hold slack, slow corner
-     - +0.363 ns
-     - +0.365 ns
-     - +0.366 ns
+     - +0.409 ns
+     - +0.413 ns
+     - +0.413 ns
    * - ``clk_core`` latest arrival at a register, slow corner
-     - 2.635 ns
-     - 2.648 ns
-     - 2.663 ns
+     - 2.944 ns
+     - 2.967 ns
+     - 2.983 ns
    * - ``clk_core`` skew, slow corner
-     - 0.426 ns
-     - 0.421 ns
-     - 0.424 ns
+     - 0.580 ns
+     - 0.582 ns
+     - 0.582 ns
    * - ``clk_core`` at the SRAM clock pins, slow corner
-     - 2.260 to 2.443 ns
-     - 2.271 to 2.454 ns
-     - 2.283 to 2.466 ns
+     - 2.365 to 2.530 ns
+     - 2.385 to 2.552 ns
+     - 2.403 to 2.570 ns
    * - ``clk_core`` at the result registers, latest, slow corner
-     - 2.269 ns
-     - 2.287 ns
-     - 2.301 ns
+     - 2.425 ns
+     - 2.449 ns
+     - 2.466 ns
    * - Signal-wire and clock-wire capacitance
-     - 2,781.6 and 91.5 pF
+     - 2,751.8 and 92.0 pF
      - not summed
-     - +6.04% and +3.24%
+     - +6.13% and +3.05%
 
-The scan modes keep at least +2.270 ns and the BIST mode +0.244 ns of setup with the fill grounded, and every
-mode keeps +0.122 ns of hold. The grounded figures lie at most 15 ps of clock arrival and 26 ps of setup slack
-beyond the flow's, which bounds what the views may lack. Keep that margin where you balance the clocks and close
-hold at the top.
+With the fill grounded the scan shift mode keeps +1.764 ns of setup and the BIST mode +0.262 ns, and every
+mode keeps +0.141 ns of hold. The scan capture mode keeps +0.383 ns of setup without the fill, but with the
+fill grounded it misses by 61 ps at the slow corner on the bound of ``scan_en`` (section Scan). In the
+functional mode the grounded figures lie at most 18 ps of clock arrival and 20 ps of setup slack beyond the
+flow's, which bounds what the views may lack. Keep that margin where you balance the clocks and close hold at
+the top.
 
 Clocks
 ======
@@ -471,8 +473,10 @@ Insertion delay
 All figures are counted from the clock pin, in ns. The mean arrival is taken over the registers by sign-off's
 clocks check, and by ``make views`` for the arrival files that the integration constraints read. The latest
 arrival, skew, SRAM pins and result registers of ``clk_core`` are those that the fill stage reports for its
-layout. Those of ``clk_ahb`` come from the clock check of ``make checks-final`` on the same layout. The views, the fill stage and that check measure the slow and fast corners only, with the flow's
-extraction of the filled layout. Sign-off's extraction leaves the fill out (section Timing with fill).
+layout. Those of ``clk_ahb`` come from the clock check of ``make checks-final`` on the same layout. The
+views, the fill stage and that check measure the slow and fast corners only, with the flow's extraction of
+the filled layout. Sign-off's rows were measured on release 2.0, and its extraction leaves the fill out
+(section Timing with fill).
 
 .. list-table::
    :header-rows: 1
@@ -487,68 +491,70 @@ extraction of the filled layout. Sign-off's extraction leaves the fill out (sect
      - 2.376
      - 1.552
      - 1.075
-     - Sign-off, without fill, run signoff-15
+     - Sign-off on release 2.0, without fill, run signoff-15
    * - ``clk_core`` mean arrival in the arrival files
-     - 2.3002
+     - 2.4185
      - no model
-     - 1.0451
-     - ``make views``, run metal-fill-3
+     - 1.0922
+     - ``make views``, run metal-fill-5
    * - ``clk_core`` port registers (213), largest distance from the mean
      - 0.240
      - 0.132
      - 0.090
-     - Sign-off, without fill, run signoff-15
+     - Sign-off on release 2.0, without fill, run signoff-15
    * - ``clk_core`` latest arrival at a register
-     - 2.648
+     - 2.967
      - not measured
-     - 1.208
-     - Fill stage, run metal-fill-3
+     - 1.375
+     - Fill stage, run metal-fill-5
    * - ``clk_core`` skew
-     - 0.421
+     - 0.582
      - not measured
-     - 0.200
-     - Fill stage, run metal-fill-3
+     - 0.306
+     - Fill stage, run metal-fill-5
    * - ``clk_core`` at the SRAM clock pins
-     - 2.271 to 2.454
+     - 2.385 to 2.552
      - not measured
-     - 1.030 to 1.135
-     - Fill stage, run metal-fill-3
+     - 1.084 to 1.155
+     - Fill stage, run metal-fill-5
    * - ``clk_core`` at the result registers, latest
-     - 2.287
+     - 2.449
      - not measured
-     - 1.075
-     - Fill stage, run metal-fill-3
+     - 1.101
+     - Fill stage, run metal-fill-5
    * - ``clk_ahb`` mean arrival at the registers
      - 0.911
      - 0.593
      - 0.411
-     - Sign-off, without fill, run signoff-15
+     - Sign-off on release 2.0, without fill, run signoff-15
    * - ``clk_ahb`` mean arrival in the arrival files
-     - 0.8914
+     - 1.3915
      - no model
-     - 0.4094
-     - ``make views``, run metal-fill-3
+     - 0.6571
+     - ``make views``, run metal-fill-5
    * - ``clk_ahb`` port registers (119), largest distance from the mean
      - 0.104
      - 0.066
      - 0.039
-     - Sign-off, without fill, run signoff-15
+     - Sign-off on release 2.0, without fill, run signoff-15
    * - ``clk_ahb`` latest arrival at a register
-     - 1.016
+     - 1.555
      - not measured
-     - 0.459
-     - ``make checks-final``, run metal-fill-3
+     - 0.728
+     - ``make checks-final``, run metal-fill-5
    * - ``clk_ahb`` skew
-     - 0.131
+     - 0.081
      - not measured
-     - 0.050
-     - ``make checks-final``, run metal-fill-3
+     - 0.040
+     - ``make checks-final``, run metal-fill-5
 
 ``make fill-timing-modes`` found the same ``clk_core`` figures in the scan and BIST modes as in the functional
-mode, both without the fill and with it grounded (run metal-fill-3). The mean arrivals in the arrival files
-come from the flow's timing of the filled layout, and sign-off's from its own timing without the fill; they
-differ by 76 ps at the slow corner and 30 ps at the fast corner, and the difference has not been traced.
-The budgets in the integration constraints follow the arrival files, which the timing models match.
+mode, both without the fill and with it grounded (run metal-fill-5). On release 2.0 the mean arrivals in the
+arrival files, which come from the flow's timing of the filled layout, differed from sign-off's, which come
+from its own timing without the fill, by 76 ps at the slow corner and 30 ps at the fast corner, and the
+difference has not been traced. The sign-off rows above belong to release 2.0, so their difference from the
+arrival files of release 2.1 does not measure that gap. The budgets in the integration constraints follow
+the arrival files, which the timing models match.
 
 Balancing the top
 -----------------
@@ -606,11 +612,12 @@ block's registers. A minimum of 0 ns means that the block meets hold for data th
 Both clocks carry a setup uncertainty of 0.24 ns and a hold uncertainty of 0.05 ns, and every cell and net
 delay is derated by 5% for on-chip variation. The block was timed with each input, the clock pins included,
 driven by an ``sg13g2_buf_4`` and with each output loaded with 10 fF. Setup and hold are signed off at the
-slow, typical and fast corners, and sign-off's slack check passes every mode at every corner on release
-2.0: +0.256 ns of setup at the slow corner and +0.122 ns of hold at the fast corner (run signoff-15). Timed
-flat with the integration constraints and the flow's extraction of the filled layout, the port groups keep at
-least +0.708 ns of setup and +0.224 ns of hold (``make check-views-timing``, run metal-fill-3). The scan modes have the tester's
-timing instead (section Scan).
+slow, typical and fast corners. On release 2.0 sign-off's slack check passed every mode at every corner, with
++0.256 ns of setup at the slow corner and +0.122 ns of hold at the fast corner (run signoff-15). The flow's
+slack on release 2.1 is given in section Timing with fill. Timed flat with the integration constraints and
+the flow's extraction of the filled layout, the port groups keep at least +0.847 ns of setup and +0.225 ns of
+hold (``make check-views-timing``, run metal-fill-5). The scan modes have the tester's timing instead (section
+Scan).
 
 Transition limits
 -----------------
@@ -619,7 +626,7 @@ The block meets the specification's transition limits on every pin, in every mod
 fill in: 0.50 ns on every data pin, the ports included, and 0.22 ns on every pin of the clock network from the
 clock port to the register and SRAM clock pins (*nnt_slice specification*, section Transition limits). The
 figures below are the worst pins of the final layout with the flow's extraction, which are the same in all
-four modes (``make slew-report``, run metal-fill-3).
+four modes (``make slew-report``, run metal-fill-5).
 
 .. list-table::
    :header-rows: 1
@@ -631,19 +638,23 @@ four modes (``make slew-report``, run metal-fill-3).
      - Fast corner
    * - Data
      - 0.50 ns
-     - 0.415 ns, none over; 0.4057 ns by sign-off without fill, none over (run signoff-15)
-     - 0.285 ns, none over; none over by sign-off
+     - 0.430 ns, none over
+     - 0.288 ns, none over
+   * - Data, by sign-off without fill on release 2.0 (run signoff-15)
+     - 0.50 ns
+     - 0.4057 ns, none over
+     - none over
    * - Clock network
      - 0.22 ns
-     - 0.202 ns, none over
-     - 0.138 ns, none over
+     - 0.200 ns, none over
+     - 0.123 ns, none over
 
 The worst clock pin at the slow corner is the input of a leaf buffer of the ``clk_core`` tree
-(``clkbuf_leaf_0_clk_core``). The worst pin of the ``clk_ahb`` tree is at 0.132 ns at the slow corner
-(``make checks-final``, run metal-fill-3). Every net that a tie cell drives holds the tie cell and one load,
-with at most 102.6 um of wire between them; the flow's timer gives these nets no transition, and sign-off,
-which times them, found none over a limit. The block's constraints drive each input
-with an ``sg13g2_buf_4``, so the figures at the input pins assume an edge no slower than that buffer gives, and
+(``clkbuf_leaf_0_clk_core``). The worst pin of the ``clk_ahb`` tree is at 0.134 ns at the slow corner
+(``make checks-final``, run metal-fill-5). Every net that a tie cell drives holds the tie cell and one load,
+with at most 72.1 um of wire between them (``make slew-report``, run metal-fill-5). The flow's timer gives
+these nets no transition (section Known limits). The block's constraints drive each input with an
+``sg13g2_buf_4``, so the figures at the input pins assume an edge no slower than that buffer gives, and
 the integration constraints hold your nets into the block to the same limits (section Integration
 constraints).
 
@@ -655,7 +666,7 @@ your context. ``make views`` copies it into the views as ``nnt_slice.sdc``. It c
 uncertainty, propagates them, holds ``scan_mode``, ``scan_en`` and ``bist_en`` at 0, and sets the budgets above
 from the block's mean clock arrival. It also sets the transition limits, ``set_max_transition 0.50`` on the
 design and 0.22 ns with ``-clock_path`` on both clocks. The block is built to hold every pin to them from
-its ports inwards (section Known limits for the pins that sign-off still finds over), and its timing models and checks assume that each input is driven within them. Drive every data and
+its ports inwards, and its timing models and checks assume that each input is driven within them. Drive every data and
 control input within 0.50 ns and both clock pins within 0.22 ns at both corners. Source the arrival file of
 the corner (``nnt_slice_slow_arrival.tcl`` or ``nnt_slice_fast_arrival.tcl``) before it, because it reads the
 arrival from there and stops with an error without it.
@@ -670,7 +681,8 @@ the bounds on ``bist_done``, ``bist_fail`` and ``scan_out`` exist only in these 
    * - Exception
      - Reason
    * - Resets bounded to one core period, no hold check
-     - Both resets assert asynchronously and reach only the clear pins of the reset synchronizers. The bound
+     - Both resets assert asynchronously and reach only the clear pins of the reset synchronizers and of the
+       first flop of each reset copy. The bound
        lets every synchronizer see an assertion within one clock, and a release can fall anywhere in the
        cycle.
    * - ``bist_start`` bounded to one core period, no hold check
