@@ -83,17 +83,21 @@ then (section Integration constraints). What changes for the top is listed below
      - Release 2.1
      - Section
    * - Clocks around a reset
-     - Both clocks must run while a reset is released.
-     - Both clocks must run while a reset is asserted and while it is released.
+     - A reset reached the bridge's flops in both domains at once. Both clocks had to run while a reset
+       was released.
+     - A reset reaches each side of the bridge just after the next edge of that side's clock. Both clocks
+       must run while a reset is asserted and while it is released.
      - Resets
    * - AHB responses around a core reset
-     - After an AHB reset the AHB side could take a core in reset for running, so a transfer could be lost
-       or take the response of the one before it.
+     - After an AHB reset the AHB side took the core for running for two ``clk_ahb`` edges, even with the
+       core in reset. The core served transfers from the fourth ``clk_ahb`` edge after ``rst_core_n`` rose.
      - The AHB side sees the core reset through the bridge's own bus-side reset copy and answers ERROR
-       while it is asserted.
+       while it is asserted. The core serves transfers from the third ``clk_ahb`` edge after ``rst_core_n``
+       rises (*nnt_slice interface*, section Resets).
      - Resets
    * - SRAM pins under a core reset
-     - A reset that fell between clock edges could cut a memory write and leave its word undefined.
+     - A core reset cleared the flops that drive the SRAM pins at once, so it could cut a memory write and
+       leave its word undefined.
      - The pins move only at ``clk_core`` edges, so a write that has reached them ends whole.
      - Resets
    * - Softmax results
@@ -666,10 +670,10 @@ your context. ``make views`` copies it into the views as ``nnt_slice.sdc``. It c
 uncertainty, propagates them, holds ``scan_mode``, ``scan_en`` and ``bist_en`` at 0, and sets the budgets above
 from the block's mean clock arrival. It also sets the transition limits, ``set_max_transition 0.50`` on the
 design and 0.22 ns with ``-clock_path`` on both clocks. The block is built to hold every pin to them from
-its ports inwards, and its timing models and checks assume that each input is driven within them. Drive every data and
-control input within 0.50 ns and both clock pins within 0.22 ns at both corners. Source the arrival file of
-the corner (``nnt_slice_slow_arrival.tcl`` or ``nnt_slice_fast_arrival.tcl``) before it, because it reads the
-arrival from there and stops with an error without it.
+its ports inwards, and its timing models and checks assume that each input is driven within them. Drive every
+data and control input within 0.50 ns and both clock pins within 0.22 ns at both corners. Source the arrival
+file of the corner (``nnt_slice_slow_arrival.tcl`` or ``nnt_slice_fast_arrival.tcl``) before it, because it
+reads the arrival from there and stops with an error without it.
 
 Keep every exception below in your constraints. The timing models leave out exceptions that end at a port, so
 the bounds on ``bist_done``, ``bist_fail`` and ``scan_out`` exist only in these constraints.
@@ -789,8 +793,8 @@ report of run layout-21-5). One chain (12) holds flops of both clock trees. It s
 ``clk_core`` flops and carries all 179 ``clk_ahb`` flops between two lock-up latches (same report).
 ``scan_in`` and ``scan_out`` therefore meet only the ``clk_core`` tree. The shift simulation of every chain on
 the final netlist gave no failure in any of the 16 chains (``make checks-final``, run metal-fill-5). Every
-chain ends on a flop with a reset, so every scan output is known after a reset in the functional mode (four-state reset simulation of the
-final netlist, ``make checks-final``).
+chain ends on a flop with a reset, so every scan output is known after a reset in the functional mode
+(four-state reset simulation of the final netlist, ``make checks-final``, run metal-fill-5).
 
 Apply the scan protocol as follows:
 
