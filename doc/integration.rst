@@ -438,9 +438,8 @@ figures are those of the layout without fill. The table gives the functional mod
      - +6.13% and +3.05%
 
 With the fill grounded the scan shift mode keeps +1.764 ns of setup and the BIST mode +0.262 ns, and every
-mode keeps +0.141 ns of hold. The scan capture mode keeps +0.383 ns of setup without the fill, but with the
-fill grounded it misses by 61 ps at the slow corner on the bound of ``scan_en`` (section Scan). In the
-functional mode the grounded figures lie at most 18 ps of clock arrival and 20 ps of setup slack beyond the
+mode keeps +0.141 ns of hold. The scan capture mode misses its bound on ``scan_en`` with the fill grounded
+(section Known limits). In the functional mode the grounded figures lie at most 18 ps of clock arrival and 20 ps of setup slack beyond the
 flow's, which bounds what the views may lack. Keep that margin where you balance the clocks and close hold at
 the top.
 
@@ -830,7 +829,7 @@ scan-enable-layout``, run metal-fill-5).
      - +5.013 ns
      - +4.223 ns
 
-With the fill grounded the same pin misses the bound by 61 ps (section Known limits).
+With the fill grounded the same pin misses the bound (section Known limits).
 
 SRAM BIST
 =========
@@ -955,10 +954,9 @@ Known limits
   with the fill grounded lies at most 18 ps of clock arrival and 20 ps of setup slack beyond them (section
   Timing with fill).
 - The fill is kept away from the clock nets and the slowest data paths of the functional mode only, so the
-  ``scan_en`` tree, which no functional path includes, loses far more slack to it. The path from ``scan_en`` to
-  ``u_input.u_preproc.u_crossing_gate.u_cell/SCE`` keeps +0.383 ns of its bound of 7.86 ns without the fill and
-  +0.100 ns with the flow's extraction, and misses it by 61 ps with the fill grounded (slow corner, ``make
-  fill-timing-modes`` and ``make scan-enable-layout``, run metal-fill-5). The bound is one core period where
+  ``scan_en`` tree, which no functional path includes, loses far more slack to it. At the slow corner the
+  worst path from ``scan_en`` (section Scan) keeps +0.383 ns of its bound of 7.86 ns without the fill and
+  misses it by 61 ps with the fill grounded (``make fill-timing-modes``, run metal-fill-5). The bound is one core period where
   the scan protocol leaves about 30 ns, so a change still reaches every ``SCE`` pin long before the next scan
   clock edge, but the scan capture constraints are not met with the fill grounded.
 - The timing models cover the functional mode alone. Time the scan and BIST modes on the netlist with its
