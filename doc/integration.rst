@@ -811,7 +811,7 @@ The scan capture constraints also time the tester's change of ``scan_en`` betwee
 capture pulse and back. They bound its flight from the pin to the scan enable (``SCE``) of every scan flop and
 clock gate to one core period, 7.86 ns, without clock latency, and take it out of the hold check. A change at
 the pin must therefore come no earlier than 5 ns after the scan clock edge at ``clk_core``, as the hold check
-below assumes, and early enough to reach every ``SCE`` pin within 7.86 ns before the next edge. The scan
+below assumes, and at least 7.86 ns and the setup time of the flops before the next edge. The scan
 enable check times all 16,481 ``SCE`` pins on the final layout with the flow's extraction of the fill (``make
 scan-enable-layout``, run metal-fill-5).
 
