@@ -341,11 +341,12 @@ block out again to fix G1, and fixes G2 to G8 in the flow and the build.
    * - G4
      - With the fill in, the latest register saw the clock 0.084 to 0.108 ns past the aim of 2.7 ns.
      - Minor
-     - The tree is balanced without regard to data paths, and with the pins of release 1.2 the latest
-       register sees the clock at 2.648 ns with the fill in the flow's extraction and 2.663 ns with it
-       grounded, within the aim (run metal-fill-3). Layouts with the placer's pins put it at 2.74 to
-       3.06 ns once they met the clock limit, and layout-20-17 at 2.707 ns with the fill grounded.
-     - ``make checks-final``, run record Release 2.0 layouts
+     - Open again in release 2.1. The tree is balanced without regard to data paths. Release 2.0 met the
+       aim (2.648 ns with the fill, run metal-fill-3), but the layouts of release 2.1 put the latest
+       register at 2.712 to 2.872 ns after detailed routing, as placement moved with small changes of the
+       netlist. The release layout sees it at 2.740 ns with the fill in the flow's extraction and 2.752 ns
+       with it grounded (run metal-fill-9), within the limit of 3.0 ns.
+     - ``make checks-final``, run records Release 2.0 layouts and Release 2.1
    * - G5
      - Laid out again from the floorplan, the pin placer put 258 of the 344 signal pins of the release 2.0
        netlist elsewhere than release 1.2 has them, within the same windows: every west and east pin and 46
@@ -384,3 +385,65 @@ block out again to fix G1, and fixes G2 to G8 in the flow and the build.
        holds every constant net to a tie cell's wire to one load within 150 um, since the flow's timer
        gives constant nets no transition; it failed on layout-20-17 (779 nets).
      - ``make slew-report``; sign-off's electrical check on layout-20-22 (runs signoff-15 and signoff-16)
+
+Findings on release 2.0
+=======================
+
+Release 2.0 (runs signoff-16 and signoff-17) was read again against its interface and specification.
+Findings H1 to H4 come from that reading, and H5 and H6 from the layouts and sign-off runs of release 2.1,
+which fixes all six.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - After an AHB reset the slave showed the core as running for two ``clk_ahb`` edges, because the
+       synchronizer of ``core_active`` reset to 1. With ``rst_ahb_n`` released first, a transfer in those
+       edges could be pushed into a request FIFO whose bus side was still in reset and lost, so the bus
+       waited past 12 cycles, or reach the core after the slave had answered ERROR, so that every later
+       transfer took the response of the one before.
+     - Serious
+     - The slave sees the core reset through the copy of the bridge's own bus-side reset, answers ERROR
+       itself while it is asserted and pushes only while it is released. The interface's Resets table
+       gives the edges for each reset alone and both in either order.
+     - Bench parts ``release_ahb_first``, ``release_core_first`` and ``release_alone``, run record Release
+       2.1
+   * - H2
+     - Both resets asserted at once in the other domain and on the SRAM pins, at any point of a clock cycle.
+       A reset just before an edge could leave flops that it does not clear in their setup window: a memory
+       write could take a mix of old and new address and data bits, a register write could be left half
+       done, and an ERROR response could end after one cycle.
+     - Serious
+     - Each reset reaches another domain's logic and the SRAM pins through ``nnt_reset_edge``, a two-flop
+       copy on that domain's clock that asserts and releases just after an edge. Both clocks must run while
+       a reset asserts.
+     - The SRAM models' pin check, ``make check-rtl-resets``, bench parts ``reset_cuts`` and ``bist_cut``
+   * - H3
+     - The softmax exponent truncated its shift, against the rule that every right shift rounds half up.
+     - Moderate
+     - The specification, the model and the RTL round it, and the vector sets are written again.
+     - Model tests, edge track 74
+   * - H4
+     - No mode timed ``scan_en``, which the tester changes between the last shift and the capture pulse.
+     - Moderate
+     - The scan capture constraints bound its flight to every SCE pin to 7.86 ns, and the ECO stage holds
+       it to that bound less 0.5 ns for the fill.
+     - ``make check-scan-enable``, ``make scan-enable-layout``, sign-off's slack check in scan capture
+   * - H5
+     - Sign-off's crossing check failed the core reset on layout-21-5. Synthesis had mapped one reset
+       copy's scan bypass as a multiplexer and an a21o that took the raw reset round the select.
+     - Moderate
+     - The bypass is an instance of ``sg13g2_mux2_1``, which synthesis keeps.
+     - Sign-off's crossing check, run record Release 2.1
+   * - H6
+     - After the fill, a trunk of the root tree reached 0.2527 ns, over the clock limit of 0.22 ns
+       (layout-21-2), on a hop that the routed, unfilled wires had left under it.
+     - Minor
+     - The ECO stage puts a repeater halfway to each far load of a tree buffer's net over 0.20 ns.
+     - ``make slew-report``, run record Release 2.1
