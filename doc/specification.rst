@@ -396,9 +396,9 @@ Conventions
 -----------
 
 A free-running counter in the core domain divides time into intervals of 32 clocks. Its value is the slot,
-and it is 0 in the cycle that follows the second ``clk_core`` edge after ``rst_core_n`` rises. A track enters the engine at the edge that
-starts slot 29. Offsets count the clocks after launch: offset 0 is the first slot 0 after entry, so entry is
-at offset -3, and offset k falls in slot k mod 32.
+and it is 0 in the cycle that follows the second ``clk_core`` edge after ``rst_core_n`` rises. A track enters
+the engine at the edge that starts slot 29. Offsets count the clocks after launch: offset 0 is the first slot
+0 after entry, so entry is at offset -3, and offset k falls in slot k mod 32.
 
 The following rules give every entry of the schedule its exact meaning:
 
@@ -984,7 +984,8 @@ two edges of its clock. A reset of one domain therefore never changes the other 
 clock edges, and an SRAM write that has reached the pins always ends whole, in the addressed word only. A
 side of the bridge clears its pointers just after an edge, and the other side's pointer synchronizer shows
 that two of its own edges later at the earliest, while the other side's copy has asserted one edge after the
-reset pin fell. Neither side therefore acts on the pointers of a side in reset.
+reset pin fell. Neither side therefore acts on the pointers of a side in reset. The scan bypass of each copy
+is an instance of the kit's ``sg13g2_mux2_1``, so that synthesis keeps the raw reset behind the select.
 
 Either reset must stay low for at least 60 ns, three ``clk_ahb`` periods. Every reset reaches a flop either at
 its clear pin or through the first flop of an ``nnt_reset_edge``, so no pulse is lost. The length is set by the
@@ -1017,8 +1018,8 @@ Modes
      - ``bist_en`` = 1, ``scan_mode`` = 0, ``scan_en`` = 0
      - ``clk_core``, ``clk_ahb``
 
-``scan_mode`` and ``bist_en`` are static. Change ``bist_en`` only while the core is in reset, or while STATUS shows
-it idle and no weight or table access is in progress, because the SRAM ports pass to the BIST at once.
+``scan_mode`` and ``bist_en`` are static. Change ``bist_en`` only while the core is in reset, or while STATUS
+shows it idle and no weight or table access is in progress, because the SRAM ports pass to the BIST at once.
 
 Scan
 ====
@@ -1073,11 +1074,11 @@ SRAMs in parallel at ``clk_core``:
    up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0
 
 The data backgrounds are all zeros and all ones, with full bit masks. A run makes ten accesses for each word
-of the 512-word SRAMs, 5,120 clocks or about 40 us, and ``bist_done`` rises within 6,000 ``clk_core`` cycles of
-the edge that samples ``bist_start`` high. ``bist_done`` is low while a run is in progress and high when it
+of the 512-word SRAMs, 5,120 clocks or about 40 us, and ``bist_done`` rises within 6,000 ``clk_core`` cycles
+of the edge that samples ``bist_start`` high. ``bist_done`` is low while a run is in progress and high when it
 ends. ``bist_fail`` is high at the end if any read did not match. Both hold until the edge at which the next
-run begins, and a core reset clears both. A
-start while ``bist_en`` = 0 or while a run is in progress is ignored. Both bits also appear in STATUS. A run
+run begins, and a core reset clears both. A start while ``bist_en`` = 0 or while a run is in progress is
+ignored. Both bits also appear in STATUS. A run
 leaves every SRAM all zero, so reload the weights and tables after it.
 
 An edge counts only if the synchronizer has sampled ``bist_start`` low at an edge at which the core domain
