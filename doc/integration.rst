@@ -11,9 +11,9 @@ track every 32 clocks of ``clk_core`` and loads each result at most 116 clocks a
 
 You place one slice in each quadrant between the two neighbors, and the top balances the clocks of all four
 slices and of both neighbors to the block's clock insertion delay. The measured figures below are those of
-release 2.1. Its layout is run layout-21-5, and its final stage, the same layout with the block's own metal
-fill, is run metal-fill-5. Sign-off's record run on it is run signoff-18, and its release run will be run
-signoff-19. A sign-off figure that names run signoff-15 or signoff-16 was measured on release 2.0 (layout
+release 2.1. Its layout is run layout-21-9, and its final stage, the same layout with the block's own metal
+fill, is run metal-fill-9. Sign-off's record run on it is run signoff-19, and its release run will be run
+signoff-20. A sign-off figure that names run signoff-15 or signoff-16 was measured on release 2.0 (layout
 run layout-20-22 with fill run metal-fill-3), and no run of release 2.1 has repeated it yet. Sign-off's
 extraction leaves the fill out, so its figures are those of the layout without fill, and the flow's figures
 with the fill are given beside them where the fill changes them (section Timing with fill). A block of
@@ -39,39 +39,39 @@ then (section Integration constraints). What changes for the top is listed below
      - Section
    * - Timing models and arrival files
      - run metal-fill-3
-     - new, run metal-fill-5
+     - new, run metal-fill-9
      - Views
    * - ``clk_core`` mean arrival in the arrival files, slow and fast
      - 2.3002, 1.0451 ns
-     - 2.4185, 1.0922 ns
+     - 2.3558, 1.0592 ns
      - Insertion delay
    * - ``clk_ahb`` mean arrival in the arrival files, slow and fast
      - 0.8914, 0.4094 ns
-     - 1.3915, 0.6571 ns
+     - 1.0437, 0.4812 ns
      - Insertion delay
    * - ``clk_core`` latest register, skew
      - 2.648, 0.421 ns
-     - 2.967, 0.582 ns
+     - 2.740, 0.421 ns
      - Insertion delay
    * - ``clk_core`` at the SRAM clock pins, at the result registers
      - 2.271 to 2.454, 2.287 ns
-     - 2.385 to 2.552, 2.449 ns
+     - 2.319 to 2.495, 2.508 ns
      - Insertion delay
    * - ``clk_ahb`` latest register, skew
      - 1.016, 0.131 ns
-     - 1.555, 0.081 ns
+     - 1.170, 0.075 ns
      - Insertion delay
    * - Leakage in the timing models, slow and fast
      - 237.2, 110.6 uW
-     - 239.7, 111.1 uW
+     - 229.6, 107.3 uW
      - Views
    * - Block at full load, typical corner, by the flow
      - 161.5 mW
-     - 163.1 mW
+     - 158.7 mW
      - Consumption
    * - Worst transition, data pins and clock network
      - 0.415, 0.202 ns
-     - 0.430, 0.200 ns
+     - 0.445, 0.196 ns
      - Transition limits
 
 .. list-table::
@@ -110,10 +110,9 @@ then (section Integration constraints). What changes for the top is listed below
      - Scan
 
 Rebalance the clocks of the neighbors and of the AHB master to the new mean arrivals (section Balancing the
-top). Note that the mean ``clk_ahb`` arrival at the slow corner is 0.50 ns later than in release 2.0. The
-latest ``clk_core`` register is now over the aim of 2.7 ns, though within the limit of 3.0 ns (section Known
-limits). Compare the results with vectors written from the reference model of release 2.1, because those of
-release 2.0 differ on the tracks that the rounding changes.
+top). The latest ``clk_core`` register is now over the aim of 2.7 ns, though within the limit of 3.0 ns
+(section Known limits). Compare the results with vectors written from the reference model of release 2.1,
+because those of release 2.0 differ on the tracks that the rounding changes.
 
 Placement
 =========
