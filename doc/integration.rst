@@ -204,8 +204,8 @@ Layers
      - Yes
 
 The flow routes no signal above Metal5, and on release 2.0 sign-off's routing check found no net above it
-(run signoff-16). The abstract of run metal-fill-5 has no shape on TopMetal2 and its supply pins on
-TopMetal1, and the abstract check gave no failure (``make check-views``, run metal-fill-5). The abstract
+(run signoff-16). The abstract of run metal-fill-9 has no shape on TopMetal2 and its supply pins on
+TopMetal1, and the abstract check gave no failure (``make check-views``, run metal-fill-9). The abstract
 blocks Metal1 to TopMetal1 over the whole die except at the pins, so your routes can cross the block on
 TopMetal2 alone, which runs west to east in the kit's technology LEF.
 
@@ -219,7 +219,7 @@ The block has one supply, VDD with VSS. The SRAMs' supply pins, the array supply
 the block. VDD and VSS are pins on the TopMetal1 straps of the block's grid, which run north to south over the
 core. Each strap is 2.2 um wide, and each net repeats every 75.6 um. The VDD and VSS pins are those of
 release 1.2, shape for shape. The abstract check counted 40 VDD and 41 VSS strap shapes in the final layout
-(``make check-views``, run metal-fill-5). Below them the grid has Metal5 straps every 20 rows, denser Metal5
+(``make check-views``, run metal-fill-9). Below them the grid has Metal5 straps every 20 rows, denser Metal5
 straps over the SRAMs that cross their Metal4 supply pins, and Metal1 rails along the rows.
 
 Run your TopMetal2 straps west to east across the block and connect them to the TopMetal1 straps with vias
@@ -263,27 +263,27 @@ valid track. All figures are at the typical corner (1.2 V, 25 C).
      - Limit
      - Source
    * - Block at full load, SRAMs included
-     - 163.1 mW by the flow's power analysis, 163 mW by sign-off on release 2.0
+     - 158.7 mW by the flow's power analysis, 163 mW by sign-off on release 2.0
      -
-     - ``make check-power``, run metal-fill-5, and sign-off's power check, run signoff-16
+     - ``make check-power``, run metal-fill-9, and sign-off's power check, run signoff-16
    * - Standard cells at full load
-     - 154.3 mW
+     - 149.9 mW
      -
-     - ``make check-power``, run metal-fill-5
+     - ``make check-power``, run metal-fill-9
    * - Standard cells at idle against full load
-     - 3.12% (4.82 mW)
+     - 3.33% (5.00 mW)
      - at most 15%
-     - ``make check-power``, run metal-fill-5
+     - ``make check-power``, run metal-fill-9
    * - Standard cells at partial load against full load
-     - 32.29% (49.8 mW)
+     - 32.93% (49.4 mW)
      - at most 40%
-     - ``make check-power``, run metal-fill-5
+     - ``make check-power``, run metal-fill-9
    * - Flops behind clock gates
      - 99.59%
      - at least 90%
-     - ``make checks-final``, final netlist of run metal-fill-5
+     - ``make checks-final``, final netlist of run metal-fill-9
 
-At full load the block draws about 136 mA from the 1.2 V supply.
+At full load the block draws about 132 mA from the 1.2 V supply.
 
 Fill
 ====
@@ -328,7 +328,7 @@ Density
 -------
 
 The figures below are taken over the block's area (6.087 mm2) and over the 28 windows of 800 x 800 um that the
-kit's density deck places on it, by the fill stage's own density report (run metal-fill-5), which finds every
+kit's density deck places on it, by the fill stage's own density report (run metal-fill-9), which finds every
 rule of Metal1 to TopMetal1, Activ and GatPoly met. The project's density check (``make check-density``) runs
 the kit's density deck on the block's GDS. On the GDS of run metal-fill-5 it found no window rule broken.
 
@@ -342,39 +342,39 @@ the kit's density deck on the block's GDS. On the GDS of run metal-fill-5 it fou
      - Windows
    * - Metal1
      - 35% to 60%; windows 25% to 75%
-     - 47.5%
-     - 44.6% to 52.9%
+     - 47.7%
+     - 44.7% to 53.3%
    * - Metal2
      - 35% to 60%; windows 25% to 75%
      - 37.5%
-     - 32.4% to 40.5%
+     - 30.6% to 41.0%
    * - Metal3
      - 35% to 60%; windows 25% to 75%
-     - 37.1%
-     - 28.6% to 41.2%
+     - 38.2%
+     - 28.6% to 43.0%
    * - Metal4
      - 35% to 60%; windows 25% to 75%
-     - 47.7%
-     - 32.1% to 60.2%
+     - 47.8%
+     - 28.3% to 61.9%
    * - Metal5
      - 35% to 60%; windows 25% to 75%
-     - 51.1%
-     - 31.5% to 63.3%
+     - 51.2%
+     - 29.4% to 66.7%
    * - TopMetal1
      - 25% to 70%
-     - 46.4%
-     - 39.8% to 48.6%
+     - 46.8%
+     - 41.5% to 49.1%
    * - TopMetal2
      - 25% to 70%
      - 0%
      - 0%
    * - Activ
      - 35% to 55%; windows 25% to 65%
-     - 36.0%
-     - 33.8% to 40.5%
+     - 35.8%
+     - 33.6% to 40.5%
    * - GatPoly
      - at least 15%
-     - 18.6%
+     - 18.8%
      - not a window rule
 
 The rules over the area are taken over the whole chip. TopMetal2 (TM2.c, at least 25%) can only be met with
