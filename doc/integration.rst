@@ -386,10 +386,10 @@ Timing with fill
 Fill adds capacitance to the block's wires. The flow's extraction reads the fill in the database, and the
 views, the insertion delay and the arrival files below come from it. Because that extraction's model of fill
 is not documented, the layout was also timed with the fill drawn in as grounded wires, which adds the most
-that fill can add, in every mode at both corners (``make fill-timing-modes``, run metal-fill-5). The figures
-without fill are those of the layout before the fill stage (run layout-21-5), and those of the flow's
-extraction come from the fill stage (run metal-fill-5). Sign-off's extraction leaves the fill out, so its
-figures are those of the layout without fill. The table gives the functional mode.
+that fill can add, in every mode at both corners (``make fill-timing-modes``, run metal-fill-9). The same
+check times the layout before the fill stage (run layout-21-9) for the figures without fill, and those of the
+flow's extraction come from the fill stage (run metal-fill-9). Sign-off's extraction leaves the fill out, so
+its figures are those of the layout without fill. The table gives the functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -400,46 +400,47 @@ figures are those of the layout without fill. The table gives the functional mod
      - Flow's extraction
      - Fill grounded
    * - Setup slack, slow corner
-     - +0.261 ns
-     - +0.263 ns
-     - +0.262 ns
+     - +0.328 ns
+     - +0.308 ns
+     - +0.274 ns
    * - Hold slack, fast corner
-     - +0.141 ns
-     - +0.141 ns
-     - +0.141 ns
+     - +0.120 ns
+     - +0.120 ns
+     - +0.121 ns
    * - Setup slack, fast corner
-     - +2.969 ns
-     - +2.891 ns
-     - +2.871 ns
+     - +2.931 ns
+     - +2.919 ns
+     - +2.908 ns
    * - Hold slack, slow corner
-     - +0.409 ns
-     - +0.413 ns
-     - +0.413 ns
+     - +0.333 ns
+     - +0.357 ns
+     - +0.360 ns
    * - ``clk_core`` latest arrival at a register, slow corner
-     - 2.944 ns
-     - 2.967 ns
-     - 2.983 ns
+     - 2.721 ns
+     - 2.740 ns
+     - 2.752 ns
    * - ``clk_core`` skew, slow corner
-     - 0.580 ns
-     - 0.582 ns
-     - 0.582 ns
+     - 0.423 ns
+     - 0.421 ns
+     - 0.420 ns
    * - ``clk_core`` at the SRAM clock pins, slow corner
-     - 2.365 to 2.530 ns
-     - 2.385 to 2.552 ns
-     - 2.403 to 2.570 ns
+     - 2.299 to 2.479 ns
+     - 2.319 to 2.495 ns
+     - 2.332 to 2.511 ns
    * - ``clk_core`` at the result registers, latest, slow corner
-     - 2.425 ns
-     - 2.449 ns
-     - 2.466 ns
+     - 2.472 ns
+     - 2.508 ns
+     - 2.531 ns
    * - Signal-wire and clock-wire capacitance
-     - 2,751.8 and 92.0 pF
+     - 2,652.4 and 94.1 pF
      - not summed
-     - +6.13% and +3.05%
+     - +6.26% and +3.16%
 
-With the fill grounded the scan shift mode keeps +1.764 ns of setup and the BIST mode +0.262 ns, and every
-mode keeps +0.141 ns of hold. The scan capture mode misses its bound on ``scan_en`` with the fill grounded
-(section Known limits). In the functional mode the grounded figures lie at most 18 ps of clock arrival and 20 ps of setup slack beyond the
-flow's, which bounds what the views may lack. Keep that margin where you balance the clocks and close hold at
+With the fill grounded the scan shift and scan capture modes keep +2.092 ns of setup and the BIST mode
++0.274 ns, and every mode keeps +0.121 ns of hold. The worst path of scan capture starts at ``rst_core_n``, so
+every path from ``scan_en`` keeps at least that much of its bound. In the functional mode the grounded
+figures lie at most 23 ps of clock arrival and 34 ps of setup slack beyond the flow's, which bounds what the
+views may lack. Keep that margin where you balance the clocks and close hold at
 the top.
 
 Clocks
@@ -495,63 +496,63 @@ the filled layout. Sign-off's rows were measured on release 2.0, and its extract
      - 1.075
      - Sign-off on release 2.0, without fill, run signoff-15
    * - ``clk_core`` mean arrival in the arrival files
-     - 2.4185
+     - 2.3558
      - no model
-     - 1.0922
-     - ``make views``, run metal-fill-5
+     - 1.0592
+     - ``make views``, run metal-fill-9
    * - ``clk_core`` port registers (213), largest distance from the mean
      - 0.240
      - 0.132
      - 0.090
      - Sign-off on release 2.0, without fill, run signoff-15
    * - ``clk_core`` latest arrival at a register
-     - 2.967
+     - 2.740
      - not measured
-     - 1.375
-     - Fill stage, run metal-fill-5
+     - 1.240
+     - Fill stage, run metal-fill-9
    * - ``clk_core`` skew
-     - 0.582
+     - 0.421
      - not measured
-     - 0.306
-     - Fill stage, run metal-fill-5
+     - 0.220
+     - Fill stage, run metal-fill-9
    * - ``clk_core`` at the SRAM clock pins
-     - 2.385 to 2.552
+     - 2.319 to 2.495
      - not measured
-     - 1.084 to 1.155
-     - Fill stage, run metal-fill-5
+     - 1.045 to 1.164
+     - Fill stage, run metal-fill-9
    * - ``clk_core`` at the result registers, latest
-     - 2.449
+     - 2.508
      - not measured
-     - 1.101
-     - Fill stage, run metal-fill-5
+     - 1.173
+     - Fill stage, run metal-fill-9
    * - ``clk_ahb`` mean arrival at the registers
      - 0.911
      - 0.593
      - 0.411
      - Sign-off on release 2.0, without fill, run signoff-15
    * - ``clk_ahb`` mean arrival in the arrival files
-     - 1.3915
+     - 1.0437
      - no model
-     - 0.6571
-     - ``make views``, run metal-fill-5
+     - 0.4812
+     - ``make views``, run metal-fill-9
    * - ``clk_ahb`` port registers (119), largest distance from the mean
      - 0.104
      - 0.066
      - 0.039
      - Sign-off on release 2.0, without fill, run signoff-15
    * - ``clk_ahb`` latest arrival at a register
-     - 1.555
+     - 1.170
      - not measured
-     - 0.728
-     - ``make checks-final``, run metal-fill-5
+     - 0.532
+     - ``make checks-final``, run metal-fill-9
    * - ``clk_ahb`` skew
-     - 0.081
+     - 0.075
      - not measured
-     - 0.040
-     - ``make checks-final``, run metal-fill-5
+     - 0.025
+     - ``make checks-final``, run metal-fill-9
 
 ``make fill-timing-modes`` found the same ``clk_core`` figures in the scan and BIST modes as in the functional
-mode, both without the fill and with it grounded (run metal-fill-5). On release 2.0 the mean arrivals in the
+mode, both without the fill and with it grounded (run metal-fill-9). On release 2.0 the mean arrivals in the
 arrival files, which come from the flow's timing of the filled layout, differed from sign-off's, which come
 from its own timing without the fill, by 76 ps at the slow corner and 30 ps at the fast corner, and the
 difference has not been traced. The sign-off rows above belong to release 2.0, so their difference from the
@@ -617,8 +618,8 @@ driven by an ``sg13g2_buf_4`` and with each output loaded with 10 fF. Setup and 
 slow, typical and fast corners. On release 2.0 sign-off's slack check passed every mode at every corner, with
 +0.256 ns of setup at the slow corner and +0.122 ns of hold at the fast corner (run signoff-15). The flow's
 slack on release 2.1 is given in section Timing with fill. Timed flat with the integration constraints and
-the flow's extraction of the filled layout, the port groups keep at least +0.847 ns of setup and +0.225 ns of
-hold (``make check-views-timing``, run metal-fill-5). The scan modes have the tester's timing instead (section
+the flow's extraction of the filled layout, the port groups keep at least +0.690 ns of setup and +0.203 ns of
+hold (``make check-views-timing``, run metal-fill-9). The scan modes have the tester's timing instead (section
 Scan).
 
 Transition limits
@@ -628,7 +629,7 @@ The block meets the specification's transition limits on every pin, in every mod
 fill in: 0.50 ns on every data pin, the ports included, and 0.22 ns on every pin of the clock network from the
 clock port to the register and SRAM clock pins (*nnt_slice specification*, section Transition limits). The
 figures below are the worst pins of the final layout with the flow's extraction, which are the same in all
-four modes (``make slew-report``, run metal-fill-5).
+four modes (``make slew-report``, run metal-fill-9).
 
 .. list-table::
    :header-rows: 1
@@ -640,21 +641,21 @@ four modes (``make slew-report``, run metal-fill-5).
      - Fast corner
    * - Data
      - 0.50 ns
-     - 0.430 ns, none over
-     - 0.288 ns, none over
+     - 0.445 ns, none over
+     - 0.281 ns, none over
    * - Data, by sign-off without fill on release 2.0 (run signoff-15)
      - 0.50 ns
      - 0.4057 ns, none over
      - none over
    * - Clock network
      - 0.22 ns
-     - 0.200 ns, none over
-     - 0.123 ns, none over
+     - 0.196 ns, none over
+     - 0.121 ns, none over
 
-The worst clock pin at the slow corner is the input of a leaf buffer of the ``clk_core`` tree
-(``clkbuf_leaf_0_clk_core``). The worst pin of the ``clk_ahb`` tree is at 0.134 ns at the slow corner
-(``make checks-final``, run metal-fill-5). Every net that a tie cell drives holds the tie cell and one load,
-with at most 72.1 um of wire between them (``make slew-report``, run metal-fill-5). The flow's timer gives
+The worst clock pin at the slow corner is the input of a buffer of the ``clk_core`` tree below a clock gate
+(``clkbuf_5_9__f__000586_``). The worst pin of the ``clk_ahb`` tree is at 0.136 ns at the slow corner
+(``make checks-final``, run metal-fill-9). Every net that a tie cell drives holds the tie cell and one load,
+with at most 75.8 um of wire between them (``make slew-report``, run metal-fill-9). The flow's timer gives
 these nets no transition (section Known limits). The block's constraints drive each input with an
 ``sg13g2_buf_4``, so the figures at the input pins assume an edge no slower than that buffer gives, and
 the integration constraints hold your nets into the block to the same limits (section Integration
