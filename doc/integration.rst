@@ -788,12 +788,13 @@ The block is full scan. The mode is set by two static pins and the clock ports.
 With ``scan_mode`` high the reset synchronizers and the bridge's and SRAM pins' reset copies are bypassed,
 so each reset acts straight from its pin, and ``scan_en`` holds every clock gate open. There are 16 chains
 from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 9 hold 996 flops and chains 10 to 15 hold 995 (scan chain
-report of run layout-21-5). One chain (12) holds flops of both clock trees. It starts and ends on
-``clk_core`` flops and carries all 179 ``clk_ahb`` flops between two lock-up latches (same report).
-``scan_in`` and ``scan_out`` therefore meet only the ``clk_core`` tree. The shift simulation of every chain on
-the final netlist gave no failure in any of the 16 chains (``make checks-final``, run metal-fill-5). Every
-chain ends on a flop with a reset, so every scan output is known after a reset in the functional mode
-(four-state reset simulation of the final netlist, ``make checks-final``, run metal-fill-5).
+report of run layout-21-9). Two chains (8 and 12) hold flops of both clock trees. Each starts and ends on
+``clk_core`` flops and carries ``clk_ahb`` flops between two lock-up latches, 123 in chain 8 and 56 in chain
+12, which are all 179 of them (same report). ``scan_in`` and ``scan_out`` therefore meet only the
+``clk_core`` tree. The shift simulation of every chain on the final netlist gave no failure in any of the 16
+chains (``make checks-final``, run metal-fill-9). Every chain ends on a flop with a reset, so every scan
+output is known after a reset in the functional mode (four-state reset simulation of the final netlist,
+``make checks-final``, run metal-fill-9).
 
 Apply the scan protocol as follows:
 
@@ -813,7 +814,7 @@ clock gate to one core period, 7.86 ns, without clock latency, and take it out o
 the pin must therefore come no earlier than 5 ns after the scan clock edge at ``clk_core``, as the hold check
 below assumes, and at least 7.86 ns and the setup time of the flops before the next edge. The scan
 enable check times all 16,481 ``SCE`` pins on the final layout with the flow's extraction of the fill (``make
-scan-enable-layout``, run metal-fill-5).
+scan-enable-layout``, run metal-fill-9).
 
 .. list-table::
    :header-rows: 1
@@ -823,13 +824,13 @@ scan-enable-layout``, run metal-fill-5).
      - Setup slack against the bound of 7.86 ns
      - Hold slack, change at 5 ns
    * - Slow
-     - +0.100 ns at ``u_input.u_preproc.u_crossing_gate.u_cell/SCE``
-     - +3.696 ns
+     - +2.378 ns at ``u_regs.u_track_gate.u_cell/SCE``
+     - +3.573 ns
    * - Fast
-     - +5.013 ns
-     - +4.223 ns
+     - +5.746 ns
+     - +4.264 ns
 
-With the fill grounded the same pin misses the bound (section Known limits).
+With the fill grounded the bound is met as well (section Timing with fill).
 
 SRAM BIST
 =========
@@ -862,7 +863,7 @@ asynchronous and enters a two-flop synchronizer.
 
 A core reset clears both flags, which STATUS also shows. A run takes 5,634 ``clk_core`` cycles: ``bist_done``
 rises at the 5,634th edge after the edge at which the run begins, which is the 5,636th after the edge that
-samples ``bist_start`` high (testbench, ``test=bist``, run signoff-18). That is within the specification's
+samples ``bist_start`` high (testbench, ``test=bist``, run signoff-19). That is within the specification's
 bound of 6,000 cycles. It leaves every SRAM all zero, so load
 the weights and tables again afterwards. Sample ``bist_done`` and ``bist_fail`` through a synchronizer in the
 reader's clock domain.
@@ -914,8 +915,8 @@ Each timing model gives the block's footprint as its area, which is the die of 3
 (6,087,370.061 um2), so that the top's area report counts the whole slot. It also gives the block's leakage at
 its corner (``cell_leakage_power``, in units of 1 pW). The leakage covers the standard cells and the eleven
 SRAMs, and is taken without activity, so each cell's state-dependent leakage is weighed at the timer's default
-signal probabilities. On the views of layout run metal-fill-5 it is 239.7 uW at the slow corner (21.9 uW of it
-in the SRAMs) and 111.1 uW at the fast corner (7.9 uW in the SRAMs).
+signal probabilities. On the views of layout run metal-fill-9 it is 229.6 uW at the slow corner (21.9 uW of it
+in the SRAMs) and 107.3 uW at the fast corner (7.9 uW in the SRAMs).
 
 The files kept in ``views/`` are generated and must not be edited. ``make views-commit`` copies a fresh build
 into ``views/``, and sign-off checks that the kept files equal a fresh build. Two checks of the project test
@@ -929,8 +930,8 @@ the views against the layout:
 - ``make check-views-timing`` times the models in a small top and compares each port group (west inputs, east
   outputs, AHB inputs and outputs) with the final netlist timed with its parasitics.
 
-On the views of run metal-fill-5 the abstract check gave no failure. Every port of the models lies within
-11 ps of the netlist at both corners, and the leakage differs from that of the power analysis by -0.53% at
+On the views of run metal-fill-9 the abstract check gave no failure. Every port of the models lies within
+6 ps of the netlist at both corners, and the leakage differs from that of the power analysis by -0.54% at
 the slow corner and -0.33% at the fast corner.
 
 Known limits
@@ -939,31 +940,24 @@ Known limits
 - The flow's timer gives the nets of tie cells no transition, so the flow's transition figures leave them
   out. The flow holds each to one load within 150 um of wire instead. On release 2.0 sign-off timed them and
   found no pin over a limit (run signoff-15).
-- The latest register sees ``clk_core`` over the aim of 2.7 ns at the slow corner, 33 ps inside the limit of
-  3.0 ns with the flow's extraction of the fill and 17 ps inside it with the fill grounded. The skew is 18 ps
-  inside its limit of 0.6 ns both ways (section Timing with fill). The result registers, which must see the
-  clock by 2.7 ns, keep at least 234 ps of that.
-- The worst pin of the clock network is 20 ps under the limit of 0.22 ns at the slow corner (section
+- The latest register sees ``clk_core`` 40 ps after the aim of 2.7 ns at the slow corner with the flow's
+  extraction of the fill and 52 ps after it with the fill grounded, so it stays at least 248 ps inside the
+  limit of 3.0 ns. The skew stays at least 179 ps inside its limit of 0.6 ns (section Timing with fill). The
+  result registers, which must see the clock by 2.7 ns, keep at least 169 ps of that.
+- The worst pin of the clock network is 24 ps under the limit of 0.22 ns at the slow corner (section
   Transition limits). The slews were measured with the flow's extraction of the filled layout, not with the
   fill grounded. Sign-off judges clock-pin slew at the typical corner only, against 150 ps, and found
   105.9 ps at most without fill on release 2.0 (run signoff-15).
 - At the typical corner only sign-off's mean clock arrival and clock-pin slew are measured. The latest
   arrival, skew and SRAM pin arrivals are not.
 - Sign-off's extraction leaves the block's fill out, so its slack figures are those of the layout without fill.
-  The views come from the flow's extraction of the filled layout, and in the functional mode the same layout
-  with the fill grounded lies at most 18 ps of clock arrival and 20 ps of setup slack beyond them (section
-  Timing with fill).
-- The fill is kept away from the clock nets and the slowest data paths of the functional mode only, so the
-  ``scan_en`` tree, which no functional path includes, loses far more slack to it. At the slow corner the
-  worst path from ``scan_en`` (section Scan) keeps +0.383 ns of its bound of 7.86 ns without the fill and
-  misses it by 61 ps with the fill grounded (``make fill-timing-modes``, run metal-fill-5). The bound is one core period where
-  the scan protocol leaves about 30 ns, so a change still reaches every ``SCE`` pin long before the next scan
-  clock edge, but the scan capture constraints are not met with the fill grounded.
+  The views come from the flow's extraction of the filled layout, and the same layout with the fill grounded
+  has later clock arrivals and less setup slack than they give (section Timing with fill).
 - The timing models cover the functional mode alone. Time the scan and BIST modes on the netlist with its
   parasitics. The models cannot hold the bounds on the reset, BIST and scan ports, which count from the pin
   without clock latency, so the integration constraints state them.
 - The power ratios take wire capacitance estimated from the placement, not the extracted wires (``make
-  check-power``, run metal-fill-5). Sign-off's power takes its activity from a simulation without cell delays,
+  check-power``, run metal-fill-9). Sign-off's power takes its activity from a simulation without cell delays,
   so glitch power is left out (release 2.0, run signoff-16).
 - Sign-off's DRC runs the kit's main deck and, in a whole run, its extra rules on the merged GDS, with the
   SRAMs as black boxes; on release 2.0 the 862 rules found no marker (run signoff-16). Its LVS, too, takes the
