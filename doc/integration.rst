@@ -942,7 +942,7 @@ Known limits
   found no pin over a limit (run signoff-15).
 - The latest register sees ``clk_core`` 40 ps after the aim of 2.7 ns at the slow corner with the flow's
   extraction of the fill and 52 ps after it with the fill grounded, so it stays at least 248 ps inside the
-  limit of 3.0 ns. The skew stays at least 179 ps inside its limit of 0.6 ns (section Timing with fill). The
+  limit of 3.0 ns. The skew stays at least 177 ps inside its limit of 0.6 ns (section Timing with fill). The
   result registers, which must see the clock by 2.7 ns, keep at least 169 ps of that.
 - The worst pin of the clock network is 24 ps under the limit of 0.22 ns at the slow corner (section
   Transition limits). The slews were measured with the flow's extraction of the filled layout, not with the
