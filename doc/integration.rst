@@ -13,10 +13,10 @@ You place one slice in each quadrant between the two neighbors, and the top bala
 slices and of both neighbors to the block's clock insertion delay. The measured figures below are those of
 release 2.1. Its layout is run layout-21-9, and its final stage, the same layout with the block's own metal
 fill, is run metal-fill-9. Sign-off's record run on it is run signoff-19, and its release run will be run
-signoff-20. A sign-off figure that names run signoff-15 or signoff-16 was measured on release 2.0 (layout
-run layout-20-22 with fill run metal-fill-3), and no run of release 2.1 has repeated it yet. Sign-off's
-extraction leaves the fill out, so its figures are those of the layout without fill, and the flow's figures
-with the fill are given beside them where the fill changes them (section Timing with fill). A block of
+signoff-20. A sign-off figure that names run signoff-16 was measured on release 2.0 (layout run layout-20-22
+with fill run metal-fill-3), and no run of release 2.1 has repeated it yet. Sign-off's extraction leaves the
+fill out, so its figures are those of the layout without fill, and the flow's figures with the fill are given
+beside them where the fill changes them (section Timing with fill). A block of
 release 1.0 differs in how ``bist_start`` is taken after a core reset (section SRAM BIST), and blocks of
 releases 1.0 and 1.1 carry no fill.
 
@@ -203,8 +203,8 @@ Layers
      - Nothing
      - Yes
 
-The flow routes no signal above Metal5, and on release 2.0 sign-off's routing check found no net above it
-(run signoff-16). The abstract of run metal-fill-9 has no shape on TopMetal2 and its supply pins on
+The flow routes no signal above Metal5, and sign-off's routing check found no net above it (run
+signoff-19). The abstract of run metal-fill-9 has no shape on TopMetal2 and its supply pins on
 TopMetal1, and the abstract check gave no failure (``make check-views``, run metal-fill-9). The abstract
 blocks Metal1 to TopMetal1 over the whole die except at the pins, so your routes can cross the block on
 TopMetal2 alone, which runs west to east in the kit's technology LEF.
@@ -241,11 +241,11 @@ top's share is therefore the chip's budget less the block's limit.
      - Static drop, typical corner, full-load workload
      - Source
    * - VDD
-     - 0.130%, 1.55 mV
-     - Sign-off's IR check on release 2.0, run signoff-16
+     - 0.150%, 1.81 mV
+     - Sign-off's IR check, run signoff-19
    * - VSS
-     - 0.105%, 1.26 mV
-     - Sign-off's IR check on release 2.0, run signoff-16
+     - 0.136%, 1.64 mV
+     - Sign-off's IR check, run signoff-19
 
 Consumption
 -----------
@@ -263,9 +263,9 @@ valid track. All figures are at the typical corner (1.2 V, 25 C).
      - Limit
      - Source
    * - Block at full load, SRAMs included
-     - 158.7 mW by the flow's power analysis, 163 mW by sign-off on release 2.0
+     - 158.7 mW by the flow's power analysis, 159.7 mW by sign-off
      -
-     - ``make check-power``, run metal-fill-9, and sign-off's power check, run signoff-16
+     - ``make check-power``, run metal-fill-9, and sign-off's power check, run signoff-19
    * - Standard cells at full load
      - 149.9 mW
      -
@@ -330,7 +330,7 @@ Density
 The figures below are taken over the block's area (6.087 mm2) and over the 28 windows of 800 x 800 um that the
 kit's density deck places on it, by the fill stage's own density report (run metal-fill-9), which finds every
 rule of Metal1 to TopMetal1, Activ and GatPoly met. The project's density check (``make check-density``) runs
-the kit's density deck on the block's GDS. On the GDS of run metal-fill-5 it found no window rule broken.
+the kit's density deck on the block's GDS. On the GDS of run metal-fill-9 it found no window rule broken.
 
 .. list-table::
    :header-rows: 1
@@ -478,8 +478,7 @@ clocks check, and by ``make views`` for the arrival files that the integration c
 arrival, skew, SRAM pins and result registers of ``clk_core`` are those that the fill stage reports for its
 layout. Those of ``clk_ahb`` come from the clock check of ``make checks-final`` on the same layout. The
 views, the fill stage and that check measure the slow and fast corners only, with the flow's extraction of
-the filled layout. Sign-off's rows were measured on release 2.0, and its extraction leaves the fill out
-(section Timing with fill).
+the filled layout. Sign-off's extraction leaves the fill out (section Timing with fill).
 
 .. list-table::
    :header-rows: 1
@@ -491,20 +490,20 @@ the filled layout. Sign-off's rows were measured on release 2.0, and its extract
      - Fast
      - Source
    * - ``clk_core`` mean arrival at the registers
-     - 2.376
-     - 1.552
-     - 1.075
-     - Sign-off on release 2.0, without fill, run signoff-15
+     - 2.433
+     - 1.583
+     - 1.088
+     - Sign-off, without fill, run signoff-19
    * - ``clk_core`` mean arrival in the arrival files
      - 2.3558
      - no model
      - 1.0592
      - ``make views``, run metal-fill-9
    * - ``clk_core`` port registers (213), largest distance from the mean
-     - 0.240
-     - 0.132
-     - 0.090
-     - Sign-off on release 2.0, without fill, run signoff-15
+     - 0.174
+     - 0.104
+     - 0.078
+     - Sign-off, without fill, run signoff-19
    * - ``clk_core`` latest arrival at a register
      - 2.740
      - not measured
@@ -526,20 +525,20 @@ the filled layout. Sign-off's rows were measured on release 2.0, and its extract
      - 1.173
      - Fill stage, run metal-fill-9
    * - ``clk_ahb`` mean arrival at the registers
-     - 0.911
-     - 0.593
-     - 0.411
-     - Sign-off on release 2.0, without fill, run signoff-15
+     - 1.076
+     - 0.704
+     - 0.490
+     - Sign-off, without fill, run signoff-19
    * - ``clk_ahb`` mean arrival in the arrival files
      - 1.0437
      - no model
      - 0.4812
      - ``make views``, run metal-fill-9
    * - ``clk_ahb`` port registers (119), largest distance from the mean
-     - 0.104
-     - 0.066
-     - 0.039
-     - Sign-off on release 2.0, without fill, run signoff-15
+     - 0.024
+     - 0.018
+     - 0.014
+     - Sign-off, without fill, run signoff-19
    * - ``clk_ahb`` latest arrival at a register
      - 1.170
      - not measured
@@ -552,12 +551,11 @@ the filled layout. Sign-off's rows were measured on release 2.0, and its extract
      - ``make checks-final``, run metal-fill-9
 
 ``make fill-timing-modes`` found the same ``clk_core`` figures in the scan and BIST modes as in the functional
-mode, both without the fill and with it grounded (run metal-fill-9). On release 2.0 the mean arrivals in the
-arrival files, which come from the flow's timing of the filled layout, differed from sign-off's, which come
-from its own timing without the fill, by 76 ps at the slow corner and 30 ps at the fast corner, and the
-difference has not been traced. The sign-off rows above belong to release 2.0, so their difference from the
-arrival files of release 2.1 does not measure that gap. The budgets in the integration constraints follow
-the arrival files, which the timing models match.
+mode, both without the fill and with it grounded (run metal-fill-9). The mean arrivals in the arrival files,
+which come from the flow's timing of the filled layout, are earlier than sign-off's, which come from its own
+timing without the fill. For ``clk_core`` the difference is 77 ps at the slow corner and 29 ps at the fast
+corner, about as on release 2.0, and it has not been traced. The budgets in the integration constraints
+follow the arrival files, which the timing models match.
 
 Balancing the top
 -----------------
@@ -615,9 +613,9 @@ block's registers. A minimum of 0 ns means that the block meets hold for data th
 Both clocks carry a setup uncertainty of 0.24 ns and a hold uncertainty of 0.05 ns, and every cell and net
 delay is derated by 5% for on-chip variation. The block was timed with each input, the clock pins included,
 driven by an ``sg13g2_buf_4`` and with each output loaded with 10 fF. Setup and hold are signed off at the
-slow, typical and fast corners. On release 2.0 sign-off's slack check passed every mode at every corner, with
-+0.256 ns of setup at the slow corner and +0.122 ns of hold at the fast corner (run signoff-15). The flow's
-slack on release 2.1 is given in section Timing with fill. Timed flat with the integration constraints and
+slow, typical and fast corners. Sign-off's slack check passed every mode at every corner without the fill,
+with +0.329 ns of setup at the slow corner and +0.119 ns of hold at the fast corner (run signoff-19). The
+flow's slack with the fill is given in section Timing with fill. Timed flat with the integration constraints and
 the flow's extraction of the filled layout, the port groups keep at least +0.690 ns of setup and +0.203 ns of
 hold (``make check-views-timing``, run metal-fill-9). The scan modes have the tester's timing instead (section
 Scan).
@@ -643,9 +641,9 @@ four modes (``make slew-report``, run metal-fill-9).
      - 0.50 ns
      - 0.445 ns, none over
      - 0.281 ns, none over
-   * - Data, by sign-off without fill on release 2.0 (run signoff-15)
+   * - Data, by sign-off without fill (run signoff-19)
      - 0.50 ns
-     - 0.4057 ns, none over
+     - 0.3969 ns, none over
      - none over
    * - Clock network
      - 0.22 ns
@@ -938,8 +936,8 @@ Known limits
 ============
 
 - The flow's timer gives the nets of tie cells no transition, so the flow's transition figures leave them
-  out. The flow holds each to one load within 150 um of wire instead. On release 2.0 sign-off timed them and
-  found no pin over a limit (run signoff-15).
+  out. The flow holds each to one load within 150 um of wire instead. Sign-off timed them and found no pin
+  over a limit (run signoff-19).
 - The latest register sees ``clk_core`` 40 ps after the aim of 2.7 ns at the slow corner with the flow's
   extraction of the fill and 52 ps after it with the fill grounded, so it stays at least 248 ps inside the
   limit of 3.0 ns. The skew stays at least 177 ps inside its limit of 0.6 ns (section Timing with fill). The
@@ -947,7 +945,7 @@ Known limits
 - The worst pin of the clock network is 24 ps under the limit of 0.22 ns at the slow corner (section
   Transition limits). The slews were measured with the flow's extraction of the filled layout, not with the
   fill grounded. Sign-off judges clock-pin slew at the typical corner only, against 150 ps, and found
-  105.9 ps at most without fill on release 2.0 (run signoff-15).
+  113.1 ps at most without fill (run signoff-19).
 - At the typical corner only sign-off's mean clock arrival and clock-pin slew are measured. The latest
   arrival, skew and SRAM pin arrivals are not.
 - Sign-off's extraction leaves the block's fill out, so its slack figures are those of the layout without fill.
@@ -958,7 +956,7 @@ Known limits
   without clock latency, so the integration constraints state them.
 - The power ratios take wire capacitance estimated from the placement, not the extracted wires (``make
   check-power``, run metal-fill-9). Sign-off's power takes its activity from a simulation without cell delays,
-  so glitch power is left out (release 2.0, run signoff-16).
+  so glitch power is left out (run signoff-19).
 - Sign-off's DRC runs the kit's main deck and, in a whole run, its extra rules on the merged GDS, with the
   SRAMs as black boxes; on release 2.0 the 862 rules found no marker (run signoff-16). Its LVS, too, takes the
   SRAMs as black boxes. Sign-off's density rules are not run, because
