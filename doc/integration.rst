@@ -615,10 +615,10 @@ delay is derated by 5% for on-chip variation. The block was timed with each inpu
 driven by an ``sg13g2_buf_4`` and with each output loaded with 10 fF. Setup and hold are signed off at the
 slow, typical and fast corners. Sign-off's slack check passed every mode at every corner without the fill,
 with +0.329 ns of setup at the slow corner and +0.119 ns of hold at the fast corner (run signoff-19). The
-flow's slack with the fill is given in section Timing with fill. Timed flat with the integration constraints and
-the flow's extraction of the filled layout, the port groups keep at least +0.690 ns of setup and +0.203 ns of
-hold (``make check-views-timing``, run metal-fill-9). The scan modes have the tester's timing instead (section
-Scan).
+flow's slack with the fill is given in section Timing with fill. Timed flat with the integration constraints
+and the flow's extraction of the filled layout, the port groups keep at least +0.690 ns of setup and
++0.203 ns of hold (``make check-views-timing``, run metal-fill-9). The scan modes have the tester's timing
+instead (section Scan).
 
 Transition limits
 -----------------
