@@ -65,3 +65,15 @@ signoff-15,2026-12-26,0fad5b0,sign-off (--only slack electrical frozen clocks; 4
 timer-compare-5,2026-12-26,0fad5b0,timing of metal-fill-3,247647,,6087370,0.246,,0.122,,,flow against signoff-15: worst setup -10 ps; worst hold +0 ps; 94 and 100 of 100 within 20 ps; six group-1 row registers 21 to 29 ps pessimistic in the flow; PASS
 signoff-16,2026-12-26,e453ff2,sign-off (whole; --record; extra DRC rules; 4 jobs; on the build of make signoff from a clean checkout and an empty build folder),247647,3298944,6087370,0.256,0.000,0.122,0,0,SIGNOFF PASS nnt_slice 31 passed; layout-20-22 with metal-fill-3 (rebuilt exactly); 862 DRC rules no marker; IR 0.130% VDD 0.105% VSS; coverage 99.70% lines 98.91% branches; mutants 28/30 and 19/20; record written (d608c8e); peak 42.57 GB without swap; 108 min
 signoff-17,2026-12-26,d608c8e,sign-off (--release; 4 jobs; on the build of make signoff from a clean checkout of e453ff2 and an empty build folder; moved to d608c8e),247647,3298944,6087370,0.256,0.000,0.122,0,0,SIGNOFF PASS nnt_slice 32 passed; record 21/21 compared; nothing open; release 2.0; peak 32.58 GB without swap; 66 min
+layout-21-1,2026-12-26,not kept,ECO stage (13_eco),250466,,6087370,0.233,0.000,0.124,0,0,reset repair only; latest register 2.864 ns (2.887 ns with the fill); skew 0.421 ns; database lost with the machine
+layout-21-2,2026-12-26,not kept,ECO stage (13_eco),252281,,6087370,0.291,0.000,0.125,0,0,and the rounded softmax; latest 2.681 ns; skew 0.460 ns; transition report with the fill fails (clock 0.2527 ns at a root trunk); database lost
+layout-21-3,2026-12-26,not kept,ECO stage (13_eco),253466,,6087370,0.303,0.000,0.125,0,0,and a scan_en bound in the flow after the clock tree; latest 2.653 ns; transition report with the fill fails (data 0.5174 ns; clock 0.2525 ns); database lost
+layout-21-4,2026-12-26,not kept,ECO stage (13_eco),252453,,6087370,0.291,0.000,0.125,0,0,layout-21-2 with trunk repeaters in the ECO; latest 2.739 ns; skew 0.545 ns; transition report with the fill passes (0.4714 and 0.2008 ns); database lost
+layout-21-5,2026-12-26,ff6776a,fill stage (14_metal_fill; run metal-fill-5),244145,3290534,6087370,0.263,0.000,0.141,0,0,trunk repeaters; latest 2.967 ns with the fill; skew 0.582 ns; scan_en slack 0.100 ns (-0.061 ns with the fill grounded); sign-off crossing check fails (run signoff-18)
+layout-21-6,2026-12-26,ff6776a with a FIFO load input (not kept),ECO stage (13_eco),243590,3269812,6087370,0.166,0.000,0.112,0,0,reset kept off the clock gates' enables; scan_en bound in the ECO; latest 3.010 ns over the limit of 3.0 ns; stopped
+layout-21-7,2026-12-26,ac995df,ECO stage (13_eco),238639,3208019,6087370,0.328,0.000,0.120,0,0,kit multiplexer in the reset copies; tree buffers cloned in the ECO in place of repeaters; latest 2.823 ns; 3 electrical violations and 4 clock nets over 0.20 ns left; stopped in the fill stage
+layout-21-8,2026-12-26,ac995df,clock tree (8_cts),230186,,6087370,0.116,,0.100,,,layout-21-7 with a tree buffer every 500 um; mean register clock 2.891 ns against 2.452 ns (estimate); stopped
+layout-21-9,2026-12-26,ac995df,ECO stage (13_eco),238550,3207211,6087370,0.328,0.000,0.120,0,0,release 2.1 layout; layout-21-7's routed database with 5 trunk repeaters; latest 2.721 ns; skew 0.423 ns; rebuilt exactly from an empty build folder
+metal-fill-9,2026-12-26,ac995df,fill stage (14_metal_fill),238550,3207211,6087370,0.308,0.000,0.120,0,0,754953 fill shapes; slew report PASS in every mode at both corners (data 0.4451; clock 0.1956); latest register 2.740 ns (2.752 ns fill grounded); skew 0.421; result registers 2.508 ns; scan_en slack 2.378 ns; power 149.9 mW (idle 3.33%; partial 32.93%)
+signoff-18,2026-12-26,ff6776a,sign-off (--record; --only with crossings; 4 jobs; layout-21-5),244145,3290534,6087370,,,,,,crossings 11 of 12: rst_core_n reaches the AHB side's FIFO entry gates and read-data gate round the scan bypass of one reset copy; stopped; nothing recorded
+signoff-19,2026-12-26,a538f2e,sign-off (--record; 24 checks without drc lvs gatesim mutants coverage rebuilt; 4 jobs; layout-21-9 with metal-fill-9),238550,3207211,6087370,0.329,0.000,0.119,0,0,24 passed; crossings 12/12; slack 78/78; electrical 37/37 (worst slew 0.3969 ns slow); clocks 32/32 (typical clock slew 113.1 ps); IR 0.150% VDD 0.136% VSS; 159.7 mW; 18 figures recorded (48a6a56); 34 min

@@ -9,104 +9,105 @@ the tanh and reciprocal tables. A 32-bit AHB-Lite slave on its own 50 MHz clock 
 
 ![Routed nnt_slice: banks in a north row, a south row and an east pair, table SRAMs in the middle band](doc/images/nnt_slice_routed.png)
 
-The picture is the final layout of release 2.0 (run metal-fill-3) with its wires and fill hidden, drawn by
+The picture is the final layout of release 2.1 (run metal-fill-9) with its wires and fill hidden, drawn by
 `flow/picture.tcl` (`make doc-picture`).
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Interval between results, sustained | 32 clocks | 32 on the RTL | bench `test=workload`, `make bench` |
 | Latency, sampling edge to result | at most 120 clocks | 85 to 116 over all 32 phases | bench `test=phases+drops`, run signoff-7 |
-| Results against the reference model | bit-exact | 12 of 12 bench runs pass on the RTL, and on the synthesized and the final netlist from four seeds each | `make bench`, run signoff-16 |
-| Line and branch coverage | 90% | 99.70% lines, 98.91% branches | run signoff-16 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | run signoff-16 |
-| Cells | planned 180,000; sign-off limit 315,000 synthesized, buffers and ties aside | 181,035 synthesized (177,510 without buffers and ties by sign-off), 247,647 routed | runs layout-20-22, signoff-16 |
-| Die | 6.04 to 6.13 mm2, 1.595 to 1.605 wide over high | 6.087 mm2, 3,120.96 x 1,950.48 um, 1.600, the outline and pins of release 1.2 | `make check-floorplan`, sign-off's frozen check (run signoff-15) |
-| Utilization at the floorplan | 62% | 62.0% of the core less macros, halos and blocked channels; 75.8% of the rows routed | run layout-20-22, `make check-floorplan` |
-| Setup slack, slow corner, routed | not negative | +0.256 ns by sign-off, without fill; +0.246 ns by the flow with the fill, +0.244 ns with the fill grounded | runs signoff-15, metal-fill-3 |
-| Hold slack, routed | not negative | +0.122 ns fast corner by sign-off, and by the flow with the fill | runs signoff-15, metal-fill-3 |
-| Setup margin over the flow's extraction (ECO stage) | 0.10 ns | +0.244 ns with the fill grounded, in every mode at least that | run metal-fill-3, `make fill-timing-modes` |
-| Router violations, overflow, antennas | none | 0, 0, 0 | runs layout-20-22, metal-fill-3 |
-| Transition, data pins | 0.50 ns (specification) | 0.415 ns slow, 0.285 ns fast with the fill, in every mode, by the flow's transition report, and every constant net a tie cell's wire to one load; 0.4057 ns slow by sign-off without fill, no pin over at any corner | runs metal-fill-3 (`make slew-report`), signoff-15 |
-| Transition, clock network | 0.22 ns (specification) | 0.202 ns slow, 0.138 ns fast with the fill; no pin over; 105.9 ps at the typical corner by sign-off (its limit 150 ps) | runs metal-fill-3 (`make slew-report`), signoff-15 |
-| Clock insertion delay, slow corner | at most 3.0 ns (aim 2.7 ns) | 2.648 ns latest with the fill (2.635 ns without, 2.663 ns with the fill grounded), 2.475 ns mean (SRAM clock pins 2.271 to 2.454 ns) | run metal-fill-3, `make checks-final` |
-| Clock skew, slow corner | at most 0.6 ns | 0.421 ns | run metal-fill-3 |
-| Result registers' clock, slow corner | 2.7 ns or earlier | 2.287 ns | run metal-fill-3, `make checks-final` |
-| Window density of Metal1 to Metal5 (MnFil.h, MnFil.k) | 25% to 75% in every 800 um window | 28.6% (Metal3) to 63.6% (Metal5); no window rule broken by the kit's density deck | run metal-fill-3, `make check-density` |
-| Flops behind clock gates | at least 90% | 99.59% of the final netlist | run metal-fill-3, `make checks-final` |
-| Idle power against full load | at most 15% | 3.48% of 152.7 mW (standard cells, typical corner) | run metal-fill-3, `make check-power` |
-| Partial-load power against full load | at most 40% | 33.09% of 152.7 mW | run metal-fill-3, `make check-power` |
-| Scan chains | 16, balanced | 16 of 995 or 996 flops, each ending on a flop with a reset; shift simulation and four-state reset simulation on the final netlist pass | run metal-fill-3, `make checks-final` |
-| LVS, DRC | clean | LVS: no open, no short; DRC: 862 rules of the kit's main and extra decks, no marker | run signoff-16 |
-| Static IR drop | 3% a rail (aim 2%) | 0.130% VDD (1.55 mV), 0.105% VSS (1.26 mV) | run signoff-16 |
-| Routed netlist equal to the RTL | proved | proved, through the synthesized netlist | run metal-fill-3, `make equivalence-final` |
-| Timing models against the netlist | within 1% of the period | every port group within 4 ps at both corners | run metal-fill-3, `make check-views-timing` |
-| Timing models' area and leakage | footprint; leakage within 1% of the power run | 6,087,370 um2; 237.2 uW slow (-0.52%), 110.6 uW fast (-0.31%) | run metal-fill-3, `make check-views` |
+| Results against the reference model | bit-exact | 12 of 12 bench runs pass on the RTL; the netlists not yet run on release 2.1 | `make bench`, run signoff-19 |
+| Line and branch coverage | 90% | not yet measured on release 2.1 | run signoff-20, not ended |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | not yet measured on release 2.1 | run signoff-20, not ended |
+| Cells | planned 180,000; sign-off limit 315,000 synthesized, buffers and ties aside | 180,427 synthesized (176,527 without buffers and ties), 238,550 routed | runs layout-21-9, signoff-19 |
+| Die | 6.04 to 6.13 mm2, 1.595 to 1.605 wide over high | 6.087 mm2, 3,120.96 x 1,950.48 um, 1.600, the outline and pins of release 1.2 | `make check-floorplan`, sign-off's frozen check (run signoff-19) |
+| Utilization at the floorplan | 62% | 61.9% of the core less macros, halos and blocked channels; 73.7% of the rows routed | run layout-21-9, `make check-floorplan` |
+| Setup slack, slow corner, routed | not negative | +0.329 ns by sign-off, without fill; +0.308 ns by the flow with the fill, +0.274 ns with the fill grounded | runs signoff-19, metal-fill-9 |
+| Hold slack, routed | not negative | +0.119 ns fast corner by sign-off; +0.120 ns by the flow with the fill | runs signoff-19, metal-fill-9 |
+| Setup margin over the flow's extraction (ECO stage) | 0.10 ns | +0.274 ns with the fill grounded, in every mode at least that | run metal-fill-9, `make fill-timing-modes` |
+| `scan_en` in scan capture, to every SCE pin | 7.86 ns bound (tester: a 40 ns period) | +2.378 ns slow, +5.746 ns fast; hold with the tester's change at 5 ns +3.573 ns | run metal-fill-9, `make scan-enable-layout` |
+| Router violations, overflow, antennas | none | 0, 0, 0 | runs layout-21-9, metal-fill-9 |
+| Transition, data pins | 0.50 ns (specification) | 0.4451 ns slow, 0.2813 ns fast with the fill, in every mode, by the flow's transition report, and every constant net a tie cell's wire to one load; 0.3969 ns slow by sign-off without fill, no pin over at any corner | runs metal-fill-9 (`make slew-report`), signoff-19 |
+| Transition, clock network | 0.22 ns (specification) | 0.1956 ns slow, 0.1210 ns fast with the fill; no pin over; 113.1 ps at the typical corner by sign-off (its limit 150 ps) | runs metal-fill-9 (`make slew-report`), signoff-19 |
+| Clock insertion delay, slow corner | at most 3.0 ns (aim 2.7 ns) | 2.740 ns latest with the fill (2.721 ns without, 2.752 ns with the fill grounded), 2.532 ns mean (SRAM clock pins 2.319 to 2.495 ns); the aim is missed | run metal-fill-9, `make checks-final` |
+| Clock skew, slow corner | at most 0.6 ns | 0.421 ns | run metal-fill-9 |
+| Result registers' clock, slow corner | 2.7 ns or earlier | 2.508 ns | run metal-fill-9, `make checks-final` |
+| Window density of Metal1 to Metal5 (MnFil.h, MnFil.k) | 25% to 75% in every 800 um window | 28.3% (Metal4) to 66.7% (Metal5); no window rule broken by the kit's density deck | run metal-fill-9, `make check-density` |
+| Flops behind clock gates | at least 90% | 99.59% of the final netlist | run metal-fill-9, `make checks-final` |
+| Idle power against full load | at most 15% | 3.33% of 149.9 mW (standard cells, typical corner) | run metal-fill-9, `make check-power` |
+| Partial-load power against full load | at most 40% | 32.93% of 149.9 mW | run metal-fill-9, `make check-power` |
+| Scan chains | 16, balanced | 16 of 995 or 996 flops, each ending on a flop with a reset; shift simulation and four-state reset simulation on the final netlist pass | run metal-fill-9, `make checks-final` |
+| LVS, DRC | clean | not yet checked on release 2.1 | run signoff-20, not ended |
+| Static IR drop | 3% a rail (aim 2%) | 0.150% VDD (1.81 mV), 0.136% VSS (1.64 mV) | run signoff-19 |
+| Routed netlist equal to the RTL | proved | proved, through the synthesized netlist | run metal-fill-9, `make equivalence-final` |
+| Timing models against the netlist | within 1% of the period | every port group within 6 ps at both corners | run metal-fill-9, `make check-views-timing` |
+| Timing models' area and leakage | footprint; leakage within 1% of the power run | 6,087,370 um2; 229.6 uW slow (-0.54%), 107.3 uW fast (-0.33%) | run metal-fill-9, `make check-views` |
 
 ## Status
 
-Release 2.0 lays the block out again to the specification's transition limits, on the outline, pins, pin
-order, grid and floorplan of release 1.2 and with the function of release 1.1. The layout of release 1.2
-had 36,103 data pins over 0.50 ns (worst 1.857 ns) and 21 clock-network pins over 0.22 ns at the slow
-corner, because no constraint set a limit and every repair step worked to the Liberty models' 2.5 ns (run
-record Why the final layout misses the transition limits). In release 2.0 every mode's constraints set both
-limits, the flow repairs slews to 80% of them, the clock tree puts a buffer at least every 900 um, the
-clock gates and root buffers sit beside the cells that they drive, and every load of a constant has a tie
-cell of its own beside it, since the flow's timer gives constant nets no transition (design review, G8).
-The flow's transition report finds no pin over a limit at either corner in any mode with the fill in, and
-holds every constant net to a tie cell with one load; sign-off finds no pin over either limit (run
-signoff-15). Each scan chain now ends on a flop with a reset, so every output is known after a reset
-(G7). The price is 32,923 more cells (247,647 against 214,724), 7.5 points more row utilization (75.8%
-against 68.3%) and 5.8% more standard-cell power at full load (152.7 mW against 144.3 mW). The latest
-register sees the clock at 2.648 ns with the fill and at 2.663 ns with the fill grounded, within the aim of
-2.7 ns (run record Release 2.0 layouts, which lists the layouts tried). The table below sets the two
-releases side by side.
+Release 2.1 repairs four defects of release 2.0 and lays the block out again, on the outline, pins, pin
+order, grid and floorplan of release 1.2 (design review, H1 to H6):
 
-| Figure | Release 1.2 (metal-fill-1) | Release 2.0 (metal-fill-3) |
+- After an AHB reset the bus side took the core for running for two edges, so with `rst_ahb_n` released
+  first a transfer could hang past 12 cycles or get the response of the one before. The slave now sees the
+  core reset through the copy of the bridge's own bus-side reset, and the interface's Resets table gives the
+  edges at which a transfer is ignored, answered ERROR or served, for each reset alone and both in either
+  order.
+- Each reset asserted at once in the other domain and on the SRAM pins, at any point of a clock cycle. Each
+  now reaches another domain's logic and the SRAM pins through a two-flop copy on that domain's clock, so it
+  asserts and releases just after an edge there, and both clocks must run while a reset asserts.
+- The softmax exponent truncated its shift. The specification, the model and the RTL now round it half up,
+  and the vector sets are written again.
+- No mode timed `scan_en`. The scan capture constraints bound it to every SCE pin, and the ECO stage holds
+  it to that bound with room for the fill.
+
+Each repair has a test that fails on release 2.0: the bench parts `release_ahb_first`, `release_core_first`,
+`release_alone`, `reset_cuts` and `bist_cut`, the SRAM models' check that no write pin moves between clock
+edges, the reset checks bound into the RTL (`make check-rtl-resets`), a bench track and model tests of the
+rounding, and `make check-scan-enable` (run record Release 2.1). The price is a later clock: the latest
+register sees `clk_core` at 2.740 ns with the fill, 0.040 ns past the aim of 2.7 ns and within the limit of
+3.0 ns (G4). The table below sets the two releases side by side.
+
+| Figure | Release 2.0 (metal-fill-3) | Release 2.1 (metal-fill-9) |
 |---|---|---|
-| Cells synthesized, routed | 179,938; 214,724 | 181,035; 247,647 |
-| Buffers and inverters of repair and the tree, routed | 28,011 | 38,091 |
-| Row utilization, routed | 68.3% | 75.8% |
-| Standard-cell area | 2,974,878 um2 | 3,298,944 um2 |
-| Routed wire of the signal and clock nets, from the database | 14.76 m | 15.38 m |
-| Setup slack slow, hold slack fast (flow, with the fill) | +0.226 ns, +0.124 ns | +0.246 ns, +0.122 ns |
-| Latest register, mean, skew (slow, with the fill) | 2.784 ns, 2.590 ns, 0.411 ns | 2.648 ns, 2.475 ns, 0.421 ns |
-| Worst data and clock transition, slow | 1.857 ns, 0.252 ns | 0.415 ns, 0.202 ns |
-| Pins over 0.50 ns and 0.22 ns, slow | 36,103 and 21 | 0 and 0, by the flow with the fill and by sign-off without (run signoff-15) |
-| Standard-cell power at full load (typical) | 144.3 mW | 152.7 mW |
-| Clock power, SRAM power at full load | 31.5 mW, 8.8 mW | 31.4 mW, 8.8 mW |
-| Idle, partial load against full load | 3.68%, 33.14% | 3.48%, 33.09% |
-| Flops behind clock gates | 99.59% | 99.59% |
-| Leakage, slow and fast | 204.9 uW, 97.8 uW | 237.2 uW, 110.6 uW |
-| Static IR drop, VDD and VSS | 0.145%, 0.096% | 0.130%, 0.105% (run signoff-16) |
+| Cells synthesized, routed | 181,035; 247,647 | 180,427; 238,550 |
+| Row utilization, routed | 75.8% | 73.7% |
+| Setup slack slow, hold slack fast (flow, with the fill) | +0.246 ns, +0.122 ns | +0.308 ns, +0.120 ns |
+| Latest register, mean, skew (slow, with the fill) | 2.648 ns, 2.475 ns, 0.421 ns | 2.740 ns, 2.532 ns, 0.421 ns |
+| Mean arrival in the arrival files, `clk_core` and `clk_ahb`, slow | 2.3002 ns, 0.8914 ns | 2.3558 ns, 1.0437 ns |
+| Worst data and clock transition, slow | 0.415 ns, 0.202 ns | 0.4451 ns, 0.1956 ns |
+| `scan_en` to every SCE pin, slow | not timed | 2.378 ns of slack against the bound of 7.86 ns |
+| Standard-cell power at full load (typical) | 152.7 mW | 149.9 mW |
+| Idle, partial load against full load | 3.48%, 33.09% | 3.33%, 32.93% |
+| Leakage in the timing models, slow and fast | 237.2 uW, 110.6 uW | 229.6 uW, 107.3 uW |
+| Static IR drop, VDD and VSS | 0.130%, 0.105% (run signoff-16) | 0.150%, 0.136% (run signoff-19) |
 
-Release 2.0 is built by the head. Its RTL and bench take the patches of release 1.1 into `rtl/` and `tb/`,
-so synthesis, placement, the clock tree, routing, the timing ECO (stage `13_eco`) and the fill stage
-(`14_metal_fill`, the stage of release 1.2 with a wider guard around the tightest clock nets) run in one
-flow. Its sign-off configuration is `signoff/nnt_slice.toml`, which keeps ports, pins, pin order and outline
-frozen against release 1.2 (`signoff/nnt_slice_1.2_outline.def`, cut from the final DEF of release 1.2 by
-`scripts/cut_frozen_def.py`).
+Release 2.1 is built by the head. Synthesis, placement, the clock tree, routing, the ECO stage (`13_eco`)
+and the fill stage (`14_metal_fill`) run in one flow from the RTL, and the sign-off configuration
+`signoff/nnt_slice.toml` keeps ports, pins, pin order and outline frozen against release 1.2
+(`signoff/nnt_slice_1.2_outline.def`, cut from the final DEF of release 1.2 by `scripts/cut_frozen_def.py`).
 
-Release 2.0 was built by `make signoff` from a clean checkout of commit e453ff2 with an empty build folder,
-which rebuilt layout-20-22 exactly and passed every own check. On that build the whole sign-off run (run
-signoff-16, `-j 4 --record`, with the kit's extra DRC rules) ended with SIGNOFF PASS nnt_slice, 31 checks
-passed, and wrote the record (commit d608c8e). The release run on the same build, moved to that commit, ended with SIGNOFF
-PASS nnt_slice, 32 checks passed with the record's 21 figures among them and nothing open (run signoff-17,
-`signoff run signoff/nnt_slice.toml -j 4 --release`, the last step of `make signoff`). Release 2.0 is signed
-off (run record Sign-off of release 2.0).
+Release 2.1 is not yet signed off. `make signoff` has rebuilt layout-21-9 exactly from a clean checkout of
+commit a538f2e with an empty build folder and passed every own check on the way, and sign-off's record run
+on the layout (run signoff-19) passed all 24 of its checks. The release run on that build (run signoff-20,
+`make signoff SIGNOFF_ARGS=--release`), which adds DRC, LVS, the gate-level bench, mutants and coverage, has
+not ended.
 
-Releases 1.0, 1.1 and 1.2 stay buildable from their commits: release 1.0 from commit 0f271c6 (release run
+Releases 1.0 to 2.0 stay buildable from their commits: release 1.0 from commit 0f271c6 (release run
 signoff-5 on commit 754fb6e), release 1.1 from commit 1968102 (release run signoff-7 on commit 303eda8,
-whole run signoff-8 on commit f50dd43) and release 1.2 from commit 9194b45 (release run signoff-11 on commit
-bd57dee, whole run signoff-12 on commit 05c6607). Release 1.2 added the block's own metal fill to the layout
-of release 1.1 as a metal-only change, and release 1.1 changed how a BIST run starts after a core reset
-(specification, section SRAM BIST). The design review lists the findings behind each release as E1 to E4,
-F1 to F7 and G1 to G6.
+whole run signoff-8 on commit f50dd43), release 1.2 from commit 9194b45 (release run signoff-11 on commit
+bd57dee, whole run signoff-12 on commit 05c6607) and release 2.0 from commit 518153f (whole run signoff-16
+on commit e453ff2, release run signoff-17 on commit d608c8e). Release 1.2 added the block's own metal fill
+to the layout of release 1.1 as a metal-only change, release 1.1 changed how a BIST run starts after a core
+reset (specification, section SRAM BIST), and release 2.0 laid the block out again to the specification's
+transition limits. The design review lists the findings behind each release as E1 to E4, F1 to F7, G1 to G8
+and H1 to H6.
 
 The hand-off holds the views that `make views` builds from the final database: the LEF abstract and the
 Liberty timing models at the slow and fast corners (committed in `views/`, where sign-off checks that they
 equal a fresh build), the final netlist, the parasitics of both corners, the merged GDS and the integration
 constraints (`constraints/integration.sdc`). The integration notes (`doc/integration.rst`) tell how to place,
-power, clock and test the block, and what changed for the top in release 2.0.
+power, clock and test the block, and what changed for the top in release 2.1.
 
 ## Layout of the repository
 
@@ -161,18 +162,27 @@ and `make gds-merge-selftest` shows that the GDS merge stops on a cell without l
 the content of its inputs changes. `NUM_CORES` sets the thread count (8 by default); layout runs keep four
 threads, so that they repeat exactly, and the fill script's result does not depend on its process count.
 
+`make check-rtl-resets` runs every bench run in the simulator with the reset checks of
+`tb/nnt_reset_checks.sv` bound into the RTL, which sign-off's bench does not take, and its self-test shows
+them fail on a copy of the RTL whose reset copies clear at once. `make check-scan-enable` times `scan_en` in
+scan capture at both corners on the placed design (`SCAN_ENABLE_STAGE` names another stage), `make
+scan-enable-layout` does so on the final stage with its extracted wires, and the self-test shows the check
+fail on release 2.0's constraints and on an impossible bound.
+
 `make signoff` builds the level from the RTL to GDS and the views, proves the final netlist equal to the
-RTL, runs the own checks on the final netlist, database, GDS and views (`make checks-final`, `make
-check-power`, `make slew-report`, `make check-density`, `make check-views`, `make check-views-timing`), and
+RTL, runs the own checks on the RTL, the final netlist, database, GDS and views (`make check-rtl-resets`,
+`make checks-final`, `make check-power`, `make slew-report`, `make scan-enable-layout`, `make check-density`,
+`make check-views`, `make check-views-timing`), and
 then runs the sign-off command on `signoff/nnt_slice.toml` at `SIGNOFF_JOBS` jobs (4 by default), with
 `SIGNOFF_ARGS` passed on (for example `--record` or `--release`). It stops at the first check that fails.
 `make timer-compare` sets the flow's timing of the final layout beside a sign-off run's, endpoint by
 endpoint, and `make path-picture` draws the worst setup paths of a stage.
 
-The test command is `make ci`. It runs the model tests, the testbench, mutants and coverage, synthesis and
-its equivalence with the RTL, the layout through placement with the floorplan check, the early sign-off on
-the placed layout, the clock tree, routing, the timing ECO and the fill stage with the layout check, the
-equivalence of the final netlist, the SRAM model comparison, the own checks of gating, reset, scan shift and
+The test command is `make ci`. It runs the model tests, the testbench, the SRAM model comparison, the reset
+checks bound into the RTL, mutants and coverage, synthesis and its equivalence with the RTL, the layout
+through placement with the scan enable and floorplan checks, the early sign-off on the placed layout, the
+clock tree, routing, the timing ECO and the fill stage with the scan enable and layout checks, the
+equivalence of the final netlist, the own checks of gating, reset, scan shift and
 clock insertion and slew, the transition report, the views with their checks and the self-test of the GDS
 merge. The density check and the timing with grounded fill are left to `make signoff` and to their own
 targets, to keep CI near 30 minutes on 15 cores; the mutants run beside the clock tree, routing and ECO
@@ -193,40 +203,50 @@ section Metal fill in the extraction).
 
 ## Open items
 
+- The latest register sees `clk_core` at 2.740 ns with the fill and 2.752 ns with the fill grounded, past the
+  aim of 2.7 ns and within the limit of 3.0 ns. The tree is balanced without regard to data paths, and over
+  the layouts of release 2.1 the latest register after detailed routing ranged from 2.680 to 2.872 ns as
+  placement moved with small changes of the netlist (design review, G4; run record Release 2.1).
+- `scan_en` is bounded in scan capture by a `set_max_delay` of 7.86 ns from the port, not by an input delay of
+  5 to 10 ns against the scan clocks. With the input delay every SCE pin missed by 11.4 ns, because the scan
+  constraints bound the paths between the two scan clocks to one core period, and sign-off refuses a bound
+  over 7.86 ns. The bound is tighter than the tester needs (its change comes at most 10 ns after an edge of
+  the 40 ns scan clock). Its hold is taken out of the constraints and timed by `make check-scan-enable` with
+  the change at 5 ns (run record Release 2.1).
+- The reset checks bound into the RTL run in the simulator outside sign-off, whose bench refuses bound
+  modules. They cover the request, memory-port and register-file flops and gates of the core and the slave
+  and bus side of the bridge, not the rest of the core's datapath or the BIST, which the SRAM models' pin
+  check covers at the pins (testbench notes, section Release 2.1 reset parts).
+- The reset parts accept either outcome for a reset pin that changes within 0.2 ns of an edge and for a
+  request or response taken at the first edge after a reset falls, and do not time the ERROR of a transfer
+  at the first `clk_ahb` edge after `rst_core_n` falls (testbench notes, section Not covered).
+- The bench runs take about 60 s in all on sign-off's simulator, over its aim of 40 s, which makes its
+  gate-level and mutant checks slower.
 - The flow's timer gives constant nets no transition, so the transition report holds them by their shape
-  alone: each must be a tie cell's wire to one load within 150 um (the longest is 102.6 um, to a tied SRAM
-  pin whose tie cell stands outside the macro halo). Sign-off times these nets and found none over a limit
-  (run signoff-15), but the flow itself has no slew figure for them (design review, G8).
-- The worst clock-network transition with the fill is 0.202 ns at the slow corner, 18 ps under the limit,
-  at the input of a leaf buffer of `clk_core`'s tree; the fill keeps 3 um from the clock nets over 0.20 ns,
-  those of clock gates among them (run metal-fill-3).
+  alone: each must be a tie cell's wire to one load within 150 um (the longest is 75.8 um). Sign-off times
+  these nets (design review, G8).
 - The pins stay where release 1.2 has them, and nets between the logic south and north of the east SRAM
   pair must go round it; the ECO stage routes them again with a length bound and buffers any that stays
-  over the data target at the far side of its detour (one net in layout-20-22; run record Release 2.0
-  layouts).
+  over the data target at the far side of its detour (run record Release 2.0 layouts).
 - Sign-off's extraction leaves the fill out, so sign-off's slack is that of the layout without fill. The
-  flow's extraction of the filled layout gives +0.246 ns and the fill drawn in as grounded wires +0.244 ns;
+  flow's extraction of the filled layout gives +0.308 ns and the fill drawn in as grounded wires +0.274 ns;
   floating fill was not extracted (tool notes, section Metal fill in the extraction).
 - The global density rules over the block's area (Mn.j, TM1.c) are met on Metal1 to Metal5 and TopMetal1;
   TopMetal2 (TM2.c) is left to the top, whose TopMetal2 must reach 25% over the chip. The sign-off command's
   own density rules were not run, for that reason; the kit's density deck runs in `make check-density`.
-- The release run leaves the kit's extra DRC rules out; they ran in the whole run (run signoff-16) with no
-  marker. Both runs take the SRAMs as black boxes in DRC and LVS.
+- The kit's extra DRC rules were not run on release 2.1; they ran on release 2.0 (run signoff-16) with no marker. Sign-off takes the SRAMs as black boxes in DRC and LVS.
 - The proof of the routed netlist goes through the synthesized netlist. It holds `scan_en` low and replaces
   the lock-up latches by free inputs, so scan shift is checked only by the shift simulation (tool notes,
   section Equivalence).
-- Three mutants survive in run signoff-16: the first stages of two synchronizers (17, 18) and a sequencer select that no clock reads (94). Mutant 103, a shift select that is set in slots where no layer boundary reads it, survived in run signoff-7 and was set aside in run signoff-16. No legal test separates them from the design (testbench notes, section Not covered).
+- Mutants were last counted on the repaired RTL before the reset parts were added (29 of 30 and 19 of 20, survivors 18 and 94, a synchronizer's first stage and a sequencer select that no clock reads); the release run counts them again.
 - Sign-off simulates the SRAMs with the project's own functional model, which can hold one read-data bit for
   the failing March test (`test=bist_fault`). `make check-sram-models` shows that the eleven other runs give
   the same logs with the kit's models, but the design never reads and writes in one access and takes read
   data at the next edge, so a difference in read-during-write or read-data hold could not show in any run
   (tool notes, section SRAM models). The model has no timing view.
 - The flow's extraction read single endpoints up to 74 ps away from sign-off's on release 1.0, so the ECO
-  stage keeps a setup margin of 0.10 ns (run record Timer correlation with sign-off on route-3). On
-  layout-20-22 (run timer-compare-5, against run signoff-15) the worst setup slack is 10 ps under sign-off's
-  and the worst hold slack equal; 94 of the 100 worst setup endpoints lie within 20 ps, and the other six,
-  row registers of group 1's weight bank fed from its SRAM, 21 to 29 ps under sign-off's (run record
-  Release 2.0 layouts, section Sign-off on layout-20-22).
+  stage keeps a setup margin of 0.10 ns (run record Timer correlation with sign-off on route-3). The timer
+  comparison was not repeated on release 2.1.
 - The fill set of run fill-timing-1 called the kit's fill placed fewer small squares than intended and needed
   less room than the kit's script does, so its figures are not the kit's script's; run fill-cause-1 gives both
   (design review, F5).
