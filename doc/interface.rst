@@ -438,7 +438,9 @@ responses are not counted. With both resets the rows apply together, in either o
 ``clk_ahb`` edge after ``rst_ahb_n`` rises, gets ERROR from the AHB side up to the second ``clk_ahb`` edge after
 ``rst_core_n`` rises, and is served after both. An edge counts as following a change of a reset pin only if
 the pin changed at least a setup time before it. A change closer to the edge can count from the next edge, so
-the third edge after ``rst_core_n`` rises can still get ERROR.
+the third edge after ``rst_core_n`` rises can still get ERROR. The same holds after an AHB reset alone: the
+slave and the AHB side's view of the core leave reset at the same edge, but if ``rst_ahb_n`` rises within a
+setup time of an edge they can do so one edge apart, and a transfer at the third edge then gets ERROR.
 
 A reset of one domain leaves the other domain's state as it is, except for the bridge FIFOs, which either
 reset empties. The other domain sees the reset only at its own clock edges. The SRAM contents survive both
