@@ -12,13 +12,11 @@ track every 32 clocks of ``clk_core`` and loads each result at most 116 clocks a
 You place one slice in each quadrant between the two neighbors, and the top balances the clocks of all four
 slices and of both neighbors to the block's clock insertion delay. The measured figures below are those of
 release 2.1. Its layout is run layout-21-9, and its final stage, the same layout with the block's own metal
-fill, is run metal-fill-9. Sign-off's record run on it is run signoff-19, and its release run will be run
-signoff-20. A sign-off figure that names run signoff-16 was measured on release 2.0 (layout run layout-20-22
-with fill run metal-fill-3), and no run of release 2.1 has repeated it yet. Sign-off's extraction leaves the
-fill out, so its figures are those of the layout without fill, and the flow's figures with the fill are given
-beside them where the fill changes them (section Timing with fill). A block of
-release 1.0 differs in how ``bist_start`` is taken after a core reset (section SRAM BIST), and blocks of
-releases 1.0 and 1.1 carry no fill.
+fill, is run metal-fill-9. Sign-off's record run on it (run signoff-19) and its release run (run signoff-20)
+passed every check. Sign-off's extraction leaves the fill out, so its figures are those of the layout without
+fill, and the flow's figures with the fill are given beside them where the fill changes them (section Timing
+with fill). A block of release 1.0 differs in how ``bist_start`` is taken after a core reset (section SRAM
+BIST), and blocks of releases 1.0 and 1.1 carry no fill.
 
 Changes in release 2.1
 ======================
@@ -861,10 +859,9 @@ asynchronous and enters a two-flop synchronizer.
 
 A core reset clears both flags, which STATUS also shows. A run takes 5,634 ``clk_core`` cycles: ``bist_done``
 rises at the 5,634th edge after the edge at which the run begins, which is the 5,636th after the edge that
-samples ``bist_start`` high (testbench, ``test=bist``, run signoff-19). That is within the specification's
-bound of 6,000 cycles. It leaves every SRAM all zero, so load
-the weights and tables again afterwards. Sample ``bist_done`` and ``bist_fail`` through a synchronizer in the
-reader's clock domain.
+samples ``bist_start`` high (testbench, ``test=bist``, runs signoff-19 and signoff-20). That is within the
+specification's bound of 6,000 cycles. It leaves every SRAM all zero, so load the weights and tables again
+afterwards. Sample ``bist_done`` and ``bist_fail`` through a synchronizer in the reader's clock domain.
 
 Views
 =====
@@ -957,10 +954,11 @@ Known limits
 - The power ratios take wire capacitance estimated from the placement, not the extracted wires (``make
   check-power``, run metal-fill-9). Sign-off's power takes its activity from a simulation without cell delays,
   so glitch power is left out (run signoff-19).
-- Sign-off's DRC runs the kit's main deck and, in a whole run, its extra rules on the merged GDS, with the
-  SRAMs as black boxes; on release 2.0 the 862 rules found no marker (run signoff-16). Its LVS, too, takes the
-  SRAMs as black boxes. Sign-off's density rules are not run, because
-  the kit's global TopMetal2 rule can only be met with your TopMetal2. The project's density check runs the
+- Sign-off's DRC runs the kit's main deck on the merged GDS, with the SRAMs as black boxes; on release 2.1
+  its 590 rules found no marker (run signoff-20). The kit's extra rules run only in a whole run, which was
+  made on release 2.0 (862 rules, no marker, run signoff-16) and not on release 2.1. Its LVS, too, takes the
+  SRAMs as black boxes. Sign-off's density rules are not run, because the kit's global TopMetal2 rule can only
+  be met with your TopMetal2. The project's density check runs the
   kit's density deck on the block's GDS instead (section Fill, ``make check-density``).
 - Sign-off simulates the SRAMs with the project's own functional model, which can hold one read-data bit for the
   failing BIST run. The other runs give the same logs with the kit's models (``make check-sram-models``), but no
