@@ -59,7 +59,7 @@ sign-off's bench fails six of the twelve runs and the bound checks seven, for ex
   edge after the first one
   AHB reset nets moved at 90298.377 ns, between two edges of its clock
 
-On release 2.1 sign-off's bench passes 16 of 16 items (run signoff-18) and ``make check-rtl-resets`` 12 of
+On release 2.1 sign-off's bench passes 16 of 16 items (run signoff-20) and ``make check-rtl-resets`` 12 of
 12 runs. Its self-test runs ``reset_cuts`` on a copy of the RTL whose second flop of ``nnt_reset_edge`` is
 cleared at once, and fails as it should.
 
@@ -318,14 +318,38 @@ any corner; the clock slew 113.1 ps at the typical corner against sign-off's 150
 for ``clk_core`` and 0.024 ns for ``clk_ahb``, mean arrivals 2.433 and 1.076 ns at the slow corner; static
 drop 0.150% on VDD and 0.136% on VSS; 159.7 mW on the workload; 14.95 m of wire, none above Metal5.
 
-The release run on the build of ``make signoff`` from an empty build folder (run signoff-20) had not ended
-when this record was written.
+A clean checkout of commit a538f2e with an empty build folder ran the steps of ``make signoff`` up to the
+sign-off command at four threads. It rebuilt layout-21-9 exactly (the ECO stage's DEF has the same checksum
+as that of the layout run) and passed every own check. Moved to the record's commit 48a6a56, the build ran
+``make signoff SIGNOFF_ARGS=--release`` (run signoff-20), which ended in 71 minutes::
+
+  PASS  rebuilt      5 of 5 items passed, 0 s
+  PASS  bench        16 of 16 items passed, 528 s
+  PASS  coverage     3 of 3 items passed, 783 s
+  PASS  crossings    12 of 12 items passed, 783 s
+  PASS  lvs          11 of 11 items passed, 1836 s
+  PASS  drc          3 of 3 items passed, 2674 s
+  PASS  slack        78 of 78 items passed, 2785 s
+  PASS  gatesim      24 of 24 items passed, 2910 s
+  PASS  clocks       32 of 32 items passed, 3652 s
+  PASS  mutants      2 of 2 items passed, 4243 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS nnt_slice: 32 passed; not applicable: levels, faults
+
+Coverage is 99.71% of lines and 98.93% of branches. The mutants caught 29 of 30 and 19 of 20, and the two
+survivors are the first stage of the response FIFO's read-pointer synchronizer (18) and a sequencer select
+that no clock reads (94). The kit's main deck ran 590 rules with no marker; its extra rules are left out of
+a release run and were not run on release 2.1. LVS compared 388,957 instances, 239,356 nets and 346 ports
+with no open or short, the SRAMs as black boxes. Every bench run passed on the synthesized and the final
+netlist from three random starts and from all ones.
 
 Not run or not met
 ------------------
 
-- The latest register misses the aim of 2.7 ns by 0.267 ns; the limit of 3.0 ns holds.
-- ``scan_en`` meets its bound of 7.86 ns by 0.100 ns at the slow corner, and the flow does not time it.
+- The latest register misses the aim of 2.7 ns by 0.040 ns with the fill; the limit of 3.0 ns holds.
+- ``scan_en`` is bounded by 7.86 ns from the port, not by an input delay against the scan clocks, and the
+  flow times it only in the ECO stage. Its hold is timed by ``make check-scan-enable`` alone.
+- The timer comparison of the flow's extraction with sign-off's was not repeated on release 2.1.
 - The bound reset checks run outside sign-off. They cover the request, memory-port and register-file flops
   and gates of the core and the slave and bus side of the bridge, not the rest of the core's datapath or
   the BIST, which the SRAM pin check covers at the pins (testbench notes, section Release 2.1 reset parts).
@@ -333,3 +357,5 @@ Not run or not met
   request or response taken at the first edge after a reset falls, and do not time the ERROR of a transfer
   at the first ``clk_ahb`` edge after ``rst_core_n`` falls.
 - The bench runs take 58 to 63 s in all, over sign-off's aim of 40 s.
+- The kit's extra DRC rules, which only a whole sign-off run takes, were not run on release 2.1.
+- The memory of the sign-off runs of release 2.1 was not sampled.

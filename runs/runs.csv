@@ -77,3 +77,4 @@ layout-21-9,2026-12-26,ac995df,ECO stage (13_eco),238550,3207211,6087370,0.328,0
 metal-fill-9,2026-12-26,ac995df,fill stage (14_metal_fill),238550,3207211,6087370,0.308,0.000,0.120,0,0,754953 fill shapes; slew report PASS in every mode at both corners (data 0.4451; clock 0.1956); latest register 2.740 ns (2.752 ns fill grounded); skew 0.421; result registers 2.508 ns; scan_en slack 2.378 ns; power 149.9 mW (idle 3.33%; partial 32.93%)
 signoff-18,2026-12-26,ff6776a,sign-off (--record; --only with crossings; 4 jobs; layout-21-5),244145,3290534,6087370,,,,,,crossings 11 of 12: rst_core_n reaches the AHB side's FIFO entry gates and read-data gate round the scan bypass of one reset copy; stopped; nothing recorded
 signoff-19,2026-12-26,a538f2e,sign-off (--record; 24 checks without drc lvs gatesim mutants coverage rebuilt; 4 jobs; layout-21-9 with metal-fill-9),238550,3207211,6087370,0.329,0.000,0.119,0,0,24 passed; crossings 12/12; slack 78/78; electrical 37/37 (worst slew 0.3969 ns slow); clocks 32/32 (typical clock slew 113.1 ps); IR 0.150% VDD 0.136% VSS; 159.7 mW; 18 figures recorded (48a6a56); 34 min
+signoff-20,2026-12-26,48a6a56,sign-off (--release; 4 jobs; on the build of make signoff from a clean checkout of a538f2e and an empty build folder; moved to 48a6a56),238550,3207211,6087370,0.329,0.000,0.119,0,0,SIGNOFF PASS nnt_slice 32 passed; record 21/21 compared; nothing open; release 2.1; layout-21-9 rebuilt exactly; DRC 590 rules no marker; LVS clean; coverage 99.71% lines 98.93% branches; mutants 29/30 and 19/20; gatesim 24/24; 71 min

@@ -16,9 +16,9 @@ The picture is the final layout of release 2.1 (run metal-fill-9) with its wires
 |---|---|---|---|
 | Interval between results, sustained | 32 clocks | 32 on the RTL | bench `test=workload`, `make bench` |
 | Latency, sampling edge to result | at most 120 clocks | 85 to 116 over all 32 phases | bench `test=phases+drops`, run signoff-7 |
-| Results against the reference model | bit-exact | 12 of 12 bench runs pass on the RTL; the netlists not yet run on release 2.1 | `make bench`, run signoff-19 |
-| Line and branch coverage | 90% | not yet measured on release 2.1 | run signoff-20, not ended |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | not yet measured on release 2.1 | run signoff-20, not ended |
+| Results against the reference model | bit-exact | 12 of 12 bench runs pass on the RTL, and on the synthesized and the final netlist from four seeds each | `make bench`, run signoff-20 |
+| Line and branch coverage | 90% | 99.71% lines, 98.93% branches | run signoff-20 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | run signoff-20 |
 | Cells | planned 180,000; sign-off limit 315,000 synthesized, buffers and ties aside | 180,427 synthesized (176,527 without buffers and ties), 238,550 routed | runs layout-21-9, signoff-19 |
 | Die | 6.04 to 6.13 mm2, 1.595 to 1.605 wide over high | 6.087 mm2, 3,120.96 x 1,950.48 um, 1.600, the outline and pins of release 1.2 | `make check-floorplan`, sign-off's frozen check (run signoff-19) |
 | Utilization at the floorplan | 62% | 61.9% of the core less macros, halos and blocked channels; 73.7% of the rows routed | run layout-21-9, `make check-floorplan` |
@@ -37,7 +37,7 @@ The picture is the final layout of release 2.1 (run metal-fill-9) with its wires
 | Idle power against full load | at most 15% | 3.33% of 149.9 mW (standard cells, typical corner) | run metal-fill-9, `make check-power` |
 | Partial-load power against full load | at most 40% | 32.93% of 149.9 mW | run metal-fill-9, `make check-power` |
 | Scan chains | 16, balanced | 16 of 995 or 996 flops, each ending on a flop with a reset; shift simulation and four-state reset simulation on the final netlist pass | run metal-fill-9, `make checks-final` |
-| LVS, DRC | clean | not yet checked on release 2.1 | run signoff-20, not ended |
+| LVS, DRC | clean | LVS: no open, no short, 346 ports; DRC: 590 rules of the kit's main deck, no marker | run signoff-20 |
 | Static IR drop | 3% a rail (aim 2%) | 0.150% VDD (1.81 mV), 0.136% VSS (1.64 mV) | run signoff-19 |
 | Routed netlist equal to the RTL | proved | proved, through the synthesized netlist | run metal-fill-9, `make equivalence-final` |
 | Timing models against the netlist | within 1% of the period | every port group within 6 ps at both corners | run metal-fill-9, `make check-views-timing` |
@@ -87,11 +87,14 @@ and the fill stage (`14_metal_fill`) run in one flow from the RTL, and the sign-
 `signoff/nnt_slice.toml` keeps ports, pins, pin order and outline frozen against release 1.2
 (`signoff/nnt_slice_1.2_outline.def`, cut from the final DEF of release 1.2 by `scripts/cut_frozen_def.py`).
 
-Release 2.1 is not yet signed off. `make signoff` has rebuilt layout-21-9 exactly from a clean checkout of
-commit a538f2e with an empty build folder and passed every own check on the way, and sign-off's record run
-on the layout (run signoff-19) passed all 24 of its checks. The release run on that build (run signoff-20,
-`make signoff SIGNOFF_ARGS=--release`), which adds DRC, LVS, the gate-level bench, mutants and coverage, has
-not ended.
+Release 2.1 was built by `make signoff`'s steps from a clean checkout of commit a538f2e with an empty build
+folder, which rebuilt layout-21-9 exactly (the ECO stage's DEF has the same checksum as that of the layout
+run) and passed every own check on the way. Sign-off's record run on the layout run's build (run signoff-19,
+`-j 4 --record`, every check but drc, lvs, gatesim, mutants, coverage and rebuilt) passed all 24 of its
+checks and wrote the record (commit 48a6a56). The clean build, moved to that commit, then ran `make signoff
+SIGNOFF_ARGS=--release` (run signoff-20, `signoff run signoff/nnt_slice.toml -j 4 --release`), which ended
+with SIGNOFF PASS nnt_slice, 32 checks passed with the record's 21 figures among them and nothing open, in 71
+minutes. Release 2.1 is signed off (run record Release 2.1).
 
 Releases 1.0 to 2.0 stay buildable from their commits: release 1.0 from commit 0f271c6 (release run
 signoff-5 on commit 754fb6e), release 1.1 from commit 1968102 (release run signoff-7 on commit 303eda8,
@@ -234,11 +237,12 @@ section Metal fill in the extraction).
 - The global density rules over the block's area (Mn.j, TM1.c) are met on Metal1 to Metal5 and TopMetal1;
   TopMetal2 (TM2.c) is left to the top, whose TopMetal2 must reach 25% over the chip. The sign-off command's
   own density rules were not run, for that reason; the kit's density deck runs in `make check-density`.
-- The kit's extra DRC rules were not run on release 2.1; they ran on release 2.0 (run signoff-16) with no marker. Sign-off takes the SRAMs as black boxes in DRC and LVS.
+- The release run leaves the kit's extra DRC rules out, and no whole run was made on release 2.1; they ran on
+  release 2.0 (run signoff-16) with no marker. Sign-off takes the SRAMs as black boxes in DRC and LVS.
 - The proof of the routed netlist goes through the synthesized netlist. It holds `scan_en` low and replaces
   the lock-up latches by free inputs, so scan shift is checked only by the shift simulation (tool notes,
   section Equivalence).
-- Mutants were last counted on the repaired RTL before the reset parts were added (29 of 30 and 19 of 20, survivors 18 and 94, a synchronizer's first stage and a sequencer select that no clock reads); the release run counts them again.
+- Two mutants survive in run signoff-20: the first stage of the response FIFO's read-pointer synchronizer (18) and a sequencer select that no clock reads (94). Mutants 14, 90, 103 and 104 were set aside by sign-off's rule. No legal test separates the survivors from the design (testbench notes, section Not covered).
 - Sign-off simulates the SRAMs with the project's own functional model, which can hold one read-data bit for
   the failing March test (`test=bist_fault`). `make check-sram-models` shows that the eleven other runs give
   the same logs with the kit's models, but the design never reads and writes in one access and takes read
