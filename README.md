@@ -64,9 +64,9 @@ order, grid and floorplan of release 1.2 (design review, H1 to H6):
 Each repair has a test that fails on release 2.0: the bench parts `release_ahb_first`, `release_core_first`,
 `release_alone`, `reset_cuts` and `bist_cut`, the SRAM models' check that no write pin moves between clock
 edges, the reset checks bound into the RTL (`make check-rtl-resets`), a bench track and model tests of the
-rounding, and `make check-scan-enable` (run record Release 2.1). The price is a later clock: the latest
-register sees `clk_core` at 2.740 ns with the fill, 0.040 ns past the aim of 2.7 ns and within the limit of
-3.0 ns (G4). The table below sets the two releases side by side.
+rounding, and `make check-scan-enable` (run record Release 2.1). On the new layout the latest register sees
+`clk_core` at 2.740 ns with the fill, 0.040 ns past the aim of 2.7 ns and within the limit of 3.0 ns (G4).
+The table below sets the two releases side by side.
 
 | Figure | Release 2.0 (metal-fill-3) | Release 2.1 (metal-fill-9) |
 |---|---|---|
