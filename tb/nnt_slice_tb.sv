@@ -1488,6 +1488,10 @@ module nnt_slice_tb;
     wait_not_busy();
     read_check(ADDR_STATUS, '0);
     core_cycles(1000);
+
+    // Lower bist_en at a clk_core edge, because it reaches A_BIST_EN of every SRAM without a register while
+    // the run is accessing them
+    @(posedge clk_core);
     bist_en = 1'b0;
     bist_state = 0;
     core_cycles(BIST_LIMIT);
@@ -2053,8 +2057,9 @@ module nnt_slice_tb;
     wait_core_idle();
     check_counters();
 
-    // Return to the functional mode
-    ahb_point();
+    // Return to the functional mode. Assert the resets at a clk_core edge, because in scan mode they clear
+    // the flops at the SRAM pins at once.
+    @(posedge clk_core);
     assert_resets(1'b1, 1'b1);
     #(AHB_PERIOD_NS);
     scan_mode = 1'b0;
