@@ -12,6 +12,7 @@ module nnt_sram_model #(
   input  [ADDR_BITS-1:0] addr,
   input  [WIDTH-1:0]     din,
   input  [WIDTH-1:0]     bm,
+  input                  dly,
   output [WIDTH-1:0]     dout,
   input                  bist_clk,
   input                  bist_en,
@@ -269,75 +270,164 @@ module nnt_sram_model #(
 
   assign dout = (read_data & ~stuck_mask) | stuck_bits;
 
-  // Check the write pins of each port
+  // Check the pins of each port
   nnt_sram_pin_check #(
     .WIDTH    (WIDTH),
-    .ADDR_BITS(ADDR_BITS)
+    .ADDR_BITS(ADDR_BITS),
+    .BIST     (0)
   ) u_pin_check (
-    .clk  (clk),
-    .write(men & wen),
-    .addr (addr),
-    .din  (din),
-    .bm   (bm)
+    .clk   (clk),
+    .men   (men),
+    .wen   (wen),
+    .ren   (ren),
+    .addr  (addr),
+    .din   (din),
+    .bm    (bm),
+    .dly   (dly),
+    .select(bist_en)
   );
 
   nnt_sram_pin_check #(
     .WIDTH    (WIDTH),
-    .ADDR_BITS(ADDR_BITS)
+    .ADDR_BITS(ADDR_BITS),
+    .BIST     (1)
   ) u_bist_pin_check (
-    .clk  (bist_clk),
-    .write(bist_men & bist_wen),
-    .addr (bist_addr),
-    .din  (bist_din),
-    .bm   (bist_bm)
+    .clk   (bist_clk),
+    .men   (bist_men),
+    .wen   (bist_wen),
+    .ren   (bist_ren),
+    .addr  (bist_addr),
+    .din   (bist_din),
+    .bm    (bist_bm),
+    .dly   (1'b1),
+    .select(bist_en)
   );
 
 endmodule
 
-// Write pins that move between clock edges
-// While a write is enabled, the enable, address, data and mask must change only at a rising edge of the
-// port's clock. In a zero-delay simulation a pin that a flop drives changes at the time of the edge, and an
-// asynchronous reset or a port moves it at any other time. A move is reported at the next edge, so that a
-// pin that changes in the same time step as the edge, before the edge has been seen, is not counted.
+// Pins that move between clock edges
+// Every input pin of a port may change only at a rising edge of the port's clock. In a zero-delay simulation
+// a pin that a flop drives changes in the time step of the edge, and an asynchronous reset or a port moves it
+// at any other time. A move is reported at the next edge, so that a pin that changes in the time step of an
+// edge, before the edge itself has been seen, is not counted.
 module nnt_sram_pin_check #(
   parameter WIDTH     = 64,
-  parameter ADDR_BITS = 9
+  parameter ADDR_BITS = 9,
+  parameter BIST      = 0
 ) (
   input                 clk,
-  input                 write,
+  input                 men,
+  input                 wen,
+  input                 ren,
   input [ADDR_BITS-1:0] addr,
   input [WIDTH-1:0]     din,
-  input [WIDTH-1:0]     bm
+  input [WIDTH-1:0]     bm,
+  input                 dly,
+  input                 select
 );
 
-  reg  armed;
-  reg  moved;
-  reg  write_before;
-  realtime edge_time;
-  realtime move_time;
+  localparam PINS   = 8;
+  localparam SELECT = 7;
+
+  reg          armed;
+  reg [PINS-1:0] moved;
+  realtime     move_time [0:PINS-1];
+  realtime     edge_time;
+  reg          enable_value;
+  reg          enable_settled;
+  realtime     enable_time;
+  reg          enable_before;
+  reg          enable_now;
+  reg [PINS-1:0] counted;
+  realtime     first_time;
+  reg [8*128-1:0] names;
+  reg [8*128-1:0] listed;
+  integer      i;
 
   initial begin
     armed = 1'b0;
-    moved = 1'b0;
-    write_before = 1'b0;
+    moved = 0;
     edge_time = 0;
-    move_time = 0;
+    enable_value = 1'b0;
+    enable_settled = 1'b0;
+    enable_time = -1;
+    enable_before = 1'b0;
+    for (i = 0; i < PINS; i = i + 1) move_time[i] = 0;
   end
 
-  always @(posedge clk) begin
-    if (armed && moved && move_time != $realtime)
-      $error("%m: write pins moved at %0.3f ns, between two clock edges, while a write was enabled", move_time);
-    armed = 1'b1;
-    moved = 1'b0;
-    edge_time = $realtime;
-  end
-
-  always @(write or addr or din or bm) begin
-    if (armed && !moved && (write === 1'b1 || write_before) && $realtime != edge_time) begin
-      moved = 1'b1;
-      move_time = $realtime;
+  function [8*12-1:0] pin_name;
+    input integer index;
+    begin
+      case (index)
+        0:       pin_name = BIST ? "A_BIST_MEN" : "A_MEN";
+        1:       pin_name = BIST ? "A_BIST_WEN" : "A_WEN";
+        2:       pin_name = BIST ? "A_BIST_REN" : "A_REN";
+        3:       pin_name = BIST ? "A_BIST_ADDR" : "A_ADDR";
+        4:       pin_name = BIST ? "A_BIST_DIN" : "A_DIN";
+        5:       pin_name = BIST ? "A_BIST_BM" : "A_BM";
+        6:       pin_name = "A_DLY";
+        default: pin_name = "A_BIST_EN";
+      endcase
     end
-    write_before = write === 1'b1;
+  endfunction
+
+  // Note the first move of a pin between two edges
+  task note_move;
+    input integer index;
+    begin
+      if (armed && $realtime != edge_time && !moved[index]) begin
+        moved[index] = 1'b1;
+        move_time[index] = $realtime;
+      end
+    end
+  endtask
+
+  always @(men) note_move(0);
+  always @(wen) note_move(1);
+  always @(ren) note_move(2);
+  always @(addr) note_move(3);
+  always @(din) note_move(4);
+  always @(bm) note_move(5);
+  always @(dly) note_move(6);
+  always @(select) note_move(SELECT);
+
+  // Keep the enable of the previous time step, which is the value that an edge samples even if the
+  // enable changes before the edge is seen in the same step
+  always @(men) begin
+    if ($realtime != enable_time) enable_settled = enable_value;
+    enable_value = men === 1'b1;
+    enable_time = $realtime;
+  end
+
+  // A_BIST_EN is the bist_en port, which the specification lets change only while the slice is idle and
+  // which the bench drives half a period after an edge. Its move counts only while this port's enable is
+  // high at the edge before it or at the edge after it.
+  always @(posedge clk) begin
+    enable_now = enable_time == $realtime ? enable_settled : men === 1'b1;
+    counted = 0;
+    first_time = $realtime;
+    names = 0;
+    for (i = 0; i < PINS; i = i + 1) begin
+      if (armed && moved[i] && move_time[i] != $realtime && (i != SELECT || enable_before || enable_now)) begin
+        counted[i] = 1'b1;
+        if (move_time[i] < first_time) first_time = move_time[i];
+        if (names == 0) names = pin_name(i);
+        else begin
+          $sformat(listed, "%0s, %0s", names, pin_name(i));
+          names = listed;
+        end
+      end
+    end
+    if (counted[SELECT])
+      $error("%m: %0s moved at %0.3f ns, between two edges of %0s, with %0s high at an edge next to it", names,
+             first_time, BIST ? "A_BIST_CLK" : "A_CLK", pin_name(0));
+    else if (counted != 0)
+      $error("%m: %0s moved at %0.3f ns, between two edges of %0s", names, first_time,
+             BIST ? "A_BIST_CLK" : "A_CLK");
+    armed = 1'b1;
+    moved = 0;
+    edge_time = $realtime;
+    enable_before = enable_now;
   end
 
 endmodule
@@ -374,6 +464,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     .addr     (A_ADDR),
     .din      (A_DIN),
     .bm       (A_BM),
+    .dly      (A_DLY),
     .dout     (A_DOUT),
     .bist_clk (A_BIST_CLK),
     .bist_en  (A_BIST_EN),
@@ -419,6 +510,7 @@ module RM_IHPSG13_1P_256x16_c2_bm_bist (
     .addr     (A_ADDR),
     .din      (A_DIN),
     .bm       (A_BM),
+    .dly      (A_DLY),
     .dout     (A_DOUT),
     .bist_clk (A_BIST_CLK),
     .bist_en  (A_BIST_EN),
