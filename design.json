@@ -64,7 +64,7 @@
       "+test=workload",
       "+test=partial",
       "+test=idle",
-      "+test=phases+drops+reset_cuts",
+      "+test=phases+drops+traffic_cuts+reset_cuts",
       "+test=disable+resets+release_alone",
       "+test=edge+release_core_first",
       "+test=memory+release_ahb_first",

@@ -2518,6 +2518,99 @@ module nnt_slice_tb;
     check_register_defaults_after_traffic();
   endtask
 
+  // Core resets in mid-traffic
+  localparam int TRAFFIC_CUTS = 48;
+  localparam int CUT_WINDOW   = 4 * INTERVAL;
+
+  // Name the clocks that each track in the engine has spent there
+  function automatic string engine_clocks();
+    string text;
+    text = "";
+    foreach (flights[i])
+      text = {text, i == 0 ? "" : ", ", $sformatf("%0d", core_edge - flights[i].due + ENGINE_CLOCKS)};
+    return text == "" ? "none" : text;
+  endfunction
+
+  int traffic_next = 0;
+
+  // Send a track every interval and assert the core reset a random number of clocks after the first one
+  // enters the engine, at a random offset after that clk_core edge
+  task automatic traffic_cut(int index);
+    int    clocks;
+    int    entered;
+    int    gap;
+    int    ticket;
+    int    errors_after;
+    real   offset_ns;
+    real   hold_ns;
+    string what;
+    clocks = $urandom_range(0, CUT_WINDOW - 1);
+    offset_ns = real'($urandom_range(0, int'(period_ns * 1000.0) - 1)) / 1000.0;
+    hold_ns = RESET_NS + real'($urandom_range(0, 20000)) / 1000.0;
+
+    // Run tracks up to the drive point before the cut
+    core_cycles(1);
+    entered = -1;
+    gap = 0;
+    while (entered < clocks) begin
+      trk_valid = gap == 0;
+      if (gap == 0) trk_data = track_at(traffic_next++);
+      gap = (gap + 1) % INTERVAL;
+      core_cycles(1);
+      if (entered >= 0 || flights.size() > 0) entered++;
+    end
+    trk_valid = 1'b0;
+
+    // Assert the core reset after the next edge
+    @(posedge clk_core);
+    #(offset_ns);
+    what = $sformatf("traffic cut %0d, %0.3f ns after the edge of slot %0d, tracks %s clocks into the engine",
+                     index, offset_ns, slot_at(core_up), engine_clocks());
+    note(what);
+    assert_resets(1'b1, 1'b0);
+    #(hold_ns);
+    release_resets(1'b1, 1'b0);
+
+    // Wait for the core side to serve again
+    errors_after = 0;
+    for (int i = 0; i < 4; i++) begin
+      ticket = ahb_push(transfer(1'b0, ADDR_SHIFTS));
+      ahb_wait(ticket);
+      if (ahb_resp_of[ticket] == RESP_OKAY) break;
+      errors_after++;
+    end
+    if (ahb_resp_of[ticket] != RESP_OKAY) fail($sformatf("%s: no OKAY after the reset", what));
+    else if (ahb_rdata_of[ticket] != SHIFTS_RESET)
+      fail($sformatf("%s: SHIFTS reads %h, expected %h", what, ahb_rdata_of[ticket], SHIFTS_RESET));
+    if (errors_after > 2) fail($sformatf("%s: %0d ERROR responses after the reset", what, errors_after));
+
+    // Check the defaults, then run on
+    check_register_defaults_after_traffic();
+    configure();
+    set_enable(1'b1);
+  endtask
+
+  task automatic run_traffic_cuts();
+    int seed;
+    seed = 1;
+    void'($value$plusargs("traffic_seed=%d", seed));
+    void'($urandom(seed));
+    note($sformatf("%0d core resets in mid-traffic, seed %0d", TRAFFIC_CUTS, seed));
+    set_enable(1'b1);
+    for (int i = 0; i < TRAFFIC_CUTS; i++) traffic_cut(i);
+
+    // Check that the SRAM contents survived with tracks that run to their results
+    core_cycles(1);
+    for (int i = 0; i < 4; i++) begin
+      send_track(traffic_next++);
+      core_cycles(INTERVAL - 1);
+    end
+    wait_core_idle();
+    note($sformatf("%0d cuts, then %0d results", TRAFFIC_CUTS, expect_tracks));
+    if (expect_tracks != 4) fail($sformatf("%0d results after the last cut, expected 4", expect_tracks));
+    check_counters();
+  endtask
+
   // Cut BIST runs with a core reset at random points
   // Words that the first element has not reached yet keep what was written before the run. Every other word
   // holds a March background, all zeros or all ones, because a write that a reset meets ends whole.
@@ -2565,7 +2658,7 @@ module nnt_slice_tb;
       "edge": begin set_name = "edge"; experts = {0, 1, 2, 3, 28, 31}; end
       "random": begin set_name = "random"; experts = {5, 26, 31}; end
       "shifts_a", "shifts_b": begin set_name = part; experts = {-1}; end
-      "phases", "drops", "disable", "resets": experts = {1};
+      "phases", "drops", "disable", "resets", "traffic_cuts": experts = {1};
       default: set_name = "";
     endcase
   endtask
@@ -2588,6 +2681,7 @@ module nnt_slice_tb;
       "resets": run_resets();
       "release_ahb_first", "release_core_first", "release_alone": run_release(part);
       "reset_cuts": run_reset_cuts();
+      "traffic_cuts": run_traffic_cuts();
       "bist_cut": run_bist_cut();
       "random": run_random();
       "shifts_a", "shifts_b": run_sweep();
