@@ -164,6 +164,7 @@ module nnt_engine #(
   nnt_sequencer u_sequencer (
     .clk            (clk),
     .rst_n          (rst_n),
+    .sram_rst_n     (sram_rst_n),
     .test_enable    (scan_en),
     .launch_full    (launch_full),
     .launch_hit     (launch_hit),
@@ -425,6 +426,7 @@ module nnt_engine #(
   nnt_softmax u_softmax (
     .clk          (clk),
     .rst_n        (rst_n),
+    .sram_rst_n   (sram_rst_n),
     .test_enable  (scan_en),
     .result       (result),
     .score_write  (score_write),
@@ -452,6 +454,7 @@ module nnt_engine #(
   nnt_head u_head (
     .clk          (clk),
     .rst_n        (rst_n),
+    .sram_rst_n   (sram_rst_n),
     .test_enable  (scan_en),
     .result       (result),
     .hidden_write (hidden_write),

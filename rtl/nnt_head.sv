@@ -3,6 +3,7 @@
 module nnt_head (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   sram_rst_n,
   input  logic                   test_enable,
 
   // hidden outputs from the lanes
@@ -92,8 +93,10 @@ module nnt_head (
     .gated_clk  (hidden_clk)
   );
 
-  always_ff @(posedge hidden_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The upper bits address the tanh tables without a register, so the core reset clears them only at a
+  // clk_core edge
+  always_ff @(posedge hidden_clk or negedge sram_rst_n) begin
+    if (!sram_rst_n) begin
       hidden <= '0;
     end else begin
       for (int g = 0; g < 8; g++) begin

@@ -3,6 +3,7 @@
 module nnt_sequencer (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             sram_rst_n,
   input  logic             test_enable,
 
   // launch register
@@ -501,15 +502,29 @@ module nnt_sequencer (
     end
   end
 
-  // Register the tracks and every control
+  // Register the SRAM reads
+  // These flops drive SRAM pins without a register, so the core reset clears them only at a clk_core edge
+  always_ff @(posedge control_clk or negedge sram_rst_n) begin
+    if (!sram_rst_n) begin
+      row_read  <= 1'b0;
+      row_addr  <= '0;
+      tanh_read <= 1'b0;
+      tanh_pair <= '0;
+    end else begin
+      row_read  <= row_read_next;
+      row_addr  <= row_addr_next;
+      tanh_read <= tanh_read_next;
+      tanh_pair <= tanh_pair_next;
+    end
+  end
+
+  // Register the tracks and every other control
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry           <= '0;
       stage0          <= '0;
       stage1          <= '0;
       stage2          <= '0;
-      row_read        <= 1'b0;
-      row_addr        <= '0;
       row0_load       <= 1'b0;
       row1_load       <= 1'b0;
       slot_select     <= '0;
@@ -552,8 +567,6 @@ module nnt_sequencer (
       weight_copy0    <= 1'b0;
       weight_copy1    <= 1'b0;
       hidden_write    <= 1'b0;
-      tanh_read       <= 1'b0;
-      tanh_pair       <= '0;
       tanh_capture    <= 1'b0;
       y_load          <= 1'b0;
       head_mac        <= 1'b0;
@@ -567,8 +580,6 @@ module nnt_sequencer (
       stage0          <= stage0_next;
       stage1          <= stage1_next;
       stage2          <= stage2_next;
-      row_read        <= row_read_next;
-      row_addr        <= row_addr_next;
       row0_load       <= row0_load_next;
       row1_load       <= row1_load_next;
       slot_select     <= slot_select_next;
@@ -611,8 +622,6 @@ module nnt_sequencer (
       weight_copy0    <= weight_copy0_next;
       weight_copy1    <= weight_copy1_next;
       hidden_write    <= hidden_write_next;
-      tanh_read       <= tanh_read_next;
-      tanh_pair       <= tanh_pair_next;
       tanh_capture    <= tanh_capture_next;
       y_load          <= y_load_next;
       head_mac        <= head_mac_next;

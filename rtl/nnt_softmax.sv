@@ -3,6 +3,7 @@
 module nnt_softmax (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   sram_rst_n,
   input  logic                   test_enable,
 
   // scores from the lanes
@@ -202,15 +203,23 @@ module nnt_softmax (
     .gated_clk  (stage4_clk)
   );
 
-  always_ff @(posedge stage4_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The valid bit and the weights address the reciprocal table without a register, so the core reset
+  // clears them only at a clk_core edge
+  always_ff @(posedge stage4_clk or negedge sram_rst_n) begin
+    if (!sram_rst_n) begin
       valid4  <= 1'b0;
-      query4  <= '0;
       weight4 <= '0;
     end else begin
       valid4  <= valid3;
-      query4  <= query3;
       weight4 <= weight3_next;
+    end
+  end
+
+  always_ff @(posedge stage4_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      query4 <= '0;
+    end else begin
+      query4 <= query3;
     end
   end
 
