@@ -42,6 +42,7 @@ include tools/checks.mk
 include tools/power.mk
 include tools/sram_models.mk
 include tools/rtl_checks.mk
+include scripts/sram_resets.mk
 
 # Synthesis and its equivalence with the RTL
 .PHONY: synth equivalence equivalence-place equivalence-final
@@ -102,7 +103,7 @@ mutants:
 # The mutants run beside the layout's routing and ECO stages, which use LAYOUT_THREADS of the cores. The
 # early sign-off stays alone, since it and the layout stages would both refresh the stamp of the
 # synthesis inputs.
-CI_STEPS ?= model-test bench check-sram-models check-sram-models-selftest check-rtl-resets check-rtl-resets-selftest synth equivalence place \
+CI_STEPS ?= model-test bench check-sram-models check-sram-models-selftest check-rtl-resets check-rtl-resets-selftest check-sram-resets check-sram-resets-selftest synth equivalence place \
   check-scan-enable check-scan-enable-selftest check-floorplan check-floorplan-selftest early eco+mutants metal-fill scan-enable-layout check-layout check-layout-selftest equivalence-final checks slew-report \
   views check-views check-views-selftest check-views-timing check-views-timing-selftest gds-merge-selftest
 .PHONY: ci
@@ -122,7 +123,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
 .PHONY: signoff
 signoff: synth equivalence check-floorplan final eco metal-fill views check-layout checks-final check-power \
-  equivalence-final check-views check-views-timing check-sram-models check-rtl-resets scan-enable-layout slew-report \
+  equivalence-final check-views check-views-timing check-sram-models check-rtl-resets check-sram-resets scan-enable-layout slew-report \
   check-density
 	signoff run signoff/nnt_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
