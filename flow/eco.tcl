@@ -189,9 +189,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
 
   # Put a repeater halfway to each far load of a tree buffer's net that is over the clock target
-  # After the fill, a trunk of the root tree reached the next buffer's input at 0.2527 ns against the limit
-  # of 0.25 (layout-21-2). The routed wire, not the tree's estimate, sets these slews, so they are mended
-  # here on the extracted wires. The new net keeps the clock type, so that the repairs leave it alone.
+  # The long trunks of the root tree can pass the clock slew limit of 0.25 ns once the fill is in. The routed
+  # wire, not the tree's estimate, sets these slews, so they are mended here on the extracted wires. The new
+  # net keeps the clock type, so that the repairs leave it alone.
   foreach net $slow_trunks {
     set driver [$net getFirstOutput]
     lassign [[$driver getInst] getLocation] driver_x driver_y

@@ -149,9 +149,8 @@ set eco_setup_margin 0.10
 set eco_hold_margin 0.05
 set eco_rounds 3
 # Hold scan_en in the ECO to the scan capture bound less what the fill can take
-# The flow leaves scan_en untimed. On layout-21-5 one clock gate's SCE pin, behind a chain of eleven
-# repair inverters, met the bound of 7.86 ns by 0.383 ns without fill and missed it by 0.061 ns with the
-# fill grounded (metal-fill-5, make fill-timing-modes).
+# The flow leaves scan_en untimed, so the repairs can put long chains of inverters in front of the clock
+# gates' SCE pins. The allowance keeps room for the delay that the grounded fill adds to those nets.
 set scan_enable_bound 7.86
 set scan_enable_fill_allowance 0.5
 # Keep the fill further from the clock nets whose slowest load passes 0.20 ns, and count them in the ECO

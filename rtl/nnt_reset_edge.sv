@@ -25,9 +25,9 @@ module nnt_reset_edge (
   end
 
   // Bypass the flops in scan mode so that the tester drives every reset from the port
-  // The bypass is a kit multiplexer, so that synthesis keeps the raw reset behind the select. Mapped
-  // freely, one copy came out as a multiplexer and an a21o whose second path took the raw reset round
-  // the select, and the crossing check then saw it reach the other domain's logic.
+  // The bypass is a kit multiplexer, so that the raw reset stays behind the select. Synthesis may rebuild a
+  // free multiplexer with a second path that passes the raw reset round the select, and in functional mode
+  // that path would reach the logic of the other domain between clock edges.
   sg13g2_mux2_1 u_bypass (
     .A0(second),
     .A1(rst_n),
