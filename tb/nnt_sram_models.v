@@ -399,31 +399,40 @@ module nnt_sram_pin_check #(
     enable_time = $realtime;
   end
 
+  // List the pins that moved since the last edge
   // A_BIST_EN is the bist_en port, which the specification lets change only while the slice is idle and
   // which the bench drives half a period after an edge. Its move counts only while this port's enable is
   // high at the edge before it or at the edge after it.
-  always @(posedge clk) begin
-    enable_now = enable_time == $realtime ? enable_settled : men === 1'b1;
-    counted = 0;
-    first_time = $realtime;
-    names = 0;
-    for (i = 0; i < PINS; i = i + 1) begin
-      if (armed && moved[i] && move_time[i] != $realtime && (i != SELECT || enable_before || enable_now)) begin
-        counted[i] = 1'b1;
-        if (move_time[i] < first_time) first_time = move_time[i];
-        if (names == 0) names = pin_name(i);
-        else begin
-          $sformat(listed, "%0s, %0s", names, pin_name(i));
-          names = listed;
+  task collect_moves;
+    begin
+      counted = 0;
+      first_time = $realtime;
+      names = 0;
+      for (i = 0; i < PINS; i = i + 1) begin
+        if (moved[i] && move_time[i] != $realtime && (i != SELECT || enable_before || enable_now)) begin
+          counted[i] = 1'b1;
+          if (move_time[i] < first_time) first_time = move_time[i];
+          if (names == 0) names = pin_name(i);
+          else begin
+            $sformat(listed, "%0s, %0s", names, pin_name(i));
+            names = listed;
+          end
         end
       end
     end
-    if (counted[SELECT])
-      $error("%m: %0s moved at %0.3f ns, between two edges of %0s, with %0s high at an edge next to it", names,
-             first_time, BIST ? "A_BIST_CLK" : "A_CLK", pin_name(0));
-    else if (counted != 0)
-      $error("%m: %0s moved at %0.3f ns, between two edges of %0s", names, first_time,
-             BIST ? "A_BIST_CLK" : "A_CLK");
+  endtask
+
+  always @(posedge clk) begin
+    enable_now = enable_time == $realtime ? enable_settled : men === 1'b1;
+    if (armed && moved != 0) begin
+      collect_moves;
+      if (counted[SELECT])
+        $error("%m: %0s moved at %0.3f ns, between two edges of %0s, with %0s high at an edge next to it", names,
+               first_time, BIST ? "A_BIST_CLK" : "A_CLK", pin_name(0));
+      else if (counted != 0)
+        $error("%m: %0s moved at %0.3f ns, between two edges of %0s", names, first_time,
+               BIST ? "A_BIST_CLK" : "A_CLK");
+    end
     armed = 1'b1;
     moved = 0;
     edge_time = $realtime;
