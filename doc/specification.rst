@@ -974,8 +974,8 @@ follows the rise of its reset port, so the third edge is the first at which it a
   ``nnt_reset_edge`` on its own clock. The request sequencer of the register file belongs to the core side.
 - The AHB side sees the core reset through the copy of the bus side of the bridge. While it shows the bridge
   in reset, the AHB side answers every transfer with ERROR itself and pushes nothing into the request FIFO.
-- The flops that drive the SRAM pins take ``rst_core_n`` through an ``nnt_reset_edge`` on ``clk_core``. These
-  are the request stage of the memory port and the address walk of the BIST.
+- Every flop whose output reaches an SRAM pin without a register takes ``rst_core_n`` through an
+  ``nnt_reset_edge`` on ``clk_core``. The table below lists them.
 
 An ``nnt_reset_edge`` is a two-flop chain whose first flop the reset clears at once, while the second has no
 clear. Its output asserts just after the first edge of its clock that follows the fall of the reset port and
@@ -986,6 +986,35 @@ side of the bridge clears its pointers just after an edge, and the other side's 
 that two of its own edges later at the earliest, while the other side's copy has asserted one edge after the
 reset pin fell. Neither side therefore acts on the pointers of a side in reset. The scan bypass of each copy
 is an instance of the kit's ``sg13g2_mux2_1``, so that synthesis keeps the raw reset behind the select.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Unit
+     - Flops on the ``clk_core`` reset copy
+     - SRAM pins that they drive
+   * - ``nnt_mem_port``
+     - Request stage (``access1``, ``write1``, ``table1``, ``addr1``, ``wdata1``)
+     - Every functional pin of the eleven SRAMs for bus accesses
+   * - ``nnt_bist``
+     - Address walk (``state``, ``element``, ``phase``, ``address``)
+     - Every BIST pin of the eleven SRAMs except ``A_BIST_EN``
+   * - ``nnt_sequencer``
+     - ``row_read``, ``row_addr``
+     - ``A_MEN``, ``A_REN`` and ``A_ADDR`` of the weight SRAMs
+   * - ``nnt_sequencer``
+     - ``tanh_read``, ``tanh_pair``
+     - ``A_MEN``, ``A_REN`` and ``A_ADDR`` of the tanh tables
+   * - ``nnt_head``
+     - The 32 ``hidden`` registers
+     - ``A_ADDR`` of the tanh tables (bits 11 to 4)
+   * - ``nnt_softmax``
+     - ``valid4``, ``weight4``
+     - ``A_MEN``, ``A_REN`` and ``A_ADDR`` of the reciprocal table (through the row sum)
+
+``A_BIST_EN`` is the ``bist_en`` port itself and ``A_DLY`` is tied to 1. Every other SRAM pin is a constant or
+a function of these flops alone.
 
 Either reset must stay low for at least 60 ns, three ``clk_ahb`` periods. Every reset reaches a flop either at
 its clear pin or through the first flop of an ``nnt_reset_edge``, so no pulse is lost. The length is set by the
