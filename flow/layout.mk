@@ -224,7 +224,7 @@ clean-layout:
 # the layout run in their headers. The views only read the layout folder, so VIEWS_DIR, VIEWS_STAMPS,
 # VIEWS_LOGS and VIEWS_CHECK_DIR can move all that they write out of it.
 VIEWS_STAGE := $(FINAL_STAGE)
-VIEWS_RUN ?= metal-fill-9
+VIEWS_RUN ?= metal-fill-10
 VIEWS_CORNERS := slow fast
 VIEWS_DIR = $(LAYOUT_DIR)/views
 VIEWS_STAMPS = $(LAYOUT_STAMPS)
