@@ -344,9 +344,9 @@ block out again to fix G1, and fixes G2 to G8 in the flow and the build.
      - Open again in release 2.1. The tree is balanced without regard to data paths. Release 2.0 met the
        aim (2.648 ns with the fill, run metal-fill-3), but the layouts of release 2.1 put the latest
        register at 2.712 to 2.872 ns after detailed routing, as placement moved with small changes of the
-       netlist. The release layout sees it at 2.740 ns with the fill in the flow's extraction and 2.752 ns
-       with it grounded (run metal-fill-9), within the limit of 3.0 ns.
-     - ``make checks-final``, run records Release 2.0 layouts and Release 2.1
+       netlist. The layout of release 2.2 sees it at 2.942 ns with the fill in the flow's extraction (run
+       metal-fill-10), within the limit of 3.0 ns.
+     - ``make checks-final``, run records Release 2.0 layouts, Release 2.1 and Release 2.2
    * - G5
      - Laid out again from the floorplan, the pin placer put 258 of the 344 signal pins of the release 2.0
        netlist elsewhere than release 1.2 has them, within the same windows: every west and east pin and 46
@@ -447,3 +447,31 @@ which fixes all six.
      - Minor
      - The ECO stage puts a repeater halfway to each far load of a tree buffer's net over 0.20 ns.
      - ``make slew-report``, run record Release 2.1
+
+Findings on release 2.1
+=======================
+
+Release 2.1 (runs signoff-19 and signoff-20) was simulated with core resets in mid-traffic and a print of
+every SRAM pin change away from a ``clk_core`` edge. Finding I1 comes from those runs, and release 2.2 fixes
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - I1
+     - A core reset moved ``A_MEN``, ``A_REN`` and ``A_ADDR`` of the weight and table SRAMs at once, between
+       two ``clk_core`` edges. Besides the memory port's request stage and the BIST address walk, flops of
+       the sequencer, the head and the softmax reach SRAM pins without a register, and the synchronized core
+       reset cleared them at once. A reset falling within a setup or hold time of an edge put the change in
+       the macro's window while a read was enabled, whose outcome the datasheet does not give.
+     - Serious
+     - Every flop whose output reaches an SRAM pin without a register takes the ``clk_core`` copy of the
+       core reset (specification, section Clocks and resets, which lists them).
+     - ``make check-sram-resets``, the SRAM models' pin check on every input pin, bench part
+       ``traffic_cuts``, run record Release 2.2
