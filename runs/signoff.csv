@@ -4,20 +4,20 @@ nnt_slice,bench_interval_clocks,32
 nnt_slice,bench_latency_clocks,110
 nnt_slice,bench_traffic_end_ns,203315
 nnt_slice,bench_traffic_start_ns,186573
-nnt_slice,cell_area_um2,3.20721e+06
+nnt_slice,cell_area_um2,3.27225e+06
 nnt_slice,core_area_um2,5.8916e+06
 nnt_slice,die_area_um2,6.08737e+06
 nnt_slice,die_aspect,1.6001
-nnt_slice,excepted_endpoints,94584
+nnt_slice,excepted_endpoints,94592
 nnt_slice,exceptions,29
-nnt_slice,hold_slack_ns,0.119412
+nnt_slice,hold_slack_ns,0.118968
 nnt_slice,max_delays_ns,7.86
 nnt_slice,period_ns,7.86
-nnt_slice,power_mw,159.657
-nnt_slice,setup_slack_ns,0.329085
-nnt_slice,synth_cells,180416
-nnt_slice,timed_endpoints,214476
-nnt_slice,wire_length_um,1.49475e+07
+nnt_slice,power_mw,162.751
+nnt_slice,setup_slack_ns,0.310212
+nnt_slice,synth_cells,181633
+nnt_slice,timed_endpoints,214480
+nnt_slice,wire_length_um,1.50779e+07
 nnt_slice-eco,bench_bist_clocks,5628
 nnt_slice-eco,bench_interval_clocks,32
 nnt_slice-eco,bench_latency_clocks,110
