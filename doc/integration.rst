@@ -11,65 +11,64 @@ track every 32 clocks of ``clk_core`` and loads each result at most 116 clocks a
 
 You place one slice in each quadrant between the two neighbors, and the top balances the clocks of all four
 slices and of both neighbors to the block's clock insertion delay. The measured figures below are those of
-release 2.1. Its layout is run layout-21-9, and its final stage, the same layout with the block's own metal
-fill, is run metal-fill-9. Sign-off's record run on it (run signoff-19) and its release run (run signoff-20)
+release 2.2. Its layout is run layout-22-1, and its final stage, the same layout with the block's own metal
+fill, is run metal-fill-10. Sign-off's record run on it (run signoff-21) and its release run (run signoff-22)
 passed every check. Sign-off's extraction leaves the fill out, so its figures are those of the layout without
 fill, and the flow's figures with the fill are given beside them where the fill changes them (section Timing
 with fill). A block of release 1.0 differs in how ``bist_start`` is taken after a core reset (section SRAM
 BIST), and blocks of releases 1.0 and 1.1 carry no fill.
 
-Changes in release 2.1
+Changes in release 2.2
 ======================
 
-Release 2.1 repairs four defects of release 2.0 and lays the block out again. The die, core, pins, pin order,
-pin layers, outline, routing grid, power grid and supply pins are those of release 2.0, which took them from
-release 1.2, and sign-off's frozen check holds them. Release 2.0 had laid the block out to the
-specification's transition limits, and the integration constraints have set those limits on your nets since
-then (section Integration constraints). What changes for the top is listed below.
+Release 2.2 repairs one defect of release 2.1 and lays the block out again from the RTL. The die, core,
+outline, pins, pin order, pin layers, routing grid, floorplan, power grid and supply pins are those of release
+2.1. Sign-off's frozen check found no change of the outline, ports, pins or pin order (run signoff-21).
+Nothing else changes in function. What changes for the top is listed below.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Figure, slow corner unless stated
-     - Release 2.0
      - Release 2.1
+     - Release 2.2
      - Section
    * - Timing models and arrival files
-     - run metal-fill-3
-     - new, run metal-fill-9
+     - run metal-fill-9
+     - new, run metal-fill-10
      - Views
    * - ``clk_core`` mean arrival in the arrival files, slow and fast
-     - 2.3002, 1.0451 ns
      - 2.3558, 1.0592 ns
+     - 2.4951, 1.1380 ns
      - Insertion delay
    * - ``clk_ahb`` mean arrival in the arrival files, slow and fast
-     - 0.8914, 0.4094 ns
      - 1.0437, 0.4812 ns
+     - 1.2734, 0.5883 ns
      - Insertion delay
    * - ``clk_core`` latest register, skew
-     - 2.648, 0.421 ns
      - 2.740, 0.421 ns
+     - 2.942, 0.558 ns
      - Insertion delay
    * - ``clk_core`` at the SRAM clock pins, at the result registers
-     - 2.271 to 2.454, 2.287 ns
      - 2.319 to 2.495, 2.508 ns
+     - 2.516 to 2.658, 2.517 ns
      - Insertion delay
    * - ``clk_ahb`` latest register, skew
-     - 1.016, 0.131 ns
      - 1.170, 0.075 ns
+     - 1.418, 0.062 ns
      - Insertion delay
    * - Leakage in the timing models, slow and fast
-     - 237.2, 110.6 uW
      - 229.6, 107.3 uW
+     - 235.2, 109.8 uW
      - Views
    * - Block at full load, typical corner, by the flow
-     - 161.5 mW
      - 158.7 mW
+     - 161.5 mW
      - Consumption
    * - Worst transition, data pins and clock network
-     - 0.415, 0.202 ns
      - 0.445, 0.196 ns
+     - 0.488, 0.200 ns
      - Transition limits
 
 .. list-table::
@@ -77,40 +76,18 @@ then (section Integration constraints). What changes for the top is listed below
    :widths: 22 30 30 18
 
    * - Behavior
-     - Release 2.0
      - Release 2.1
+     - Release 2.2
      - Section
-   * - Clocks around a reset
-     - A reset reached the bridge's flops in both domains at once. Both clocks had to run while a reset
-       was released.
-     - A reset reaches each side of the bridge just after the next edge of that side's clock. Both clocks
-       must run while a reset is asserted and while it is released.
+   * - SRAM read pins under a core reset
+     - A core reset moved ``A_MEN``, ``A_REN`` and ``A_ADDR`` of the SRAMs between ``clk_core`` edges while
+       reads were under way.
+     - Every SRAM pin moves only just after a ``clk_core`` edge.
      - Resets
-   * - AHB responses around a core reset
-     - After an AHB reset the AHB side took the core for running for two ``clk_ahb`` edges, even with the
-       core in reset. The core served transfers from the fourth ``clk_ahb`` edge after ``rst_core_n`` rose.
-     - The AHB side sees the core reset through the bridge's own bus-side reset copy and answers ERROR
-       while it is asserted. The core serves transfers from the third ``clk_ahb`` edge after ``rst_core_n``
-       rises (*nnt_slice interface*, section Resets).
-     - Resets
-   * - SRAM pins under a core reset
-     - A core reset cleared the flops that drive the SRAM pins at once, so it could cut a memory write and
-       leave its word undefined.
-     - The pins move only at ``clk_core`` edges, so a write that has reached them ends whole.
-     - Resets
-   * - Softmax results
-     - The exponent's shift truncated.
-     - The shift rounds half up, and the results of some tracks change.
-     - *nnt_slice specification*, section Softmax
-   * - ``scan_en`` in scan capture
-     - Held constant, not timed
-     - A change must reach every scan flop and clock gate within one core period (7.86 ns) from the pin.
-     - Scan
 
 Rebalance the clocks of the neighbors and of the AHB master to the new mean arrivals (section Balancing the
-top). The latest ``clk_core`` register is now over the aim of 2.7 ns, though within the limit of 3.0 ns
-(section Known limits). Compare the results with vectors written from the reference model of release 2.1,
-because those of release 2.0 differ on the tracks that the rounding changes.
+top). The latest ``clk_core`` register is further over the aim of 2.7 ns, at 2.942 ns, though still within
+the limit of 3.0 ns (section Known limits).
 
 Placement
 =========
@@ -141,7 +118,7 @@ Edges and pins
 --------------
 
 The south pins are placed in two windows between the halos of the south SRAM row, which are 316.96 and
-317.44 um wide (*nnt_slice specification*, section Floorplan). The pins of release 2.1 keep the shapes and
+317.44 um wide (*nnt_slice specification*, section Floorplan). The pins of release 2.2 keep the shapes and
 places of release 1.2, which were placed within these windows.
 
 .. list-table::
@@ -202,8 +179,8 @@ Layers
      - Yes
 
 The flow routes no signal above Metal5, and sign-off's routing check found no net above it (run
-signoff-19). The abstract of run metal-fill-9 has no shape on TopMetal2 and its supply pins on
-TopMetal1, and the abstract check gave no failure (``make check-views``, run metal-fill-9). The abstract
+signoff-21). The abstract of run metal-fill-10 has no shape on TopMetal2 and its supply pins on
+TopMetal1, and the abstract check gave no failure (``make check-views``, run metal-fill-10). The abstract
 blocks Metal1 to TopMetal1 over the whole die except at the pins, so your routes can cross the block on
 TopMetal2 alone, which runs west to east in the kit's technology LEF.
 
@@ -217,7 +194,7 @@ The block has one supply, VDD with VSS. The SRAMs' supply pins, the array supply
 the block. VDD and VSS are pins on the TopMetal1 straps of the block's grid, which run north to south over the
 core. Each strap is 2.2 um wide, and each net repeats every 75.6 um. The VDD and VSS pins are those of
 release 1.2, shape for shape. The abstract check counted 40 VDD and 41 VSS strap shapes in the final layout
-(``make check-views``, run metal-fill-9). Below them the grid has Metal5 straps every 20 rows, denser Metal5
+(``make check-views``, run metal-fill-10). Below them the grid has Metal5 straps every 20 rows, denser Metal5
 straps over the SRAMs that cross their Metal4 supply pins, and Metal1 rails along the rows.
 
 Run your TopMetal2 straps west to east across the block and connect them to the TopMetal1 straps with vias
@@ -239,11 +216,11 @@ top's share is therefore the chip's budget less the block's limit.
      - Static drop, typical corner, full-load workload
      - Source
    * - VDD
-     - 0.150%, 1.81 mV
-     - Sign-off's IR check, run signoff-19
+     - 0.158%, 1.89 mV
+     - Sign-off's IR check, run signoff-21
    * - VSS
-     - 0.136%, 1.64 mV
-     - Sign-off's IR check, run signoff-19
+     - 0.090%, 1.08 mV
+     - Sign-off's IR check, run signoff-21
 
 Consumption
 -----------
@@ -261,27 +238,27 @@ valid track. All figures are at the typical corner (1.2 V, 25 C).
      - Limit
      - Source
    * - Block at full load, SRAMs included
-     - 158.7 mW by the flow's power analysis, 159.7 mW by sign-off
+     - 161.5 mW by the flow's power analysis, 162.8 mW by sign-off
      -
-     - ``make check-power``, run metal-fill-9, and sign-off's power check, run signoff-19
+     - ``make check-power``, run metal-fill-10, and sign-off's power check, run signoff-21
    * - Standard cells at full load
-     - 149.9 mW
+     - 152.7 mW
      -
-     - ``make check-power``, run metal-fill-9
+     - ``make check-power``, run metal-fill-10
    * - Standard cells at idle against full load
-     - 3.33% (5.00 mW)
+     - 3.70% (5.65 mW)
      - at most 15%
-     - ``make check-power``, run metal-fill-9
+     - ``make check-power``, run metal-fill-10
    * - Standard cells at partial load against full load
-     - 32.93% (49.4 mW)
+     - 33.35% (50.9 mW)
      - at most 40%
-     - ``make check-power``, run metal-fill-9
+     - ``make check-power``, run metal-fill-10
    * - Flops behind clock gates
      - 99.59%
      - at least 90%
-     - ``make checks-final``, final netlist of run metal-fill-9
+     - ``make checks-final``, final netlist of run metal-fill-10
 
-At full load the block draws about 132 mA from the 1.2 V supply.
+At full load the block draws about 135 mA from the 1.2 V supply.
 
 Fill
 ====
@@ -326,9 +303,9 @@ Density
 -------
 
 The figures below are taken over the block's area (6.087 mm2) and over the 28 windows of 800 x 800 um that the
-kit's density deck places on it, by the fill stage's own density report (run metal-fill-9), which finds every
+kit's density deck places on it, by the fill stage's own density report (run metal-fill-10), which finds every
 rule of Metal1 to TopMetal1, Activ and GatPoly met. The project's density check (``make check-density``) runs
-the kit's density deck on the block's GDS. On the GDS of run metal-fill-9 it found no window rule broken.
+the kit's density deck on the block's GDS. On the GDS of run metal-fill-10 it found no window rule broken.
 
 .. list-table::
    :header-rows: 1
@@ -340,39 +317,39 @@ the kit's density deck on the block's GDS. On the GDS of run metal-fill-9 it fou
      - Windows
    * - Metal1
      - 35% to 60%; windows 25% to 75%
-     - 47.7%
-     - 44.7% to 53.3%
+     - 47.46%
+     - 44.65% to 53.31%
    * - Metal2
      - 35% to 60%; windows 25% to 75%
-     - 37.5%
-     - 30.6% to 41.0%
+     - 37.51%
+     - 31.02% to 40.91%
    * - Metal3
      - 35% to 60%; windows 25% to 75%
-     - 38.2%
-     - 28.6% to 43.0%
+     - 37.97%
+     - 28.87% to 42.76%
    * - Metal4
      - 35% to 60%; windows 25% to 75%
-     - 47.8%
-     - 28.3% to 61.9%
+     - 47.52%
+     - 29.98% to 62.35%
    * - Metal5
      - 35% to 60%; windows 25% to 75%
-     - 51.2%
-     - 29.4% to 66.7%
+     - 51.13%
+     - 30.03% to 67.32%
    * - TopMetal1
      - 25% to 70%
-     - 46.8%
-     - 41.5% to 49.1%
+     - 46.65%
+     - 40.83% to 49.32%
    * - TopMetal2
      - 25% to 70%
      - 0%
      - 0%
    * - Activ
      - 35% to 55%; windows 25% to 65%
-     - 35.8%
-     - 33.6% to 40.5%
+     - 35.97%
+     - 33.73% to 40.72%
    * - GatPoly
      - at least 15%
-     - 18.8%
+     - 18.67%
      - not a window rule
 
 The rules over the area are taken over the whole chip. TopMetal2 (TM2.c, at least 25%) can only be met with
@@ -384,9 +361,9 @@ Timing with fill
 Fill adds capacitance to the block's wires. The flow's extraction reads the fill in the database, and the
 views, the insertion delay and the arrival files below come from it. Because that extraction's model of fill
 is not documented, the layout was also timed with the fill drawn in as grounded wires, which adds the most
-that fill can add, in every mode at both corners (``make fill-timing-modes``, run metal-fill-9). The same
-check times the layout before the fill stage (run layout-21-9) for the figures without fill, and those of the
-flow's extraction come from the fill stage (run metal-fill-9). Sign-off's extraction leaves the fill out, so
+that fill can add, in every mode at both corners (``make fill-timing-modes``, run metal-fill-10). The same
+check times the layout before the fill stage (run layout-22-1) for the figures without fill, and those of the
+flow's extraction come from the fill stage (run metal-fill-10). Sign-off's extraction leaves the fill out, so
 its figures are those of the layout without fill. The table gives the functional mode.
 
 .. list-table::
@@ -398,48 +375,49 @@ its figures are those of the layout without fill. The table gives the functional
      - Flow's extraction
      - Fill grounded
    * - Setup slack, slow corner
-     - +0.328 ns
-     - +0.308 ns
-     - +0.274 ns
+     - +0.298 ns
+     - +0.268 ns
+     - +0.257 ns
    * - Hold slack, fast corner
-     - +0.120 ns
-     - +0.120 ns
-     - +0.121 ns
+     - +0.113 ns
+     - +0.110 ns
+     - +0.109 ns
    * - Setup slack, fast corner
-     - +2.931 ns
-     - +2.919 ns
-     - +2.908 ns
+     - +2.932 ns
+     - +2.907 ns
+     - +2.892 ns
    * - Hold slack, slow corner
-     - +0.333 ns
-     - +0.357 ns
-     - +0.360 ns
+     - +0.355 ns
+     - +0.354 ns
+     - +0.354 ns
    * - ``clk_core`` latest arrival at a register, slow corner
-     - 2.721 ns
-     - 2.740 ns
-     - 2.752 ns
+     - 2.913 ns
+     - 2.942 ns
+     - 2.961 ns
    * - ``clk_core`` skew, slow corner
-     - 0.423 ns
-     - 0.421 ns
-     - 0.420 ns
+     - 0.568 ns
+     - 0.558 ns
+     - 0.555 ns
    * - ``clk_core`` at the SRAM clock pins, slow corner
-     - 2.299 to 2.479 ns
-     - 2.319 to 2.495 ns
-     - 2.332 to 2.511 ns
+     - 2.490 to 2.637 ns
+     - 2.516 to 2.658 ns
+     - 2.536 to 2.673 ns
    * - ``clk_core`` at the result registers, latest, slow corner
-     - 2.472 ns
-     - 2.508 ns
-     - 2.531 ns
+     - 2.481 ns
+     - 2.517 ns
+     - 2.541 ns
    * - Signal-wire and clock-wire capacitance
-     - 2,652.4 and 94.1 pF
+     - 2,691.2 and 95.5 pF
      - not summed
-     - +6.26% and +3.16%
+     - +6.12% and +3.02%
 
-With the fill grounded the scan shift and scan capture modes keep +2.092 ns of setup and the BIST mode
-+0.274 ns, and every mode keeps +0.121 ns of hold. The worst path of scan capture starts at ``rst_core_n``, so
-every path from ``scan_en`` keeps at least that much of its bound. In the functional mode the grounded
-figures lie at most 23 ps of clock arrival and 34 ps of setup slack beyond the flow's, which bounds what the
-views may lack. Keep that margin where you balance the clocks and close hold at
-the top.
+With the fill grounded the scan shift mode keeps +2.040 ns of setup, the scan capture mode +0.218 ns and the
+BIST mode +0.257 ns, and every mode keeps at least +0.109 ns of hold. The worst path of scan capture is the
+flight of ``scan_en`` to the ``SCE`` pin of a lane's clock gate
+(``u_engine.g_group[4].g_query_lane[0].u_lane.u_acc_gate.u_cell``), which keeps +0.218 ns of its bound
+(section Scan). In the functional mode the grounded figures lie at most 24 ps of clock arrival and 15 ps of
+setup slack beyond the flow's, which bounds what the views may lack. Keep that margin where you balance the
+clocks and close hold at the top.
 
 Clocks
 ======
@@ -488,72 +466,72 @@ the filled layout. Sign-off's extraction leaves the fill out (section Timing wit
      - Fast
      - Source
    * - ``clk_core`` mean arrival at the registers
-     - 2.433
-     - 1.583
-     - 1.088
-     - Sign-off, without fill, run signoff-19
+     - 2.560
+     - 1.678
+     - 1.163
+     - Sign-off, without fill, run signoff-21
    * - ``clk_core`` mean arrival in the arrival files
-     - 2.3558
+     - 2.4951
      - no model
-     - 1.0592
-     - ``make views``, run metal-fill-9
+     - 1.1380
+     - ``make views``, run metal-fill-10
    * - ``clk_core`` port registers (213), largest distance from the mean
-     - 0.174
-     - 0.104
-     - 0.078
-     - Sign-off, without fill, run signoff-19
+     - 0.300
+     - 0.195
+     - 0.116
+     - Sign-off, without fill, run signoff-21
    * - ``clk_core`` latest arrival at a register
-     - 2.740
+     - 2.942
      - not measured
-     - 1.240
-     - Fill stage, run metal-fill-9
+     - 1.346
+     - Fill stage, run metal-fill-10
    * - ``clk_core`` skew
-     - 0.421
+     - 0.558
      - not measured
-     - 0.220
-     - Fill stage, run metal-fill-9
+     - 0.244
+     - Fill stage, run metal-fill-10
    * - ``clk_core`` at the SRAM clock pins
-     - 2.319 to 2.495
+     - 2.516 to 2.658
      - not measured
-     - 1.045 to 1.164
-     - Fill stage, run metal-fill-9
+     - 1.148 to 1.223
+     - Fill stage, run metal-fill-10
    * - ``clk_core`` at the result registers, latest
-     - 2.508
+     - 2.517
      - not measured
-     - 1.173
-     - Fill stage, run metal-fill-9
+     - 1.149
+     - Fill stage, run metal-fill-10
    * - ``clk_ahb`` mean arrival at the registers
-     - 1.076
-     - 0.704
-     - 0.490
-     - Sign-off, without fill, run signoff-19
+     - 1.322
+     - 0.867
+     - 0.605
+     - Sign-off, without fill, run signoff-21
    * - ``clk_ahb`` mean arrival in the arrival files
-     - 1.0437
+     - 1.2734
      - no model
-     - 0.4812
-     - ``make views``, run metal-fill-9
+     - 0.5883
+     - ``make views``, run metal-fill-10
    * - ``clk_ahb`` port registers (119), largest distance from the mean
+     - 0.034
      - 0.024
-     - 0.018
      - 0.014
-     - Sign-off, without fill, run signoff-19
+     - Sign-off, without fill, run signoff-21
    * - ``clk_ahb`` latest arrival at a register
-     - 1.170
+     - 1.418
      - not measured
-     - 0.532
-     - ``make checks-final``, run metal-fill-9
+     - 0.652
+     - ``make checks-final``, run metal-fill-10
    * - ``clk_ahb`` skew
-     - 0.075
+     - 0.062
      - not measured
-     - 0.025
-     - ``make checks-final``, run metal-fill-9
+     - 0.029
+     - ``make checks-final``, run metal-fill-10
 
 ``make fill-timing-modes`` found the same ``clk_core`` figures in the scan and BIST modes as in the functional
-mode, both without the fill and with it grounded (run metal-fill-9). The mean arrivals in the arrival files,
+mode, both without the fill and with it grounded (run metal-fill-10). The mean arrivals in the arrival files,
 which come from the flow's timing of the filled layout, are earlier than sign-off's, which come from its own
-timing without the fill. For ``clk_core`` the difference is 77 ps at the slow corner and 29 ps at the fast
-corner, about as on release 2.0, and it has not been traced. The budgets in the integration constraints
-follow the arrival files, which the timing models match.
+timing without the fill. For ``clk_core`` the difference is 65 ps at the slow corner and 25 ps at the fast
+corner, and it has not been traced. The budgets in the integration constraints follow the arrival files,
+which the timing models match.
 
 Balancing the top
 -----------------
@@ -612,10 +590,10 @@ Both clocks carry a setup uncertainty of 0.24 ns and a hold uncertainty of 0.05 
 delay is derated by 5% for on-chip variation. The block was timed with each input, the clock pins included,
 driven by an ``sg13g2_buf_4`` and with each output loaded with 10 fF. Setup and hold are signed off at the
 slow, typical and fast corners. Sign-off's slack check passed every mode at every corner without the fill,
-with +0.329 ns of setup at the slow corner and +0.119 ns of hold at the fast corner (run signoff-19). The
+with +0.310 ns of setup at the slow corner and +0.119 ns of hold at the fast corner (run signoff-21). The
 flow's slack with the fill is given in section Timing with fill. Timed flat with the integration constraints
-and the flow's extraction of the filled layout, the port groups keep at least +0.690 ns of setup and
-+0.203 ns of hold (``make check-views-timing``, run metal-fill-9). The scan modes have the tester's timing
+and the flow's extraction of the filled layout, the port groups keep at least +0.730 ns of setup and
++0.218 ns of hold (``make check-views-timing``, run metal-fill-10). The scan modes have the tester's timing
 instead (section Scan).
 
 Transition limits
@@ -625,7 +603,7 @@ The block meets the specification's transition limits on every pin, in every mod
 fill in: 0.50 ns on every data pin, the ports included, and 0.22 ns on every pin of the clock network from the
 clock port to the register and SRAM clock pins (*nnt_slice specification*, section Transition limits). The
 figures below are the worst pins of the final layout with the flow's extraction, which are the same in all
-four modes (``make slew-report``, run metal-fill-9).
+four modes (``make slew-report``, run metal-fill-10).
 
 .. list-table::
    :header-rows: 1
@@ -637,24 +615,24 @@ four modes (``make slew-report``, run metal-fill-9).
      - Fast corner
    * - Data
      - 0.50 ns
-     - 0.445 ns, none over
-     - 0.281 ns, none over
-   * - Data, by sign-off without fill (run signoff-19)
+     - 0.488 ns, none over
+     - 0.293 ns, none over
+   * - Data, by sign-off without fill (run signoff-21)
      - 0.50 ns
-     - 0.3969 ns, none over
+     - 0.3970 ns, none over
      - none over
    * - Clock network
      - 0.22 ns
-     - 0.196 ns, none over
-     - 0.121 ns, none over
+     - 0.200 ns, none over
+     - 0.125 ns, none over
 
-The worst clock pin at the slow corner is the input of a buffer of the ``clk_core`` tree below a clock gate
-(``clkbuf_5_9__f__000586_``). The worst pin of the ``clk_ahb`` tree is at 0.136 ns at the slow corner
-(``make checks-final``, run metal-fill-9). Every net that a tie cell drives holds the tie cell and one load,
-with at most 75.8 um of wire between them (``make slew-report``, run metal-fill-9). The flow's timer gives
-these nets no transition (section Known limits). The block's constraints drive each input with an
-``sg13g2_buf_4``, so the figures at the input pins assume an edge no slower than that buffer gives, and
-the integration constraints hold your nets into the block to the same limits (section Integration
+The worst clock pin at the slow corner is the clock pin of a row register of weight bank 6
+(``u_engine.g_group[6].u_bank.row0[40]``). The worst pin of the ``clk_ahb`` tree is at 0.137 ns at the slow
+corner (``make checks-final``, run metal-fill-10). Every net that a tie cell drives holds the tie cell and one
+load, with at most 79.8 um of wire between them (``make slew-report``, run metal-fill-10). The flow's timer
+gives these nets no transition (section Known limits). The block's constraints drive each input with an
+``sg13g2_buf_4``, so the figures at the input pins assume an edge no slower than that buffer gives, and the
+integration constraints hold your nets into the block to the same limits (section Integration
 constraints).
 
 Integration constraints
@@ -716,9 +694,11 @@ Resets
 
 Both resets are active low, asserted asynchronously and released through a two-flop synchronizer in their own
 domain. The logic of a domain acts from the third edge of its clock after the reset pin rises. The bridge
-between the domains, and the flops that drive the SRAM pins, take the resets through a two-flop copy on their
-own clock, so there a reset asserts just after the first clock edge after the pin falls and releases after the
-second edge after it rises.
+between the domains, and every flop whose output reaches an SRAM pin without a register in between, take the
+resets through a two-flop copy on their own clock (*nnt_slice specification*, section Clocks and resets, lists
+those flops). There a reset asserts just after the first clock edge after the pin falls and releases after the
+second edge after it rises, so every SRAM pin moves only just after a ``clk_core`` edge, under a core reset as
+well.
 
 .. list-table::
    :header-rows: 1
@@ -783,14 +763,14 @@ The block is full scan. The mode is set by two static pins and the clock ports.
 
 With ``scan_mode`` high the reset synchronizers and the bridge's and SRAM pins' reset copies are bypassed,
 so each reset acts straight from its pin, and ``scan_en`` holds every clock gate open. There are 16 chains
-from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 9 hold 996 flops and chains 10 to 15 hold 995 (scan chain
-report of run layout-21-9). Two chains (8 and 12) hold flops of both clock trees. Each starts and ends on
-``clk_core`` flops and carries ``clk_ahb`` flops between two lock-up latches, 123 in chain 8 and 56 in chain
-12, which are all 179 of them (same report). ``scan_in`` and ``scan_out`` therefore meet only the
-``clk_core`` tree. The shift simulation of every chain on the final netlist gave no failure in any of the 16
-chains (``make checks-final``, run metal-fill-9). Every chain ends on a flop with a reset, so every scan
-output is known after a reset in the functional mode (four-state reset simulation of the final netlist,
-``make checks-final``, run metal-fill-9).
+from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 9 hold 996 flops and chains 10 to 15 hold 995, which
+are all 15,930 scan flops (scan chain report of run layout-22-1). Two chains (8 and 12) hold flops of both
+clock trees. Each starts and ends on ``clk_core`` flops and carries ``clk_ahb`` flops between two lock-up
+latches, 64 in chain 8 and 115 in chain 12, which are all 179 of them (same report). ``scan_in`` and
+``scan_out`` therefore meet only the ``clk_core`` tree. The shift simulation of every chain on the final
+netlist gave no failure in any of the 16 chains (``make checks-final``, run metal-fill-10). Every chain ends
+on a flop with a reset, so every scan output is known after a reset in the functional mode (four-state reset
+simulation of the final netlist, ``make checks-final``, run metal-fill-10).
 
 Apply the scan protocol as follows:
 
@@ -810,7 +790,7 @@ clock gate to one core period, 7.86 ns, without clock latency, and take it out o
 the pin must therefore come no earlier than 5 ns after the scan clock edge at ``clk_core``, as the hold check
 below assumes, and at least 7.86 ns and the setup time of the flops before the next edge. The scan
 enable check times all 16,481 ``SCE`` pins on the final layout with the flow's extraction of the fill (``make
-scan-enable-layout``, run metal-fill-9).
+scan-enable-layout``, run metal-fill-10).
 
 .. list-table::
    :header-rows: 1
@@ -820,13 +800,14 @@ scan-enable-layout``, run metal-fill-9).
      - Setup slack against the bound of 7.86 ns
      - Hold slack, change at 5 ns
    * - Slow
-     - +2.378 ns at ``u_regs.u_track_gate.u_cell/SCE``
-     - +3.573 ns
+     - +0.385 ns at ``u_engine.g_group[4].g_query_lane[0].u_lane.u_acc_gate.u_cell/SCE``
+     - +3.850 ns
    * - Fast
-     - +5.746 ns
-     - +4.264 ns
+     - +5.100 ns
+     - +4.286 ns
 
-With the fill grounded the bound is met as well (section Timing with fill).
+With the fill grounded the same pin keeps +0.218 ns of the bound at the slow corner (section Timing with
+fill).
 
 SRAM BIST
 =========
@@ -859,7 +840,7 @@ asynchronous and enters a two-flop synchronizer.
 
 A core reset clears both flags, which STATUS also shows. A run takes 5,634 ``clk_core`` cycles: ``bist_done``
 rises at the 5,634th edge after the edge at which the run begins, which is the 5,636th after the edge that
-samples ``bist_start`` high (testbench, ``test=bist``, runs signoff-19 and signoff-20). That is within the
+samples ``bist_start`` high (testbench, ``test=bist``, run signoff-21). That is within the
 specification's bound of 6,000 cycles. It leaves every SRAM all zero, so load the weights and tables again
 afterwards. Sample ``bist_done`` and ``bist_fail`` through a synchronizer in the reader's clock domain.
 
@@ -910,8 +891,8 @@ Each timing model gives the block's footprint as its area, which is the die of 3
 (6,087,370.061 um2), so that the top's area report counts the whole slot. It also gives the block's leakage at
 its corner (``cell_leakage_power``, in units of 1 pW). The leakage covers the standard cells and the eleven
 SRAMs, and is taken without activity, so each cell's state-dependent leakage is weighed at the timer's default
-signal probabilities. On the views of layout run metal-fill-9 it is 229.6 uW at the slow corner (21.9 uW of it
-in the SRAMs) and 107.3 uW at the fast corner (7.9 uW in the SRAMs).
+signal probabilities. On the views of layout run metal-fill-10 it is 235.2 uW at the slow corner (21.9 uW of
+it in the SRAMs) and 109.8 uW at the fast corner (7.9 uW in the SRAMs).
 
 The files kept in ``views/`` are generated and must not be edited. ``make views-commit`` copies a fresh build
 into ``views/``, and sign-off checks that the kept files equal a fresh build. Two checks of the project test
@@ -925,24 +906,25 @@ the views against the layout:
 - ``make check-views-timing`` times the models in a small top and compares each port group (west inputs, east
   outputs, AHB inputs and outputs) with the final netlist timed with its parasitics.
 
-On the views of run metal-fill-9 the abstract check gave no failure. Every port of the models lies within
-6 ps of the netlist at both corners, and the leakage differs from that of the power analysis by -0.54% at
-the slow corner and -0.33% at the fast corner.
+On the views of run metal-fill-10 the abstract check gave no failure. Every port of the models lies within
+6 ps of the netlist at both corners, and the leakage differs from that of the power analysis by -0.55% at
+the slow corner and -0.32% at the fast corner.
 
 Known limits
 ============
 
 - The flow's timer gives the nets of tie cells no transition, so the flow's transition figures leave them
   out. The flow holds each to one load within 150 um of wire instead. Sign-off timed them and found no pin
-  over a limit (run signoff-19).
-- The latest register sees ``clk_core`` 40 ps after the aim of 2.7 ns at the slow corner with the flow's
-  extraction of the fill and 52 ps after it with the fill grounded, so it stays at least 248 ps inside the
-  limit of 3.0 ns. The skew stays at least 177 ps inside its limit of 0.6 ns (section Timing with fill). The
-  result registers, which must see the clock by 2.7 ns, keep at least 169 ps of that.
-- The worst pin of the clock network is 24 ps under the limit of 0.22 ns at the slow corner (section
+  over a limit (run signoff-21).
+- The latest register sees ``clk_core`` 242 ps after the aim of 2.7 ns at the slow corner with the flow's
+  extraction of the fill and 261 ps after it with the fill grounded, so it stays at least 39 ps inside the
+  limit of 3.0 ns. It is a row register of weight bank 1 (``u_engine.g_group[1].u_bank.row0[46]``). The skew
+  stays at least 32 ps inside its limit of 0.6 ns (section Timing with fill). The result registers, which
+  must see the clock by 2.7 ns, keep at least 159 ps of that.
+- The worst pin of the clock network is 20 ps under the limit of 0.22 ns at the slow corner (section
   Transition limits). The slews were measured with the flow's extraction of the filled layout, not with the
   fill grounded. Sign-off judges clock-pin slew at the typical corner only, against 150 ps, and found
-  113.1 ps at most without fill (run signoff-19).
+  120.3 ps at most without fill (run signoff-21).
 - At the typical corner only sign-off's mean clock arrival and clock-pin slew are measured. The latest
   arrival, skew and SRAM pin arrivals are not.
 - Sign-off's extraction leaves the block's fill out, so its slack figures are those of the layout without fill.
@@ -952,8 +934,8 @@ Known limits
   parasitics. The models cannot hold the bounds on the reset, BIST and scan ports, which count from the pin
   without clock latency, so the integration constraints state them.
 - The power ratios take wire capacitance estimated from the placement, not the extracted wires (``make
-  check-power``, run metal-fill-9). Sign-off's power takes its activity from a simulation without cell delays,
-  so glitch power is left out (run signoff-19).
+  check-power``, run metal-fill-10). Sign-off's power takes its activity from a simulation without cell delays,
+  so glitch power is left out (run signoff-21).
 - Sign-off's DRC runs the kit's main deck on the merged GDS, with the SRAMs as black boxes; on release 2.1
   its 590 rules found no marker (run signoff-20). The kit's extra rules run only in a whole run, which was
   made on release 2.0 (862 rules, no marker, run signoff-16) and not on release 2.1. Its LVS, too, takes the
