@@ -1480,8 +1480,13 @@ module nnt_slice_tb;
     core_cycles(INTERVAL - 1);
     send_track(1);
     while (flights.size() == 0) core_cycles(1);
-    bist_en = 1'b1;
+
+    // Raise bist_en as a flop would, just after a clk_core edge, because it reaches A_BIST_EN of every SRAM
+    // without a register while the tracks are reading them
+    @(posedge clk_core);
+    bist_en <= 1'b1;
     loosen_flights();
+    #(period_ns * 0.5);
     bist_begin();
     set_enable(1'b0);
     wait_core_idle();
