@@ -12,7 +12,7 @@ track every 32 clocks of ``clk_core`` and loads each result at most 116 clocks a
 You place one slice in each quadrant between the two neighbors, and the top balances the clocks of all four
 slices and of both neighbors to the block's clock insertion delay. The measured figures below are those of
 release 2.2. Its layout is run layout-22-1, and its final stage, the same layout with the block's own metal
-fill, is run metal-fill-10. Sign-off's record run on it (run signoff-21) and its release run (run signoff-22)
+fill, is run metal-fill-10. Sign-off's record run on it (run signoff-21) and its release run (run signoff-24)
 passed every check. Sign-off's extraction leaves the fill out, so its figures are those of the layout without
 fill, and the flow's figures with the fill are given beside them where the fill changes them (section Timing
 with fill). A block of release 1.0 differs in how ``bist_start`` is taken after a core reset (section SRAM
@@ -936,9 +936,9 @@ Known limits
 - The power ratios take wire capacitance estimated from the placement, not the extracted wires (``make
   check-power``, run metal-fill-10). Sign-off's power takes its activity from a simulation without cell delays,
   so glitch power is left out (run signoff-21).
-- Sign-off's DRC runs the kit's main deck on the merged GDS, with the SRAMs as black boxes; on release 2.1
-  its 590 rules found no marker (run signoff-20). The kit's extra rules run only in a whole run, which was
-  made on release 2.0 (862 rules, no marker, run signoff-16) and not on release 2.1. Its LVS, too, takes the
+- Sign-off's DRC runs the kit's main deck on the merged GDS, with the SRAMs as black boxes; on release 2.2
+  its 590 rules found no marker (run signoff-24). The kit's extra rules run only in a whole run, which was
+  made on release 2.0 (862 rules, no marker, run signoff-16) and not on releases 2.1 and 2.2. Its LVS, too, takes the
   SRAMs as black boxes. Sign-off's density rules are not run, because the kit's global TopMetal2 rule can only
   be met with your TopMetal2. The project's density check runs the
   kit's density deck on the block's GDS instead (section Fill, ``make check-density``).
