@@ -79,5 +79,8 @@ signoff-18,2026-12-26,ff6776a,sign-off (--record; --only with crossings; 4 jobs;
 signoff-19,2026-12-26,a538f2e,sign-off (--record; 24 checks without drc lvs gatesim mutants coverage rebuilt; 4 jobs; layout-21-9 with metal-fill-9),238550,3207211,6087370,0.329,0.000,0.119,0,0,24 passed; crossings 12/12; slack 78/78; electrical 37/37 (worst slew 0.3969 ns slow); clocks 32/32 (typical clock slew 113.1 ps); IR 0.150% VDD 0.136% VSS; 159.7 mW; 18 figures recorded (48a6a56); 34 min
 signoff-20,2026-12-26,48a6a56,sign-off (--release; 4 jobs; on the build of make signoff from a clean checkout of a538f2e and an empty build folder; moved to 48a6a56),238550,3207211,6087370,0.329,0.000,0.119,0,0,SIGNOFF PASS nnt_slice 32 passed; record 21/21 compared; nothing open; release 2.1; layout-21-9 rebuilt exactly; DRC 590 rules no marker; LVS clean; coverage 99.71% lines 98.93% branches; mutants 29/30 and 19/20; gatesim 24/24; 71 min
 layout-22-1,2026-12-26,36d5733,ECO stage (13_eco),243558,3272252,6087370,0.247,0.000,0.119,0,0,release 2.2 layout: SRAM read controls on the clk_core reset copy; the flow of release 2.1 from synthesis (181644 cells) in 12 min at 4 threads; latest register 2.913 ns; skew 0.568 ns; 5 trunk repeaters; rebuilt exactly from an empty build folder
-metal-fill-10,2026-12-26,36d5733,fill stage (14_metal_fill),243558,3272252,6087370,0.268,0.000,0.110,0,0,748216 fill shapes; slew report PASS in every mode at both corners (data 0.4882; clock 0.2003); latest register 2.942 ns (2.961 ns fill grounded); skew 0.558; result registers 2.517 ns; scan_en slack 0.385 ns; power 161.5 mW (idle 3.70%; partial 33.35%)
+metal-fill-10,2026-12-26,36d5733,fill stage (14_metal_fill),243558,3272252,6087370,0.268,0.000,0.110,0,0,748216 fill shapes; slew report PASS in every mode at both corners (data 0.4882; clock 0.2003); latest register 2.942 ns (2.961 ns fill grounded); skew 0.558; result registers 2.517 ns; scan_en slack 0.385 ns; power 152.7 mW (idle 3.70%; partial 33.35%)
 signoff-21,2026-12-26,e5b4530,sign-off (--record; 24 checks without drc lvs gatesim mutants coverage rebuilt; 4 jobs; layout-22-1 with metal-fill-10),243558,3272252,6087370,0.310,0.000,0.119,0,0,24 passed; crossings 12/12; slack 78/78; electrical 37/37 (worst slew 0.397 ns slow); clocks 32/32 (typical clock slew 120.3 ps; port skew 0.300 ns); IR 0.158% VDD 0.090% VSS; 162.8 mW; 18 figures recorded; 31 min
+signoff-22,2026-12-26,652889f,sign-off (--release; 4 jobs; make signoff on the build of a clean checkout of 962c9d3 with an empty build folder; moved to 652889f),243558,3272252,6087370,,,,,,gatesim 22 of 24: the SRAM pin check of the reciprocal table saw A_BIST_EN move half a period after an edge with A_MEN high (bench part bist; both netlists; random start 2 alone); the 26 other checks that ended passed; stopped during mutants; layout-22-1 rebuilt exactly
+signoff-23,2026-12-26,71bc6a9,sign-off (--release; 4 jobs; on the build of signoff-22 moved to 71bc6a9 after make check-rtl-resets check-sram-models),243558,3272252,6087370,0.310,0.000,0.119,0,0,SIGNOFF PASS nnt_slice 31 passed; lock not applicable (no locked limits found beside the checkout); gatesim 24/24; record 21/21 compared; DRC and LVS clean; a CI run beside it; 73 min
+signoff-24,2026-12-26,71bc6a9,sign-off (--release; 4 jobs; on the build of signoff-22 moved to 71bc6a9; the locked limits in place),243558,3272252,6087370,0.310,0.000,0.119,0,0,SIGNOFF PASS nnt_slice 32 passed; record 21/21 compared; nothing open; release 2.2; DRC 590 rules no marker; LVS clean; coverage 99.71% lines 98.94% branches; mutants 29/30 and 19/20; gatesim 24/24; peak 32.3 GB; 87 min

@@ -9,108 +9,109 @@ the tanh and reciprocal tables. A 32-bit AHB-Lite slave on its own 50 MHz clock 
 
 ![Routed nnt_slice: banks in a north row, a south row and an east pair, table SRAMs in the middle band](doc/images/nnt_slice_routed.png)
 
-The picture is the final layout of release 2.1 (run metal-fill-9) with its wires and fill hidden, drawn by
+The picture is the final layout of release 2.2 (run metal-fill-10) with its wires and fill hidden, drawn by
 `flow/picture.tcl` (`make doc-picture`).
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Interval between results, sustained | 32 clocks | 32 on the RTL | bench `test=workload`, `make bench` |
 | Latency, sampling edge to result | at most 120 clocks | 85 to 116 over all 32 phases | bench `test=phases+drops`, run signoff-7 |
-| Results against the reference model | bit-exact | 12 of 12 bench runs pass on the RTL, and on the synthesized and the final netlist from four seeds each | `make bench`, run signoff-20 |
-| Line and branch coverage | 90% | 99.71% lines, 98.93% branches | run signoff-20 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | run signoff-20 |
-| Cells | planned 180,000; sign-off limit 315,000 synthesized, buffers and ties aside | 180,427 synthesized (176,527 without buffers and ties), 238,550 routed | runs layout-21-9, signoff-19 |
-| Die | 6.04 to 6.13 mm2, 1.595 to 1.605 wide over high | 6.087 mm2, 3,120.96 x 1,950.48 um, 1.600, the outline and pins of release 1.2 | `make check-floorplan`, sign-off's frozen check (run signoff-19) |
-| Utilization at the floorplan | 62% | 61.9% of the core less macros, halos and blocked channels; 73.7% of the rows routed | run layout-21-9, `make check-floorplan` |
-| Setup slack, slow corner, routed | not negative | +0.329 ns by sign-off, without fill; +0.308 ns by the flow with the fill, +0.274 ns with the fill grounded | runs signoff-19, metal-fill-9 |
-| Hold slack, routed | not negative | +0.119 ns fast corner by sign-off; +0.120 ns by the flow with the fill | runs signoff-19, metal-fill-9 |
-| Setup margin over the flow's extraction (ECO stage) | 0.10 ns | +0.274 ns with the fill grounded, in every mode at least that | run metal-fill-9, `make fill-timing-modes` |
-| `scan_en` in scan capture, to every SCE pin | 7.86 ns bound (tester: a 40 ns period) | +2.378 ns slow, +5.746 ns fast; hold with the tester's change at 5 ns +3.573 ns | run metal-fill-9, `make scan-enable-layout` |
-| Router violations, overflow, antennas | none | 0, 0, 0 | runs layout-21-9, metal-fill-9 |
-| Transition, data pins | 0.50 ns (specification) | 0.4451 ns slow, 0.2813 ns fast with the fill, in every mode, by the flow's transition report, and every constant net a tie cell's wire to one load; 0.3969 ns slow by sign-off without fill, no pin over at any corner | runs metal-fill-9 (`make slew-report`), signoff-19 |
-| Transition, clock network | 0.22 ns (specification) | 0.1956 ns slow, 0.1210 ns fast with the fill; no pin over; 113.1 ps at the typical corner by sign-off (its limit 150 ps) | runs metal-fill-9 (`make slew-report`), signoff-19 |
-| Clock insertion delay, slow corner | at most 3.0 ns (aim 2.7 ns) | 2.740 ns latest with the fill (2.721 ns without, 2.752 ns with the fill grounded), 2.532 ns mean (SRAM clock pins 2.319 to 2.495 ns); the aim is missed | run metal-fill-9, `make checks-final` |
-| Clock skew, slow corner | at most 0.6 ns | 0.421 ns | run metal-fill-9 |
-| Result registers' clock, slow corner | 2.7 ns or earlier | 2.508 ns | run metal-fill-9, `make checks-final` |
-| Window density of Metal1 to Metal5 (MnFil.h, MnFil.k) | 25% to 75% in every 800 um window | 28.3% (Metal4) to 66.7% (Metal5); no window rule broken by the kit's density deck | run metal-fill-9, `make check-density` |
-| Flops behind clock gates | at least 90% | 99.59% of the final netlist | run metal-fill-9, `make checks-final` |
-| Idle power against full load | at most 15% | 3.33% of 149.9 mW (standard cells, typical corner) | run metal-fill-9, `make check-power` |
-| Partial-load power against full load | at most 40% | 32.93% of 149.9 mW | run metal-fill-9, `make check-power` |
-| Scan chains | 16, balanced | 16 of 995 or 996 flops, each ending on a flop with a reset; shift simulation and four-state reset simulation on the final netlist pass | run metal-fill-9, `make checks-final` |
-| LVS, DRC | clean | LVS: no open, no short, 346 ports; DRC: 590 rules of the kit's main deck, no marker | run signoff-20 |
-| Static IR drop | 3% a rail (aim 2%) | 0.150% VDD (1.81 mV), 0.136% VSS (1.64 mV) | run signoff-19 |
-| Routed netlist equal to the RTL | proved | proved, through the synthesized netlist | run metal-fill-9, `make equivalence-final` |
-| Timing models against the netlist | within 1% of the period | every port group within 6 ps at both corners | run metal-fill-9, `make check-views-timing` |
-| Timing models' area and leakage | footprint; leakage within 1% of the power run | 6,087,370 um2; 229.6 uW slow (-0.54%), 107.3 uW fast (-0.33%) | run metal-fill-9, `make check-views` |
+| Results against the reference model | bit-exact | 12 of 12 bench runs pass on the RTL, and on the synthesized and the final netlist from four seeds each | `make bench`, run signoff-24 |
+| Line and branch coverage | 90% | 99.71% lines, 98.94% branches | run signoff-24 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | run signoff-24 |
+| Cells | planned 180,000; sign-off limit 315,000 synthesized, buffers and ties aside | 181,644 synthesized (177,066 without buffers and ties), 243,558 routed | runs layout-22-1, signoff-21 |
+| Die | 6.04 to 6.13 mm2, 1.595 to 1.605 wide over high | 6.087 mm2, 3,120.96 x 1,950.48 um, 1.600, the outline and pins of release 1.2 | `make check-floorplan`, sign-off's frozen check (run signoff-21) |
+| Utilization at the floorplan | 62% | 62.3% of the core less macros, halos and blocked channels; 75.2% of the rows routed | run layout-22-1, `make check-floorplan` |
+| Setup slack, slow corner, routed | not negative | +0.310 ns by sign-off, without fill; +0.268 ns by the flow with the fill, +0.257 ns with the fill grounded | runs signoff-21, metal-fill-10 |
+| Hold slack, routed | not negative | +0.119 ns fast corner by sign-off; +0.110 ns by the flow with the fill | runs signoff-21, metal-fill-10 |
+| Setup margin over the flow's extraction (ECO stage) | 0.10 ns | +0.257 ns with the fill grounded in the functional and BIST modes, +0.218 ns in scan capture | run metal-fill-10, `make fill-timing-modes` |
+| `scan_en` in scan capture, to every SCE pin | 7.86 ns bound (tester: a 40 ns period) | +0.385 ns slow, +5.100 ns fast; hold with the tester's change at 5 ns +3.850 ns | run metal-fill-10, `make scan-enable-layout` |
+| Router violations, overflow, antennas | none | 0, 0, 0 | runs layout-22-1, metal-fill-10 |
+| Transition, data pins | 0.50 ns (specification) | 0.4882 ns slow, 0.2934 ns fast with the fill, in every mode, by the flow's transition report, and every constant net a tie cell's wire to one load; 0.397 ns slow by sign-off without fill, no pin over at any corner | runs metal-fill-10 (`make slew-report`), signoff-21 |
+| Transition, clock network | 0.22 ns (specification) | 0.2003 ns slow, 0.1251 ns fast with the fill; no pin over; 120.3 ps at the typical corner by sign-off (its limit 150 ps) | runs metal-fill-10 (`make slew-report`), signoff-21 |
+| Clock insertion delay, slow corner | at most 3.0 ns (aim 2.7 ns) | 2.942 ns latest with the fill (2.913 ns without, 2.961 ns with the fill grounded), 2.678 ns mean (SRAM clock pins 2.516 to 2.658 ns); the aim is missed | run metal-fill-10, `make checks-final` |
+| Clock skew, slow corner | at most 0.6 ns | 0.558 ns | run metal-fill-10 |
+| Result registers' clock, slow corner | 2.7 ns or earlier | 2.517 ns | run metal-fill-10, `make checks-final` |
+| Window density of Metal1 to Metal5 (MnFil.h, MnFil.k) | 25% to 75% in every 800 um window | 28.9% (Metal3) to 67.3% (Metal5) by the fill stage's report; no window rule broken by the kit's density deck | run metal-fill-10, `make check-density` |
+| Flops behind clock gates | at least 90% | 99.59% of the final netlist | run metal-fill-10, `make checks-final` |
+| Idle power against full load | at most 15% | 3.70% of 152.7 mW (standard cells, typical corner) | run metal-fill-10, `make check-power` |
+| Partial-load power against full load | at most 40% | 33.35% of 152.7 mW | run metal-fill-10, `make check-power` |
+| Scan chains | 16, balanced | 16 of 995 or 996 flops, each ending on a flop with a reset; shift simulation and four-state reset simulation on the final netlist pass | run metal-fill-10, `make checks-final` |
+| LVS, DRC | clean | LVS: no open, no short, 346 ports; DRC: 590 rules of the kit's main deck, no marker | run signoff-24 |
+| Static IR drop | 3% a rail (aim 2%) | 0.158% VDD (1.89 mV), 0.090% VSS (1.08 mV) | run signoff-21 |
+| Routed netlist equal to the RTL | proved | proved, through the synthesized netlist | run metal-fill-10, `make equivalence-final` |
+| SRAM pins under a core reset | move only at `clk_core` edges | every register that reaches an SRAM pin without a register takes the `clk_core` reset copy; no SRAM pin moves between edges in any bench run | `make check-sram-resets`, `make bench` |
+| Timing models against the netlist | within 1% of the period | every port group within 6 ps at both corners | run metal-fill-10, `make check-views-timing` |
+| Timing models' area and leakage | footprint; leakage within 1% of the power run | 6,087,370 um2; 235.2 uW slow (-0.55%), 109.8 uW fast (-0.32%) | run metal-fill-10, `make check-views` |
 
 ## Status
 
-Release 2.1 repairs four defects of release 2.0 and lays the block out again, on the outline, pins, pin
-order, grid and floorplan of release 1.2 (design review, H1 to H6):
+Release 2.2 repairs one defect of release 2.1 and lays the block out again, on the outline, pins, pin order,
+grid and floorplan of release 1.2 (design review, I1). A core reset cleared at once the flops of the
+sequencer, the head and the softmax that drive SRAM read pins without a register, so it moved `A_MEN`,
+`A_REN` and `A_ADDR` of the weight and table SRAMs between two `clk_core` edges, inside the macros' setup or
+hold window when the reset fell near an edge. Every flop whose output reaches an SRAM pin without a register
+now takes the `clk_core` copy of the core reset, as the memory port's request stage and the BIST address
+walk already did, and the specification lists them (section Clocks and resets).
 
-- After an AHB reset the bus side took the core for running for two edges, so with `rst_ahb_n` released
-  first a transfer could hang past 12 cycles or get the response of the one before. The slave now sees the
-  core reset through the copy of the bridge's own bus-side reset, and the interface's Resets table gives the
-  edges at which a transfer is ignored, answered ERROR or served, for each reset alone and both in either
-  order.
-- Each reset asserted at once in the other domain and on the SRAM pins, at any point of a clock cycle. Each
-  now reaches another domain's logic and the SRAM pins through a two-flop copy on that domain's clock, so it
-  asserts and releases just after an edge there, and both clocks must run while a reset asserts.
-- The softmax exponent truncated its shift. The specification, the model and the RTL now round it half up,
-  and the vector sets are written again.
-- No mode timed `scan_en`. The scan capture constraints bound it to every SCE pin, and the ECO stage holds
-  it to that bound with room for the fill.
+Three checks fail on release 2.1 and pass on release 2.2 (run record Release 2.2). `make check-sram-resets`
+walks back from every SRAM input pin in the flattened RTL and fails on a register with another asynchronous
+reset. The SRAM models' pin check now watches every input pin of both ports. The bench part `traffic_cuts`
+asserts the core reset 48 times in mid-traffic at random points of the cycle. On the new layout the latest
+register sees `clk_core` at 2.942 ns with the fill, 0.242 ns past the aim of 2.7 ns and within the limit of
+3.0 ns (G4). The table below sets the two releases side by side.
 
-Each repair has a test that fails on release 2.0: the bench parts `release_ahb_first`, `release_core_first`,
-`release_alone`, `reset_cuts` and `bist_cut`, the SRAM models' check that no write pin moves between clock
-edges, the reset checks bound into the RTL (`make check-rtl-resets`), a bench track and model tests of the
-rounding, and `make check-scan-enable` (run record Release 2.1). On the new layout the latest register sees
-`clk_core` at 2.740 ns with the fill, 0.040 ns past the aim of 2.7 ns and within the limit of 3.0 ns (G4).
-The table below sets the two releases side by side.
-
-| Figure | Release 2.0 (metal-fill-3) | Release 2.1 (metal-fill-9) |
+| Figure | Release 2.1 (metal-fill-9) | Release 2.2 (metal-fill-10) |
 |---|---|---|
-| Cells synthesized, routed | 181,035; 247,647 | 180,427; 238,550 |
-| Row utilization, routed | 75.8% | 73.7% |
-| Setup slack slow, hold slack fast (flow, with the fill) | +0.246 ns, +0.122 ns | +0.308 ns, +0.120 ns |
-| Latest register, mean, skew (slow, with the fill) | 2.648 ns, 2.475 ns, 0.421 ns | 2.740 ns, 2.532 ns, 0.421 ns |
-| Mean arrival in the arrival files, `clk_core` and `clk_ahb`, slow | 2.3002 ns, 0.8914 ns | 2.3558 ns, 1.0437 ns |
-| Worst data and clock transition, slow | 0.415 ns, 0.202 ns | 0.4451 ns, 0.1956 ns |
-| `scan_en` to every SCE pin, slow | not timed | 2.378 ns of slack against the bound of 7.86 ns |
-| Standard-cell power at full load (typical) | 152.7 mW | 149.9 mW |
-| Idle, partial load against full load | 3.48%, 33.09% | 3.33%, 32.93% |
-| Leakage in the timing models, slow and fast | 237.2 uW, 110.6 uW | 229.6 uW, 107.3 uW |
-| Static IR drop, VDD and VSS | 0.130%, 0.105% (run signoff-16) | 0.150%, 0.136% (run signoff-19) |
+| Cells synthesized, routed | 180,427; 238,550 | 181,644; 243,558 |
+| Row utilization, routed | 73.7% | 75.2% |
+| Setup slack slow, hold slack fast (flow, with the fill) | +0.308 ns, +0.120 ns | +0.268 ns, +0.110 ns |
+| Setup slack slow, hold slack fast (sign-off, without fill) | +0.329 ns, +0.119 ns (run signoff-19) | +0.310 ns, +0.119 ns (run signoff-21) |
+| Latest register, mean, skew (slow, with the fill) | 2.740 ns, 2.532 ns, 0.421 ns | 2.942 ns, 2.678 ns, 0.558 ns |
+| Mean arrival in the arrival files, `clk_core` and `clk_ahb`, slow | 2.3558 ns, 1.0437 ns | 2.4951 ns, 1.2734 ns |
+| Worst data and clock transition, slow | 0.4451 ns, 0.1956 ns | 0.4882 ns, 0.2003 ns |
+| `scan_en` to every SCE pin, slow | 2.378 ns of slack | 0.385 ns of slack |
+| Standard-cell power at full load (typical) | 149.9 mW | 152.7 mW |
+| Idle, partial load against full load | 3.33%, 32.93% | 3.70%, 33.35% |
+| Leakage in the timing models, slow and fast | 229.6 uW, 107.3 uW | 235.2 uW, 109.8 uW |
+| Static IR drop, VDD and VSS | 0.150%, 0.136% (run signoff-19) | 0.158%, 0.090% (run signoff-21) |
 
-Release 2.1 is built by the head. Synthesis, placement, the clock tree, routing, the ECO stage (`13_eco`)
+Release 2.2 is built by the head. Synthesis, placement, the clock tree, routing, the ECO stage (`13_eco`)
 and the fill stage (`14_metal_fill`) run in one flow from the RTL, and the sign-off configuration
 `signoff/nnt_slice.toml` keeps ports, pins, pin order and outline frozen against release 1.2
 (`signoff/nnt_slice_1.2_outline.def`, cut from the final DEF of release 1.2 by `scripts/cut_frozen_def.py`).
+The ECO and fill stages are stages of this flow and serve the new layout as they served that of release
+2.1, so no script or patch of an earlier ECO or metal change lies outside the build.
 
-Release 2.1 was built by `make signoff`'s steps from a clean checkout of commit a538f2e with an empty build
-folder, which rebuilt layout-21-9 exactly (the ECO stage's DEF has the same checksum as that of the layout
-run) and passed every own check on the way. Sign-off's record run on the layout run's build (run signoff-19,
+Release 2.2 was built by `make signoff`'s steps from a clean checkout of commit 962c9d3 with an empty build
+folder, which rebuilt layout-22-1 exactly (the ECO stage's DEF has the same checksum as that of the layout
+run) and passed every own check on the way. Sign-off's record run on the layout run's build (run signoff-21,
 `-j 4 --record`, every check but drc, lvs, gatesim, mutants, coverage and rebuilt) passed all 24 of its
-checks and wrote the record (commit 48a6a56). The clean build, moved to that commit, then ran `make signoff
-SIGNOFF_ARGS=--release` (run signoff-20, `signoff run signoff/nnt_slice.toml -j 4 --release`), which ended
-with SIGNOFF PASS nnt_slice, 32 checks passed with the record's 21 figures among them and nothing open, in 71
-minutes. Release 2.1 is signed off (run record Release 2.1).
+checks and wrote the record (commit fb365dc). The first release run on the clean build (run signoff-22,
+`make signoff SIGNOFF_ARGS=--release`) failed the gate-level check on a testbench stimulus, which commit
+71bc6a9 mends (run record Release 2.2). Moved to that commit, the build ran the own checks that read the
+testbench again (`make check-rtl-resets check-sram-models`) and then `signoff run signoff/nnt_slice.toml -j 4
+--release` (run signoff-24), which ended with SIGNOFF PASS nnt_slice, 32 checks passed with the record's 21
+figures among them and nothing open, in 87 minutes. Run signoff-23, the same release run in a folder
+where sign-off found no locked limits to compare, had passed the 31 other checks. Release 2.2 is signed off
+(run record Release 2.2).
 
-Releases 1.0 to 2.0 stay buildable from their commits: release 1.0 from commit 0f271c6 (release run
+Releases 1.0 to 2.1 stay buildable from their commits: release 1.0 from commit 0f271c6 (release run
 signoff-5 on commit 754fb6e), release 1.1 from commit 1968102 (release run signoff-7 on commit 303eda8,
 whole run signoff-8 on commit f50dd43), release 1.2 from commit 9194b45 (release run signoff-11 on commit
-bd57dee, whole run signoff-12 on commit 05c6607) and release 2.0 from commit 518153f (whole run signoff-16
-on commit e453ff2, release run signoff-17 on commit d608c8e). Release 1.2 added the block's own metal fill
+bd57dee, whole run signoff-12 on commit 05c6607), release 2.0 from commit 518153f (whole run signoff-16
+on commit e453ff2, release run signoff-17 on commit d608c8e) and release 2.1 from commit 4a1355d (record
+run signoff-19, release run signoff-20 on commit 48a6a56). Release 1.2 added the block's own metal fill
 to the layout of release 1.1 as a metal-only change, release 1.1 changed how a BIST run starts after a core
 reset (specification, section SRAM BIST), and release 2.0 laid the block out again to the specification's
-transition limits. The design review lists the findings behind each release as E1 to E4, F1 to F7, G1 to G8
-and H1 to H6.
+transition limits, and release 2.1 repaired four defects of release 2.0, the reset crossings among them. The
+design review lists the findings behind each release as E1 to E4, F1 to F7, G1 to G8, H1 to H6 and I1.
 
 The hand-off holds the views that `make views` builds from the final database: the LEF abstract and the
 Liberty timing models at the slow and fast corners (committed in `views/`, where sign-off checks that they
 equal a fresh build), the final netlist, the parasitics of both corners, the merged GDS and the integration
 constraints (`constraints/integration.sdc`). The integration notes (`doc/integration.rst`) tell how to place,
-power, clock and test the block, and what changed for the top in release 2.1.
+power, clock and test the block, and what changed for the top in release 2.2.
 
 ## Layout of the repository
 
@@ -123,7 +124,7 @@ power, clock and test the block, and what changed for the top in release 2.1.
 | `constraints/` | One SDC for each mode: `func`, `scan_shift`, `scan_capture`, `bist`, and the integration constraints |
 | `flow/` | Floorplan, macro and pin placement, power grid, scan, placement and later stages |
 | `tools/` | Synthesis script, the make include for the tools and the tool notes with their versions |
-| `scripts/` | Own checks (floorplan, scan, layout, views, timer correlation) and the CI step runner |
+| `scripts/` | Own checks (floorplan, scan, layout, views, SRAM pin resets, timer correlation) and the CI step runner |
 | `views/` | Committed LEF abstract and Liberty timing models of the final layout, generated by `make views` |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items (`signoff/pending`) |
 | `doc/` | Specification, interface, design review, integration notes |
@@ -145,6 +146,7 @@ largest processes) measured these peaks at four jobs, each run alone on the mach
 |---|---|---|---|
 | Whole run, with the kit's extra DRC rules (signoff-16) | 42.6 GB | sign-off 16.6 GB, a routing check 6.8 GB, three KLayout runs of the extra rules 19.0 GB | 108 min |
 | Release run (signoff-17) | 32.6 GB | sign-off 16.5 GB, KLayout runs of the main deck 11.4 GB, the LVS extraction 4.2 GB | 66 min |
+| Release run of release 2.2 (signoff-24) | 32.3 GB | sign-off 16.4 GB, sign-off 8.6 GB, signo 4.0 GB | 87 min |
 | Build and own checks of `make signoff` before sign-off, with a CI run beside it | 9.6 GB | | 48 min |
 
 The whole run leaves under 5 GB free at four jobs, so run nothing beside it and give it no more jobs; three
@@ -167,14 +169,18 @@ threads, so that they repeat exactly, and the fill script's result does not depe
 
 `make check-rtl-resets` runs every bench run in the simulator with the reset checks of
 `tb/nnt_reset_checks.sv` bound into the RTL, which sign-off's bench does not take, and its self-test shows
-them fail on a copy of the RTL whose reset copies clear at once. `make check-scan-enable` times `scan_en` in
+them fail on a copy of the RTL whose reset copies clear at once. `make check-sram-resets` flattens the RTL
+with Yosys and walks back from every input pin of the eleven SRAMs to the registers that reach it without a
+register, and fails if one of them takes an asynchronous reset other than the `clk_core` copy of the core
+reset, or if a port other than `bist_en` reaches a pin. Its self-test gives the softmax the synchronized
+reset in a copy of the RTL and expects the failure. `make check-scan-enable` times `scan_en` in
 scan capture at both corners on the placed design (`SCAN_ENABLE_STAGE` names another stage), `make
 scan-enable-layout` does so on the final stage with its extracted wires, and the self-test shows the check
 fail on release 2.0's constraints and on an impossible bound.
 
 `make signoff` builds the level from the RTL to GDS and the views, proves the final netlist equal to the
 RTL, runs the own checks on the RTL, the final netlist, database, GDS and views (`make check-rtl-resets`,
-`make checks-final`, `make check-power`, `make slew-report`, `make scan-enable-layout`, `make check-density`,
+`make check-sram-resets`, `make checks-final`, `make check-power`, `make slew-report`, `make scan-enable-layout`, `make check-density`,
 `make check-views`, `make check-views-timing`), and
 then runs the sign-off command on `signoff/nnt_slice.toml` at `SIGNOFF_JOBS` jobs (4 by default), with
 `SIGNOFF_ARGS` passed on (for example `--record` or `--release`). It stops at the first check that fails.
@@ -182,7 +188,7 @@ then runs the sign-off command on `signoff/nnt_slice.toml` at `SIGNOFF_JOBS` job
 endpoint, and `make path-picture` draws the worst setup paths of a stage.
 
 The test command is `make ci`. It runs the model tests, the testbench, the SRAM model comparison, the reset
-checks bound into the RTL, mutants and coverage, synthesis and its equivalence with the RTL, the layout
+checks bound into the RTL, the check of the SRAM pins' resets, mutants and coverage, synthesis and its equivalence with the RTL, the layout
 through placement with the scan enable and floorplan checks, the early sign-off on the placed layout, the
 clock tree, routing, the timing ECO and the fill stage with the scan enable and layout checks, the
 equivalence of the final netlist, the own checks of gating, reset, scan shift and
@@ -206,10 +212,12 @@ section Metal fill in the extraction).
 
 ## Open items
 
-- The latest register sees `clk_core` at 2.740 ns with the fill and 2.752 ns with the fill grounded, past the
-  aim of 2.7 ns and within the limit of 3.0 ns. The tree is balanced without regard to data paths, and over
-  the layouts of release 2.1 the latest register after detailed routing ranged from 2.680 to 2.872 ns as
-  placement moved with small changes of the netlist (design review, G4; run record Release 2.1).
+- The latest register sees `clk_core` at 2.942 ns with the fill and 2.961 ns with the fill grounded, past the
+  aim of 2.7 ns and within the limit of 3.0 ns, and the skew is 0.558 ns against 0.6 ns. It is a row register
+  of weight bank 1, four tree buffers behind its row-load clock gate. The tree is balanced without regard to
+  data paths, and over the layouts of release 2.1 the latest register after detailed routing ranged from
+  2.680 to 2.872 ns as placement moved with small changes of the netlist (design review, G4; run records
+  Release 2.1 and Release 2.2).
 - `scan_en` is bounded in scan capture by a `set_max_delay` of 7.86 ns from the port, not by an input delay of
   5 to 10 ns against the scan clocks. With the input delay every SCE pin missed by 11.4 ns, because the scan
   constraints bound the paths between the two scan clocks to one core period, and sign-off refuses a bound
@@ -223,26 +231,33 @@ section Metal fill in the extraction).
 - The reset parts accept either outcome for a reset pin that changes within 0.2 ns of an edge and for a
   request or response taken at the first edge after a reset falls, and do not time the ERROR of a transfer
   at the first `clk_ahb` edge after `rst_core_n` falls (testbench notes, section Not covered).
-- The bench runs take about 60 s in all on sign-off's simulator, over its aim of 40 s, which makes its
+- The SRAM models' pin check judges only the time step in which a pin changes in a zero-delay simulation, so
+  setup and hold margins at the SRAM pins are left to timing. A change of `A_BIST_EN`, which is the static
+  `bist_en` port, counts only while an access is enabled. The interface gives the outcome of `bist_en`
+  falling during a BIST run, which moves `A_BIST_EN` between edges while the BIST accesses the SRAMs; the
+  bench makes that change at an edge, so no run judges it (testbench notes, section Release 2.2 SRAM pin
+  check).
+- The bench runs take about 61 s in all on sign-off's simulator, over its aim of 40 s, which makes its
   gate-level and mutant checks slower.
 - The flow's timer gives constant nets no transition, so the transition report holds them by their shape
-  alone: each must be a tie cell's wire to one load within 150 um (the longest is 75.8 um). Sign-off times
+  alone: each must be a tie cell's wire to one load within 150 um (the longest is 79.8 um). Sign-off times
   these nets (design review, G8).
 - The pins stay where release 1.2 has them, and nets between the logic south and north of the east SRAM
   pair must go round it; the ECO stage routes them again with a length bound and buffers any that stays
   over the data target at the far side of its detour (run record Release 2.0 layouts).
 - Sign-off's extraction leaves the fill out, so sign-off's slack is that of the layout without fill. The
-  flow's extraction of the filled layout gives +0.308 ns and the fill drawn in as grounded wires +0.274 ns;
+  flow's extraction of the filled layout gives +0.268 ns and the fill drawn in as grounded wires +0.257 ns;
   floating fill was not extracted (tool notes, section Metal fill in the extraction).
 - The global density rules over the block's area (Mn.j, TM1.c) are met on Metal1 to Metal5 and TopMetal1;
   TopMetal2 (TM2.c) is left to the top, whose TopMetal2 must reach 25% over the chip. The sign-off command's
   own density rules were not run, for that reason; the kit's density deck runs in `make check-density`.
-- The release run leaves the kit's extra DRC rules out, and no whole run was made on release 2.1; they ran on
-  release 2.0 (run signoff-16) with no marker. Sign-off takes the SRAMs as black boxes in DRC and LVS.
+- The release run leaves the kit's extra DRC rules out, and no whole run was made on release 2.1 or 2.2; they
+  ran on release 2.0 (run signoff-16) with no marker. Sign-off takes the SRAMs as black boxes in DRC and LVS.
 - The proof of the routed netlist goes through the synthesized netlist. It holds `scan_en` low and replaces
   the lock-up latches by free inputs, so scan shift is checked only by the shift simulation (tool notes,
   section Equivalence).
-- Two mutants survive in run signoff-20: the first stage of the response FIFO's read-pointer synchronizer (18) and a sequencer select that no clock reads (94). Mutants 14, 90, 103 and 104 were set aside by sign-off's rule. No legal test separates the survivors from the design (testbench notes, section Not covered).
+- Two mutants survive in run signoff-24: the first stage of the response FIFO's read-pointer synchronizer (18)
+  and a sequencer select that no clock reads (94). Mutants 14, 103 and 104 were set aside by sign-off's rule. No legal test separates the survivors from the design (testbench notes, section Not covered).
 - Sign-off simulates the SRAMs with the project's own functional model, which can hold one read-data bit for
   the failing March test (`test=bist_fault`). `make check-sram-models` shows that the eleven other runs give
   the same logs with the kit's models, but the design never reads and writes in one access and takes read
@@ -250,7 +265,7 @@ section Metal fill in the extraction).
   (tool notes, section SRAM models). The model has no timing view.
 - The flow's extraction read single endpoints up to 74 ps away from sign-off's on release 1.0, so the ECO
   stage keeps a setup margin of 0.10 ns (run record Timer correlation with sign-off on route-3). The timer
-  comparison was not repeated on release 2.1.
+  comparison was not repeated on release 2.1 or 2.2.
 - The fill set of run fill-timing-1 called the kit's fill placed fewer small squares than intended and needed
   less room than the kit's script does, so its figures are not the kit's script's; run fill-cause-1 gives both
   (design review, F5).
