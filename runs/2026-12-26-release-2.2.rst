@@ -238,4 +238,5 @@ Not run or not met
 - The bench runs take about 61 s in all, over sign-off's aim of 40 s; ``traffic_cuts`` adds about 1 s.
 - The kit's extra DRC rules, which only a whole sign-off run takes, were not run on release 2.2.
 - The timer comparison of the flow's extraction with sign-off's was not repeated.
-- The memory of the sign-off runs of release 2.2 was not sampled.
+- The memory of the record run (signoff-21) was not sampled, and run signoff-23 shared the machine with a CI
+  run, so only signoff-24 gives a clean peak.
