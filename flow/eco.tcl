@@ -189,9 +189,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
 
   # Put a repeater halfway to each far load of a tree buffer's net that is over the clock target
-  # The long trunks of the root tree can pass the clock slew limit of 0.25 ns once the fill is in. The routed
-  # wire, not the tree's estimate, sets these slews, so they are mended here on the extracted wires. The new
-  # net keeps the clock type, so that the repairs leave it alone.
+  # The routed slew at the far loads of a long trunk of the root tree can pass the flow's clock target,
+  # clock_slew_target (0.20 ns in the flow settings). The target lies below the specification's clock limit
+  # of 0.22 ns (Transition limits) by what the fill adds later, so a trunk held to it stays under the limit
+  # once the fill is in. The routed wire, not the tree's estimate, sets these slews, so they are mended here
+  # on the extracted wires. The new net keeps the clock type, so that the repairs leave it alone.
   foreach net $slow_trunks {
     set driver [$net getFirstOutput]
     lassign [[$driver getInst] getLocation] driver_x driver_y
